@@ -16,6 +16,9 @@ TIMING_SCRIPT = flow/lib/timing.tcl
 
 # the top level's own rules and scripts
 -include flow/top/top.mk
+
+# the project's own checks, each folder with its rules
+-include $(wildcard scripts/*/rules.mk)
 .DEFAULT_GOAL := all
 
 YOSYS = yosys -q
