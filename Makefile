@@ -9,6 +9,9 @@ MODES = func shift
 
 export LEVEL LEVEL_DIR BUILD DESIGN_JSON SETTINGS
 
+# a stage that fails leaves no output behind to pass for current
+.DELETE_ON_ERROR:
+
 SYNTH_SCRIPT = flow/lib/synth.tcl
 FLOORPLAN_SCRIPT = flow/lib/floorplan.tcl
 PLACE_SCRIPT = flow/lib/place.tcl
@@ -96,9 +99,10 @@ global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb
 
-inputs_4_cts = $(BUILD)/3_place.odb $(CTS_SCRIPT) $(COMMON) $(SDC) $(TREE_VIEWS)
+inputs_4_cts = $(BUILD)/3_place.odb $(CTS_SCRIPT) $(CTS_SHIFT_SCRIPT) $(COMMON) $(SDC) $(TREE_VIEWS)
 $(BUILD)/4_cts.odb: $(STAMPS)/4_cts
 	$(call stage,4_cts,$(OPENROAD) $(CTS_SCRIPT))
+	$(if $(CTS_SHIFT_SCRIPT),$(call stage,4_cts.shift_hold,$(OPENROAD) $(CTS_SHIFT_SCRIPT)))
 
 inputs_5_1_grt = $(BUILD)/4_cts.odb $(GLOBAL_ROUTE_SCRIPT) $(COMMON) $(SDC)
 $(BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt
@@ -145,6 +149,16 @@ $(VIEW_CORNERS:%=$(VIEWS)/$(LEVEL)_%.lib): $(VIEWS)/$(LEVEL)_%.lib: $(STAMPS)/vi
 	$(call stage,views_$*,CORNER=$* STAGE=$(VIEW_STAGE) $(OPENROAD) flow/lib/views.tcl)
 
 $(VIEWS)/$(LEVEL).lef: $(VIEWS)/$(LEVEL)_slow.lib
+
+# hand-off views of a level: layout, abstract, timing views by corner, netlist, parasitics and constraints
+HANDOFF = build/handoff/$(LEVEL)
+HANDOFF_FILES = $(FINAL_FILES) $(VIEWS)/$(LEVEL).lef $(VIEW_CORNERS:%=$(VIEWS)/$(LEVEL)_%.lib) $(SDC)
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)
+	cp $(HANDOFF_FILES) $(HANDOFF)/
+	@cd $(HANDOFF) && sha256sum * > SHA256SUMS && ls -l
 
 # layout picture of the latest stage
 picture: $(BUILD)/$(LATEST_STAGE).png
@@ -197,6 +211,35 @@ early-top: $(TOP_EARLY_INPUT) $(PARTITION_VIEW_SET)
 	$(SIGNOFF) run $(SIGNOFF_TOP) --early $(TOP_EARLY_INPUT) --out build/signoff-top-early
 
 signoff-early: early-partition early-top
+
+# every level from its sources to GDS, sign-off on each, then the project's own checks
+# It runs outside CI. Every step runs even when one before it fails, and the failed steps listed
+# at the end are the next work.
+SIGNOFF_FULL_CORES ?= 8
+OWN_CHECKS ?= scan-shift-partition scan-shift-top four-state-partition four-state-top flat-timing \
+	clock-trees floorplan-figures
+SIGNOFF_STEPS = layout-partition layout-top signoff-partition signoff-top $(OWN_CHECKS)
+
+.PHONY: signoff layout-partition layout-top signoff-partition signoff-top own-checks
+
+signoff:
+	@failed=; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+layout-partition:
+	$(MAKE) LEVEL=frb_partition THREADS=$(SIGNOFF_FULL_CORES) final views timing-6_final
+
+layout-top:
+	$(MAKE) LEVEL=frb_top THREADS=$(SIGNOFF_FULL_CORES) final timing-6_final
+
+signoff-partition:
+	$(SIGNOFF) run $(SIGNOFF_PARTITION) -j $(SIGNOFF_FULL_CORES) --out build/signoff-partition
+
+signoff-top:
+	$(SIGNOFF) run $(SIGNOFF_TOP) -j $(SIGNOFF_FULL_CORES) --out build/signoff-top
+
+own-checks: $(OWN_CHECKS)
 
 # another level's files come from a make of that level, which decides whether they are current
 ifneq ($(LEVEL),frb_partition)

@@ -130,3 +130,14 @@ scheme = "static"
 from = ["u_part_*.record_data[63]"]
 reason = "the top bit of a record's kind, 0 for every pins and mask record that a partition sends, so its timing view has no arc to it"
 
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan segments are stitched in the layout flow ahead of each partition's chain, and scan_en only switches them in test"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock tree to the next, transparent while the launching clock is low"

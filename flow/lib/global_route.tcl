@@ -5,6 +5,11 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers
 apply_dont_use
 free_test_inputs
 
+# the level's own steps ahead of routing
+if {[file exists $level_dir/pre_route.tcl]} {
+    source $level_dir/pre_route.tcl
+}
+
 # global route
 # Metal2 carries the cells' pin access, and crowding it slows the detailed router most, so it
 # keeps the larger share of its tracks in reserve.

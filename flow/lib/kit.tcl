@@ -34,6 +34,7 @@ set kit_scan_flops {
 }
 set kit_scan_data SCD
 set kit_scan_enable SCE
+set kit_lockup_latch sg13g2_dllrq_1
 
 # clock tree and port buffers, filler without decap, antenna diode
 set kit_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -17,7 +17,7 @@ global_placement -timing_driven -density $place_density -pad_left $place_padding
 
 # scan chain by location
 if {[info exists scan_chains] && $scan_chains} {
-    source flow/lib/scan_stitch.tcl
+    source [expr {[file exists $level_dir/scan_stitch.tcl] ? "$level_dir/scan_stitch.tcl" : "flow/lib/scan_stitch.tcl"}]
 }
 free_test_inputs
 estimate_parasitics -placement

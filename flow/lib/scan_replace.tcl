@@ -4,8 +4,12 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 set replaced 0
+if {![info exists scan_excluded]} {
+    set scan_excluded {}
+}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[$inst getName] in $scan_excluded} continue
     if {![dict exists $kit_scan_flops $master]} {
         if {[string match sg13g2_df* $master] || [string match sg13g2_dl* $master]} {
             fail "[$inst getName] is a $master, which has no scan twin"

@@ -36,15 +36,102 @@ foreach iterm [concat $partition_pins $link_pins $shift_pins] {
     $iterm disconnect
 }
 
+# strip roots
+# The partitions stand between the spine and the receiver strips, and the tool's tree gathers its
+# branches in the spine, so that a strip's leaves hang off wires of up to 2 mm, 1.1 ns late at the
+# slow corner. Each strip's core_clk sinks get a root and a tree of their own, and a trunk joins
+# that root to core_clk's root once the trees stand.
+set core [$block getCoreArea]
+set strip_edge(west) [expr {[um [$core xMin]] + $strip_width}]
+set strip_edge(east) [expr {[um [$core xMax]] - $strip_width}]
+set strip_nets {}
+foreach side {west east} {
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$core_root getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] - x y
+        set x [um $x]
+        if {$side eq "west" ? $x < $strip_edge(west) : $x > $strip_edge(east)} {
+            lappend loads $iterm
+            lappend xs $x
+            lappend ys [um $y]
+        }
+    }
+    if {![llength $loads]} {
+        fail "no core_clk sinks in the $side strip"
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lappend strip_nets [drive_loads $clock_root_buffer core_clk_${side}_root $core_root $loads $x $y]
+    [[$block findInst core_clk_${side}_root] findITerm A] disconnect
+    puts [format "core_clk %s strip root at %.1f %.1f um for %d sinks" $side $x $y [llength $loads]]
+}
+
 # trees
 # Fanout is limited to 8 in the kit's Liberty, clock nets included, so leaves cluster by 8 at most.
 # The SRAMs share each tree with the registers rather than a macro tree of their own.
+set tree_nets [list [$core_root getName] {*}[lmap net $strip_nets {$net getName}]]
+foreach {mux clock} $clock_muxes {
+    lappend tree_nets [[[[$block findInst $mux] findITerm X] getNet] getName]
+}
 set_wire_rc -clock -layers $clock_rc_layers
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -distance_between_buffers $clock_buffer_distance -apply_ndr none -no_insertion_delay
+    -distance_between_buffers $clock_buffer_distance -apply_ndr none -no_insertion_delay \
+    -clk_nets $tree_nets
 set_propagated_clock [all_clocks]
+
+# strip trunks
+# Each trunk runs from core_clk's pad up the spine to the channel between the partitions, through
+# the channel and along the strip to its root, with a buffer at every trunk step.
+proc trunk {name net points} {
+    global clock_root_buffer clock_trunk_step
+    set stage 0
+    set travelled 0.0
+    lassign [lindex $points 0] x y
+    foreach point [lrange $points 1 end] {
+        lassign $point next_x next_y
+        set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
+        set done 0.0
+        while {$length - $done + $travelled >= $clock_trunk_step} {
+            set done [expr {$done + $clock_trunk_step - $travelled}]
+            set travelled 0.0
+            set fraction [expr {$done / $length}]
+            set net [drive_loads $clock_root_buffer ${name}_$stage $net {} \
+                [expr {$x + $fraction * ($next_x - $x)}] [expr {$y + $fraction * ($next_y - $y)}]]
+            incr stage
+        }
+        set travelled [expr {$travelled + $length - $done}]
+        lassign $point x y
+    }
+    return $net
+}
+set root_driver [[$core_root getFirstOutput] getInst]
+lassign [$root_driver getLocation] root_x -
+set root_x [um $root_x]
+set channel {}
+foreach iterm $partition_pins {
+    set box [[$iterm getInst] getBBox]
+    lappend channel [um [$box yMin]] [um [$box yMax]]
+}
+set channel [lsort -unique -real $channel]
+set channel_y [expr {([lindex $channel 1] + [lindex $channel 2]) / 2.0}]
+set strip_trunks {}
+foreach side {west east} {
+    set strip_root [$block findInst core_clk_${side}_root]
+    lassign [$strip_root getLocation] x y
+    set x [um $x]
+    set y [um $y]
+    set net [trunk core_clk_${side}_trunk $core_root [list [list $root_x [um [$core yMin]]] \
+        [list $root_x $channel_y] [list $x $channel_y] [list $x $y]]]
+    [$strip_root findITerm A] connect $net
+    set first [$block findInst core_clk_${side}_trunk_0]
+    lappend strip_trunks [expr {$first eq "NULL" ? [$strip_root findITerm A] : [$first findITerm A]}]
+}
+estimate_parasitics -placement
 
 # partition branch
 # From the core_clk root a trunk runs up the spine to the middle of the four clock pins and splits
@@ -119,6 +206,57 @@ set top_sinks [clock_sinks core_clk $partition_cells]
 set tree_root [lmap iterm [$core_root getITerms] {
     expr {[$iterm isInputSignal] && [[$iterm getInst] getSourceType] eq "TIMING" ? $iterm : [continue]}
 }]
+
+# strips against the spine
+# Each strip's trunk or the spine's tree root takes delay buffers, whichever is early, until the
+# strips' mean arrivals are within half a buffer of the spine's.
+proc sink_side {pin} {
+    global strip_edge
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_name [$pin instance]]]]
+    set x [um [lindex [$inst getLocation] 0]]
+    return [expr {$x < $strip_edge(west) ? "west" : $x > $strip_edge(east) ? "east" : "spine"}]
+}
+foreach side {spine west east} {
+    set side_sinks($side) {}
+}
+foreach pin [clock_sinks core_clk $partition_cells] {
+    lappend side_sinks([sink_side $pin]) $pin
+}
+proc side_mean {side} {
+    lassign [spread [lmap pin $::side_sinks($side) {rise_arrival $pin core_clk [lindex $::corners 0]}]] - - mean -
+    return $mean
+}
+set head(spine) $tree_root
+foreach side {west east} trunk $strip_trunks {
+    set head($side) [list $trunk]
+}
+set delay_stage 0
+while {$delay_stage < 2 * $clock_balance_limit} {
+    set spine_mean [side_mean spine]
+    set late [list spine $spine_mean]
+    set early {}
+    foreach side {west east} {
+        set mean [side_mean $side]
+        puts [format "core_clk %s strip mean %.3f ns, spine %.3f ns" $side $mean $spine_mean]
+        if {$mean < $spine_mean - $clock_balance_step / 2} {
+            lappend early $side
+        } elseif {$mean > $spine_mean + $clock_balance_step / 2} {
+            set early [list spine]
+            break
+        }
+    }
+    if {![llength $early]} break
+    foreach side $early {
+        set pins $head($side)
+        lassign [[[lindex $pins 0] getInst] getLocation] x y
+        set name core_clk_${side}_delay_$delay_stage
+        drive_loads $clock_balance_buffer $name [[lindex $pins 0] getNet] $pins [um $x] [um $y]
+        set head($side) [list [[$block findInst $name] findITerm A]]
+        incr delay_stage
+    }
+    estimate_parasitics -placement
+}
+set tree_root [concat $head(spine) $head(west) $head(east)]
 set trunk_root [[$block findInst partition_trunk_0] findITerm A]
 set delay_stage 0
 while 1 {
@@ -132,10 +270,20 @@ while 1 {
     if {abs($mean - $target) <= $clock_balance_step / 2 || $delay_stage >= $clock_balance_limit} {
         break
     }
-    set early [expr {$mean < $target ? $tree_root : [list $trunk_root]}]
-    lassign [[[lindex $early 0] getInst] getLocation] x y
-    drive_loads $clock_balance_buffer core_clk_delay_$delay_stage [[lindex $early 0] getNet] $early \
-        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+    # a buffer at each head of the early side, so that one step is one buffer's delay
+    set heads [expr {$mean < $target ? $tree_root : [list $trunk_root]}]
+    set next {}
+    foreach pin $heads {
+        lassign [[$pin getInst] getLocation] x y
+        set name core_clk_delay_${delay_stage}_[llength $next]
+        drive_loads $clock_balance_buffer $name [$pin getNet] [list $pin] [um $x] [um $y]
+        lappend next [[$block findInst $name] findITerm A]
+    }
+    if {$mean < $target} {
+        set tree_root $next
+    } else {
+        set trunk_root [lindex $next 0]
+    }
     estimate_parasitics -placement
     incr delay_stage
 }

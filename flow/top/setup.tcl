@@ -74,6 +74,7 @@ set strap_pitch 75.6
 set place_density 0.55
 set place_padding 1
 set port_buffers 0
+set scan_chains 1
 set repair_setup 0
 
 # clock tree
@@ -87,6 +88,16 @@ set clock_balance_buffer sg13g2_buf_2
 set clock_balance_step 0.1
 set clock_balance_limit 20
 set hold_margin 0.05
+
+# routing
+# Metal2 carries the cells' pin access and keeps most of its tracks in reserve. The top's long
+# wires run on Metal4 and Metal5.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set repair_at_global_route 1
+
+# layouts beyond the kit's cells and SRAMs
+set extra_gds [list $io_views/gds/sg13g2_io.gds $::env(FLOW_HOME)/platforms/ihp-sg13g2/gds/$bondpad.gds \
+    build/frb_partition/6_final.gds]
 
 # clock muxes, each with the clock it passes in function, and the least delay allowed for a shift tap's buffer and wire
 set clock_muxes {
@@ -105,6 +116,9 @@ set link_launch_cells [list u_cap_clock.u_cell u_capture_link.cap_valid]
 for {set i 0} {$i < 16} {incr i} {
     lappend link_launch_cells u_capture_link.cap_data\[$i\]
 }
+# The launch flops stay plain flops outside the chains, since a scan flop's slower clock-to-output
+# and the chain's wire on Q cost a lane up to 0.7 ns of its 0.1 ns margin at the pads.
+set scan_excluded [lmap name [lrange $link_launch_cells 1 end] {string map {[ \\[ ] \\]} $name}]
 set link_band_buffer sg13g2_buf_16
 set link_leaf_buffer sg13g2_buf_8
 set link_leaf_fanout 6

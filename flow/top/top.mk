@@ -11,6 +11,7 @@ LEVEL_VIEWS = $(PARTITION_VIEWS)/frb_partition.lef $(PARTITION_VIEWS)/frb_partit
 # stages read them with the insertion by estimate, from the partition's tree at 1.05 to 1.20 ns
 # (slow) and 0.49 to 0.57 ns (fast), and the pin loading one buffer.
 CTS_SCRIPT = flow/top/cts.tcl
+CTS_SHIFT_SCRIPT = flow/top/shift_hold.tcl
 PARTITION_INSERTION = slow=1.13 fast=0.53 typ=0.72
 TREE_VIEWS = $(addprefix $(BUILD)/partition_views/frb_partition,.lef _slow.lib _fast.lib _typ.lib)
 

@@ -1,0 +1,52 @@
+# antenna diodes at the partitions' edges
+# The partition's abstract carries no antenna areas, so check_antennas can't see a long top wire that
+# ends on a gate inside a partition, or one driven from inside that ends on a top gate. A diode goes
+# beside each partition input pin and beside each top gate that a partition output drives, and
+# legalisation then settles them.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $kit_diode]
+set diodes 0
+
+proc add_diode {net x y} {
+    global block diode_master diodes
+    set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+    [$diode findITerm A] connect $net
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr diodes
+}
+
+foreach part [$block getInsts] {
+    if {[[$part getMaster] getName] ne $partition} continue
+    set box [$part getBBox]
+    foreach iterm [$part getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET}} continue
+        if {[$iterm isInputSignal]} {
+            # just outside the edge nearest the pin
+            lassign [$iterm getAvgXY] - x y
+            set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+            set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+            switch $side {
+                0 { set x [expr {[$box xMin] - 4000}] }
+                1 { set x [expr {[$box xMax] + 2000}] }
+                2 { set y [expr {[$box yMin] - 8000}] }
+                3 { set y [expr {[$box yMax] + 4000}] }
+            }
+            add_diode $net $x $y
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {$load eq $iterm || ![$load isInputSignal] || [[$load getInst] isBlock] || [[$load getInst] isPad]} continue
+                lassign [[$load getInst] getLocation] x y
+                add_diode $net $x $y
+            }
+        }
+    }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "antenna diodes at the partitions' edges: $diodes"

@@ -1,0 +1,34 @@
+# Shift clocks every tree from core_clk through the clock muxes, so that the functional crossings and
+# the scan paths between trees become single-clock paths. The clock tree stage repairs hold in function
+# only, and this session repairs it again under the shift constraints, leaving the link's matched cells
+# alone as the tree stage does.
+set ::env(STAGE) 4_cts
+source flow/lib/common.tcl
+source $level_dir/query.tcl
+
+load_stage $build/4_cts.odb shift
+set_routing_layers -signal [join $routing_layers -]
+apply_dont_use
+estimate_parasitics -placement
+
+set link_cells {}
+foreach name $link_launch_cells {
+    lappend link_cells $name
+}
+foreach port [get_ports $timing_excluded_ports] {
+    foreach inst [pad_neighbours [pad_of [get_full_name $port]] c2p] {
+        lappend link_cells [$inst getName]
+    }
+}
+set_dont_touch [get_cells [lsort -unique $link_cells]]
+report_checks -corner fast -path_delay min -format end
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_checks -corner fast -path_delay min -format end
+unset_dont_touch [get_cells [lsort -unique $link_cells]]
+
+check_supplies
+save_stage 4_cts
