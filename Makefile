@@ -30,7 +30,13 @@ SIGNOFF = signoff
 
 RTL = $(shell jq -r '.files[]' $(DESIGN_JSON))
 KIT = flow/lib/kit.tcl
-COMMON = flow/lib/common.tcl $(KIT) $(wildcard $(LEVEL_DIR)/*.tcl) $(SETTINGS) $(LEVEL_VIEWS)
+COMMON = flow/lib/common.tcl $(KIT) $(LEVEL_DIR)/setup.tcl $(wildcard $(LEVEL_DIR)/query.tcl $(LEVEL_DIR)/clocks.tcl) \
+	$(SETTINGS) $(LEVEL_VIEWS)
+
+# each stage's own steps at a level
+FLOORPLAN_HOOKS = flow/lib/scan_replace.tcl $(wildcard $(addprefix $(LEVEL_DIR)/,floorplan.tcl pads.tcl macros.tcl power.tcl pad_straps.tcl))
+PLACE_HOOKS = flow/lib/scan_stitch.tcl $(wildcard $(addprefix $(LEVEL_DIR)/,place.tcl scan_stitch.tcl))
+ROUTE_HOOKS = $(wildcard $(LEVEL_DIR)/pre_route.tcl)
 SDC = $(wildcard sdc/$(LEVEL)*.sdc)
 
 # run a stage script, keep its log, show its end when it fails
@@ -72,12 +78,12 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth
 	$(call stage,1_synth,$(YOSYS) -l $(BUILD)/logs/1_synth.yosys.log -c $(SYNTH_SCRIPT))
 	@cat $(BUILD)/1_synth.cells
 
-inputs_2_floorplan = $(BUILD)/1_synth.v $(FLOORPLAN_SCRIPT) $(COMMON) $(SDC)
+inputs_2_floorplan = $(BUILD)/1_synth.v $(FLOORPLAN_SCRIPT) $(FLOORPLAN_HOOKS) $(COMMON) $(SDC)
 $(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
 	$(call stage,2_floorplan,$(OPENROAD) $(FLOORPLAN_SCRIPT))
 	@cat $(BUILD)/2_floorplan.area
 
-inputs_3_place = $(BUILD)/2_floorplan.odb $(PLACE_SCRIPT) $(COMMON) $(SDC)
+inputs_3_place = $(BUILD)/2_floorplan.odb $(PLACE_SCRIPT) $(PLACE_HOOKS) $(COMMON) $(SDC)
 $(BUILD)/3_place.odb: $(STAMPS)/3_place
 	$(call stage,3_place,$(OPENROAD) $(PLACE_SCRIPT))
 
@@ -90,13 +96,19 @@ $(MODES:%=$(BUILD)/3_place.%.summary): $(BUILD)/3_place.%.summary: $(STAMPS)/3_p
 CTS_SCRIPT ?= flow/lib/cts.tcl
 GLOBAL_ROUTE_SCRIPT = flow/lib/global_route.tcl
 DETAIL_ROUTE_SCRIPT = flow/lib/detail_route.tcl
+ECO_SCRIPT = flow/lib/eco.tcl
 FINAL_SCRIPT = flow/lib/final.tcl
 
-.PHONY: cts global-route route final
+# a level whose setup sets eco_stage closes on the routed layout's parasitics before the final stage
+ECO_STAGE := $(shell grep -Eqs '^set eco_stage +1' $(LEVEL_DIR)/setup.tcl && echo 5_3_eco)
+ROUTED_STAGE = $(or $(ECO_STAGE),5_route)
+
+.PHONY: cts global-route route eco final
 
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 
 inputs_4_cts = $(BUILD)/3_place.odb $(CTS_SCRIPT) $(CTS_SHIFT_SCRIPT) $(COMMON) $(SDC) $(TREE_VIEWS)
@@ -104,7 +116,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/4_cts
 	$(call stage,4_cts,$(OPENROAD) $(CTS_SCRIPT))
 	$(if $(CTS_SHIFT_SCRIPT),$(call stage,4_cts.shift_hold,$(OPENROAD) $(CTS_SHIFT_SCRIPT)))
 
-inputs_5_1_grt = $(BUILD)/4_cts.odb $(GLOBAL_ROUTE_SCRIPT) $(COMMON) $(SDC)
+inputs_5_1_grt = $(BUILD)/4_cts.odb $(GLOBAL_ROUTE_SCRIPT) $(ROUTE_HOOKS) $(COMMON) $(SDC)
 $(BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt
 	$(call stage,5_1_grt,$(OPENROAD) $(GLOBAL_ROUTE_SCRIPT))
 	@grep -A9 "Final congestion report" $(BUILD)/logs/5_1_grt.log | tail -8
@@ -115,9 +127,16 @@ $(BUILD)/5_route.odb: $(STAMPS)/5_route
 	$(call stage,5_route,$(OPENROAD) $(DETAIL_ROUTE_SCRIPT))
 	@cat $(BUILD)/5_route.drc_count
 
+# the routed layout extracted in one session, repaired and routed again in the next
+inputs_5_3_eco = $(BUILD)/5_route.odb $(ECO_SCRIPT) $(COMMON) $(SDC)
+$(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco
+	$(call stage,5_3_eco.extract,ECO_STEP=extract $(OPENROAD) $(ECO_SCRIPT))
+	$(call stage,5_3_eco,$(OPENROAD) $(ECO_SCRIPT))
+	@cat $(BUILD)/5_3_eco.drc_count
+
 # the final database with its DEF, netlist, SPEF and GDS
 FINAL_FILES = $(addprefix $(BUILD)/6_final,.def .v .spef .gds)
-inputs_6_final = $(BUILD)/5_route.odb $(FINAL_SCRIPT) flow/lib/stream.py $(COMMON) $(SDC)
+inputs_6_final = $(BUILD)/$(ROUTED_STAGE).odb $(FINAL_SCRIPT) flow/lib/stream.py $(COMMON) $(SDC)
 $(BUILD)/6_final.odb: $(STAMPS)/6_final
 	$(call stage,6_final,$(OPENROAD) $(FINAL_SCRIPT))
 $(FINAL_FILES): $(BUILD)/6_final.odb

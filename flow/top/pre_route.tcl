@@ -50,3 +50,7 @@ global_connect
 detailed_placement
 check_placement -verbose
 puts "antenna diodes at the partitions' edges: $diodes"
+
+# the capture link's matched cells stay as the clock tree stage left them through the repairs
+source $level_dir/query.tcl
+set_dont_touch [get_cells [link_cells]]

@@ -42,3 +42,22 @@ proc pad_neighbours {pad pin} {
     }
     return $cells
 }
+
+# the capture link's launch cells and the cells on its output pads' pins, matched by hand
+proc link_cells {} {
+    global link_launch_cells timing_excluded_ports
+    set cells {}
+    foreach name $link_launch_cells {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL"} {
+            error "no link cell $name"
+        }
+        lappend cells [$inst getName]
+    }
+    foreach port [get_ports $timing_excluded_ports] {
+        foreach inst [pad_neighbours [pad_of [get_full_name $port]] c2p] {
+            lappend cells [$inst getName]
+        }
+    }
+    return [lsort -unique $cells]
+}

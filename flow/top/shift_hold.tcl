@@ -11,16 +11,7 @@ set_routing_layers -signal [join $routing_layers -]
 apply_dont_use
 estimate_parasitics -placement
 
-set link_cells {}
-foreach name $link_launch_cells {
-    lappend link_cells $name
-}
-foreach port [get_ports $timing_excluded_ports] {
-    foreach inst [pad_neighbours [pad_of [get_full_name $port]] c2p] {
-        lappend link_cells [$inst getName]
-    }
-}
-set_dont_touch [get_cells [lsort -unique $link_cells]]
+set_dont_touch [get_cells [link_cells]]
 report_checks -corner fast -path_delay min -format end
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -28,7 +19,7 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 report_checks -corner fast -path_delay min -format end
-unset_dont_touch [get_cells [lsort -unique $link_cells]]
+unset_dont_touch [get_cells [link_cells]]
 
 check_supplies
 save_stage 4_cts

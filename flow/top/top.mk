@@ -27,19 +27,22 @@ $(LINK_CORNERS:%=$(BUILD)/3_place.link_%.summary): $(BUILD)/3_place.link_%.summa
 	$(call stage,3_place.link_$*,CORNER=$* STAGE=3_place $(OPENROAD) flow/top/link_window.tcl)
 	@cat $@
 
-# interface reports on the clock tree: link window, lane spread and Gray bit skew, one corner a session
+# interface reports on the clock tree and on the final layout: link window, lane spread and Gray bit
+# skew, one corner a session
 INTERFACE_REPORTS = link lanes gray
 interface_script = flow/top/$(word $(1),link_window lane_spread gray_skew).tcl
 define interface_report
-inputs_4_cts.$(1) = $(BUILD)/4_cts.odb $(call interface_script,$(2)) flow/top/clocks.tcl $$(COMMON) $$(SDC) $$(TREE_VIEWS)
-$(LINK_CORNERS:%=$(BUILD)/4_cts.$(1)_%.summary): $(BUILD)/4_cts.$(1)_%.summary: $(STAMPS)/4_cts.$(1)
-	$$(call stage,4_cts.$(1)_$$*,CORNER=$$* STAGE=4_cts $$(OPENROAD) $(call interface_script,$(2)))
+inputs_$(3).$(1) = $(BUILD)/$(3).odb $(call interface_script,$(2)) flow/top/clocks.tcl $$(COMMON) $$(SDC) $$(TREE_VIEWS)
+$(LINK_CORNERS:%=$(BUILD)/$(3).$(1)_%.summary): $(BUILD)/$(3).$(1)_%.summary: $(STAMPS)/$(3).$(1)
+	$$(call stage,$(3).$(1)_$$*,CORNER=$$* STAGE=$(3) $$(OPENROAD) $(call interface_script,$(2)))
 	@cat $$@
-timing-4_cts: $(LINK_CORNERS:%=$(BUILD)/4_cts.$(1)_%.summary)
+interface-reports-$(3): $(LINK_CORNERS:%=$(BUILD)/$(3).$(1)_%.summary)
 endef
-$(eval $(call interface_report,link,1))
-$(eval $(call interface_report,lanes,2))
-$(eval $(call interface_report,gray,3))
+$(foreach stage,4_cts 6_final,$(eval $(call interface_report,link,1,$(stage))) \
+	$(eval $(call interface_report,lanes,2,$(stage))) $(eval $(call interface_report,gray,3,$(stage))))
+timing-4_cts: interface-reports-4_cts
+interface-reports: interface-reports-6_final
+.PHONY: interface-reports interface-reports-4_cts interface-reports-6_final
 
 # each report seen to fail on a bad input: cap_clk built without its lead, and limits below the figures
 CASE_BUILD = $(BUILD)/case_no_lead
