@@ -67,9 +67,24 @@ foreach liberty [dict get $extra_liberty $corner] {
 }
 
 # both levels' netlists
-read_verilog $partition_netlist
-read_verilog $top_netlist
-link_design $design
+# A connection to a port that the partition's netlist lacks is dropped with only a warning, so
+# every warning but a black box, which the next step judges, stops the session.
+sta::redirect_string_begin
+set failed [catch {
+    read_verilog $partition_netlist
+    read_verilog $top_netlist
+    link_design $design
+} message]
+set text [sta::redirect_string_end]
+puts -nonewline $text
+if {$failed} {
+    stop $message
+}
+set warnings [lsearch -all -inline -regexp [split $text \n] {^(Warning|Error)}]
+set warnings [lsearch -all -inline -not -regexp $warnings {not found. Creating black box}]
+if {[llength $warnings]} {
+    stop "netlist warning, [llength $warnings] in all: [lindex $warnings 0]"
+}
 
 # Pad ring fillers, corners and bond pads have no Liberty view and no timing, so they alone
 # may stay black boxes.
@@ -97,9 +112,9 @@ read_spef $top_spef
 foreach instance $instances {
     read_spef -path $instance $partition_spef
 }
-sta::with_output_to_variable text {
-    report_parasitic_annotation -report_unannotated
-}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     stop "parasitic annotation report not understood: $text"

@@ -49,13 +49,17 @@ ifneq ($(FLAT_TOP_STAGE),6_final)
 endif
 
 # each check seen to fail on a bad input: a missing SPEF, the top's netlist in place of the partition's,
-# a top SPEF cut short as by an extraction that stopped, and constraints that no crossing path meets
+# a partition port renamed in the top's netlist, a top SPEF cut short as by an extraction that
+# stopped, and constraints that no crossing path meets
 FLAT_CASES = tests/cases/flat_timing
 check-flat-timing: flat-views
 	scripts/expect_failure "PARTITION_SPEF $(FLAT_BUILD)/missing.spef does not exist" \
 	    $(call flat_env,func,slow,timing) PARTITION_SPEF=$(FLAT_BUILD)/missing.spef $(flat_sta)
 	scripts/expect_failure "unlinked cells, first u_part_a (frb_partition)" \
 	    $(call flat_env,func,slow,timing) PARTITION_NETLIST=$(FLAT_TOP_NETLIST) $(flat_sta)
+	sed '/frb_partition u_part_a /,/;/s/\.port_enable(/.port_enables(/' $(FLAT_TOP_NETLIST) > $(FLAT_BUILD)/renamed_port.v
+	scripts/expect_failure "instance u_part_a port port_enables not found" \
+	    $(call flat_env,func,slow,timing) TOP_NETLIST=$(FLAT_BUILD)/renamed_port.v $(flat_sta)
 	awk '/^\*D_NET/ {nets++} nets <= 20000' $(FLAT_TOP_SPEF) > $(FLAT_BUILD)/cut_short.spef
 	scripts/expect_failure "loaded nets without parasitics" \
 	    $(call flat_env,func,slow,timing) TOP_SPEF=$(FLAT_BUILD)/cut_short.spef $(flat_sta)
