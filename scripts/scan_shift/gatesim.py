@@ -15,6 +15,7 @@ SRAM_LIBERTY = KIT / "sg13g2_sram/lib"
 FLOP = re.compile(r"sg13g2_s?df\w*_\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w*_\d+$")
 LATCH = re.compile(r"sg13g2_dl[hl]r?q?_\d+$")
+BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 
 
 class CheckError(Exception):
@@ -132,15 +133,19 @@ def flatten(design, top):
     return {"name": top, "ports": ports, "cells": cells}
 
 
-def shift_cone(flat, start):
-    # A flop's D is left out, since scan_en holds every flop on SCD. The cone then gives the outputs
-    # exactly as the whole netlist does in shift, with a sixth of its cells in a fifth of the time.
-    drivers = {}
+def drivers(flat):
+    cells = {}
     for cell in flat["cells"]:
         for direction, bits in cell["pins"].values():
             if direction in ("output", "inout"):
                 for bit in bits:
-                    drivers.setdefault(bit, []).append(cell)
+                    cells.setdefault(bit, []).append(cell)
+    return cells
+
+
+def shift_cone(flat, start, driving):
+    # A flop's D is left out, since scan_en holds every flop on SCD. The cone then gives the outputs
+    # exactly as the whole netlist does in shift, with a sixth of its cells in a fifth of the time.
     pending = list(start)
     seen_bits = set()
     kept = {}
@@ -149,7 +154,7 @@ def shift_cone(flat, start):
         if bit in seen_bits or isinstance(bit, str):
             continue
         seen_bits.add(bit)
-        for cell in drivers.get(bit, []):
+        for cell in driving.get(bit, []):
             if cell["name"] in kept:
                 continue
             kept[cell["name"]] = cell

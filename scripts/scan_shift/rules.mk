@@ -33,12 +33,16 @@ scan-shift-top-synth:
 	done
 	$(MAKE) --no-print-directory scan-shift-top TOP_NETLIST=build/frb_top/1_synth.v TOP_CHAINS="$(SYNTH_CHAINS)"
 
-# a chain one flop short of its list
+# a chain one flop short of its list, and a list with two flops swapped that shifts as well as the right one
 scan-shift-bad:
 	mkdir -p $(SCAN_SHIFT_CASES)
 	python3 tests/cases/scan_shift/bypass_flop.py $(PARTITION_NETLIST) $(PARTITION_CHAIN) $(SCAN_SHIFT_CASES)/bypass_flop.v
 	scripts/expect_failure "scan_out gave the pattern back after" \
 	    $(SHIFT_PARTITION) --netlist $(SCAN_SHIFT_CASES)/bypass_flop.v --out $(SCAN_SHIFT_BUILD)/bypass_flop
+	python3 tests/cases/scan_shift/swap_list.py $(PARTITION_CHAIN) $(SCAN_SHIFT_CASES)/swap_list.scan
+	scripts/expect_failure "chain list and netlist differ" \
+	    $(SCAN_SHIFT) --top frb_partition --chain $(SCAN_SHIFT_CASES)/swap_list.scan --netlist $(PARTITION_NETLIST) \
+	    --out $(SCAN_SHIFT_BUILD)/swap_list
 
 # flops behind a deeper clock: the kit's zero-delay models lose bits, the same with a delay on Q do not
 scan-shift-race:

@@ -6,8 +6,8 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from gatesim import LATCH, SCAN_FLOP, CheckError, flatten, kit_models, read_design, shift_cone, simulate, write_netlist, \
-    write_q_delay
+from gatesim import BUFFER, LATCH, SCAN_FLOP, CheckError, drivers, flatten, kit_models, read_design, shift_cone, simulate, \
+    write_netlist, write_q_delay
 
 SHIFT_PERIOD = 40.0
 HELD_HIGH = {"test_mode", "scan_en"}
@@ -29,7 +29,7 @@ def read_chain(path):
     return names
 
 
-def chain_length(design, module, path, blocks):
+def chain_length(design, module, path, blocks, prefix=""):
     # a block's instance counts its own chain, a lock-up latch nothing
     names = read_chain(path)
     ports = design["modules"][module]["ports"]
@@ -40,23 +40,72 @@ def chain_length(design, module, path, blocks):
     cells = design["modules"][module]["cells"]
     length = 0
     latches = 0
-    seen = set()
+    members = []
     for name in names[1:-1]:
-        if name in seen:
-            raise CheckError(f"{path}: {name} is listed twice")
-        seen.add(name)
         if name not in cells:
             raise CheckError(f"{path}: {name} is not an instance of {module}")
         cell_type = cells[name]["type"]
         if SCAN_FLOP.match(cell_type):
             length += 1
+            members.append(prefix + name)
         elif LATCH.match(cell_type):
             latches += 1
+            members.append(prefix + name)
         elif cell_type in blocks:
-            length += chain_length(design, cell_type, blocks[cell_type], blocks)[0]
+            block = chain_length(design, cell_type, blocks[cell_type], blocks, f"{prefix}{name}.")
+            length += block["length"]
+            latches += block["latches"]
+            members += block["members"]
         else:
             raise CheckError(f"{path}: {name} is a {cell_type}, not a scan flop, a lock-up latch or a block with a chain list")
-    return length, latches, names[0], names[-1]
+    if len(set(members)) != len(members):
+        raise CheckError(f"{path}: an instance is listed twice")
+    return {"list": path, "length": length, "latches": latches, "members": members, "scan_in": names[0],
+            "scan_out": names[-1]}
+
+
+def trace(driving, chain):
+    # back from scan_out through buffers, pads, scan data and lock-up latches
+    members = []
+    bit = chain["scan_out_bit"]
+    steps = 0
+    while bit != chain["scan_in_bit"]:
+        cells = driving.get(bit, [])
+        ahead = members[-1] if members else chain["scan_out"]
+        if len(cells) != 1:
+            return members[::-1], f"{len(cells)} cells drive the net ahead of {ahead}"
+        cell = cells[0]
+        if SCAN_FLOP.match(cell["type"]):
+            members.append(cell["name"])
+            pin = "SCD"
+        elif LATCH.match(cell["type"]):
+            members.append(cell["name"])
+            pin = "D"
+        elif BUFFER.match(cell["type"]):
+            pin = "A"
+        elif cell["type"].startswith("sg13g2_IOPadIn"):
+            pin = "pad"
+        elif cell["type"].startswith("sg13g2_IOPadOut"):
+            pin = "c2p"
+        else:
+            return members[::-1], f"the chain passes {cell['name']}, a {cell['type']}, ahead of {ahead}"
+        bit = cell["pins"][pin][1][0]
+        steps += 1
+        if steps > len(driving):
+            return members[::-1], "the chain runs in a loop"
+    return members[::-1], None
+
+
+def compare(chain, traced, problem):
+    listed = chain["members"]
+    if problem:
+        return f"netlist traced for {len(traced)} instances, then {problem}"
+    for position, (want, got) in enumerate(zip(listed, traced)):
+        if want != got:
+            return f"position {position + 1} holds {got} in the netlist and {want} in the list"
+    if len(listed) != len(traced):
+        return f"the netlist's chain holds {len(traced)} instances and the list {len(listed)}"
+    return None
 
 
 def select(flat, name):
@@ -78,7 +127,7 @@ def shift(folder, flat, chain, chains, pattern, plain_models, timeout):
     # Each scan_out gets a simulation of its own cone, with every chain's pattern on the inputs. It gives
     # that scan_out exactly as one simulation of all chains would, and the four run side by side.
     folder.mkdir(parents=True, exist_ok=True)
-    cells = shift_cone(flat, [chain["scan_out_bit"]])
+    cells = shift_cone(flat, [chain["scan_out_bit"]], chain["driving"])
     chain["cells"] = len(cells)
     renamed = set() if plain_models else write_q_delay(folder / "q_delay.v", {cell["type"] for cell in cells})
     write_netlist(folder / "shift_netlist.v", flat, cells, renamed)
@@ -150,6 +199,8 @@ def judge(chain, pattern, output):
             chain["latency"] = delay
             break
     problems = []
+    if chain["order"]:
+        problems.append(f"chain list and netlist differ: {chain['order']}")
     if chain["latency"] != length:
         found = "never" if chain["latency"] is None else f"after {chain['latency']} cycles"
         problems.append(f"scan_out gave the pattern back {found}, not after {length}")
@@ -182,17 +233,17 @@ def main():
         args.out.mkdir(parents=True, exist_ok=True)
         design = read_design(args.netlist, args.top, args.out)
 
-        chains = []
-        for path in args.chain:
-            length, latches, scan_in, scan_out = chain_length(design, args.top, path, blocks)
-            chains.append({"list": path, "length": length, "latches": latches, "scan_in": scan_in, "scan_out": scan_out})
+        chains = [chain_length(design, args.top, path, blocks) for path in args.chain]
 
         flat = flatten(design, args.top)
         models = kit_models(design)
+        driving = drivers(flat)
         for chain in chains:
-            chain["scan_in"], _ = select(flat, chain["scan_in"])
+            chain["scan_in"], chain["scan_in_bit"] = select(flat, chain["scan_in"])
             chain["scan_out"], chain["scan_out_bit"] = select(flat, chain["scan_out"])
             chain["models"] = models
+            chain["driving"] = driving
+            chain["order"] = compare(chain, *trace(driving, chain))
 
         cycles = 2 * max(chain["length"] for chain in chains) + 64
         generator = random.Random(args.seed)
@@ -213,14 +264,14 @@ def main():
     print(f"scan shift: {cycles} cycles at {1000 / SHIFT_PERIOD:.0f} MHz, {model_note}, seed {args.seed}, "
           f"{time.time() - start:.0f} s")
     print(f"{'chain':<6} {'ports':<28} {'cone':>6} {'length':>7} {'latches':>8} {'cycles':>7} {'compared':>9} "
-          f"{'mismatches':>11} {'X/Z':>5}  result")
+          f"{'mismatches':>11} {'X/Z':>5} {'order':>7}  result")
     failed = 0
     for index, chain in enumerate(chains):
         ports = f"{chain['scan_in']} -> {chain['scan_out']}"
         latency = "-" if chain["latency"] is None else chain["latency"]
         result = "FAIL" if chain["problems"] else "PASS"
         print(f"{index:<6} {ports:<28} {chain['cells']:>6} {chain['length']:>7} {chain['latches']:>8} {latency:>7} {chain['compared']:>9} "
-              f"{chain['mismatches']:>11} {chain['unknown']:>5}  {result}")
+              f"{chain['mismatches']:>11} {chain['unknown']:>5} {'differs' if chain['order'] else 'same':>7}  {result}")
     for index, chain in enumerate(chains):
         for problem in chain["problems"]:
             print(f"scan shift: FAIL chain {index} ({chain['list']}): {problem}")
