@@ -9,7 +9,6 @@ CELL_MODELS = [KIT / "sg13g2_stdcell/verilog/sg13g2_udp.v", KIT / "sg13g2_stdcel
 IO_MODELS = [KIT / "sg13g2_io/verilog/sg13g2_io.v"]
 SRAM_MODELS = KIT / "sg13g2_sram/verilog"
 CELL_LIBERTY = KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-IO_LIBERTY = KIT / "sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"
 SRAM_LIBERTY = KIT / "sg13g2_sram/lib"
 
 FLOP = re.compile(r"sg13g2_s?df\w*_\d+$")
@@ -37,14 +36,14 @@ def run(command, log, timeout, cwd=None):
 
 def read_design(netlists, top, folder):
     # netlists in yosys's JSON form, the kit's cells and macros as black boxes
-    for path in [CELL_LIBERTY, IO_LIBERTY, *CELL_MODELS, *IO_MODELS]:
+    for path in [CELL_LIBERTY, *CELL_MODELS, *IO_MODELS]:
         if not path.exists():
             raise CheckError(f"kit file {path} not found")
     macros = set()
     for netlist in netlists:
         if not Path(netlist).exists():
             raise CheckError(f"netlist {netlist} not found")
-        macros |= set(re.findall(r"\bRM_IHPSG13_\w+", Path(netlist).read_text(errors="replace")))
+        macros |= set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", Path(netlist).read_text(errors="replace"), re.M))
     macro_liberty = []
     for macro in sorted(macros):
         path = SRAM_LIBERTY / f"{macro}_typ_1p20V_25C.lib"
@@ -52,12 +51,14 @@ def read_design(netlists, top, folder):
             raise CheckError(f"no Liberty view for macro {macro} at {path}")
         macro_liberty.append(path)
 
-    # fill and decap cells have no pins that matter here
-    script = [f"read_liberty -lib {path}" for path in [CELL_LIBERTY, IO_LIBERTY, *macro_liberty]]
+    # The pads' Liberty leaves out the corner and filler cells, which their model has. Fill, decap
+    # and bond pad cells have no function and no model, and go before the netlists are checked.
+    script = [f"read_liberty -lib {path}" for path in [CELL_LIBERTY, *macro_liberty]]
+    script += [f"read_verilog -lib {path}" for path in IO_MODELS]
     script += [f"read_verilog {Path(netlist).resolve()}" for netlist in netlists]
     script += [
+        "delete t:sg13g2_fill_* t:sg13g2_decap_* t:bondpad_*",
         f"hierarchy -check -top {top}",
-        "delete t:sg13g2_fill_* t:sg13g2_decap_*",
         "write_json design.json",
     ]
     folder.mkdir(parents=True, exist_ok=True)
