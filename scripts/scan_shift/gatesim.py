@@ -247,7 +247,9 @@ def write_netlist(path, flat, cells, renamed=frozenset()):
         cell_type = cell["type"] + "_q_delay" if cell["type"] in renamed else cell["type"]
         connections = []
         for pin, (_, bits) in cell["pins"].items():
-            if len(bits) == 1:
+            if not bits:
+                connections.append(f".{pin}()")
+            elif len(bits) == 1:
                 connections.append(f".{pin}({verilog_bit(bits[0])})")
             else:
                 connections.append(f".{pin}({{{', '.join(verilog_bit(bit) for bit in reversed(bits))}}})")

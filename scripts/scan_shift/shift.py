@@ -89,7 +89,12 @@ def trace(driving, chain):
             pin = "c2p"
         else:
             return members[::-1], f"the chain passes {cell['name']}, a {cell['type']}, ahead of {ahead}"
-        bit = cell["pins"][pin][1][0]
+        bits = cell["pins"].get(pin, (None, []))[1]
+        if not bits:
+            return members[::-1], f"{cell['name']}.{pin} is open"
+        bit = bits[0]
+        if isinstance(bit, str):
+            return members[::-1], f"{cell['name']}.{pin} is tied to {bit}"
         steps += 1
         if steps > len(driving):
             return members[::-1], "the chain runs in a loop"
@@ -99,7 +104,7 @@ def trace(driving, chain):
 def compare(chain, traced, problem):
     listed = chain["members"]
     if problem:
-        return f"netlist traced for {len(traced)} instances, then {problem}"
+        return f"{len(traced)} instances traced back from scan_out, then {problem}"
     for position, (want, got) in enumerate(zip(listed, traced)):
         if want != got:
             return f"position {position + 1} holds {got} in the netlist and {want} in the list"
@@ -201,9 +206,10 @@ def judge(chain, pattern, output):
     problems = []
     if chain["order"]:
         problems.append(f"chain list and netlist differ: {chain['order']}")
-    if chain["latency"] != length:
-        found = "never" if chain["latency"] is None else f"after {chain['latency']} cycles"
-        problems.append(f"scan_out gave the pattern back {found}, not after {length}")
+    if chain["latency"] is None:
+        problems.append(f"scan_out never gave the pattern back whole, which the list expects after {length} cycles")
+    elif chain["latency"] != length:
+        problems.append(f"scan_out gave the pattern back after {chain['latency']} cycles, not after {length}")
     if chain["unknown"]:
         problems.append(f"{chain['unknown']} X or Z on scan_out after the flush")
     if chain["mismatches"]:
