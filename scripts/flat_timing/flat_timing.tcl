@@ -70,14 +70,14 @@ foreach liberty [dict get $extra_liberty $corner] {
 # A connection to a port that the partition's netlist lacks is dropped with only a warning, so
 # every warning but a black box, which the next step judges, stops the session.
 sta::redirect_string_begin
-set failed [catch {
+set broken [catch {
     read_verilog $partition_netlist
     read_verilog $top_netlist
     link_design $design
 } message]
 set text [sta::redirect_string_end]
 puts -nonewline $text
-if {$failed} {
+if {$broken} {
     stop $message
 }
 set warnings [lsearch -all -inline -regexp [split $text \n] {^(Warning|Error)}]
@@ -218,30 +218,33 @@ if {"timing" in $reports} {
             if {![llength $paths]} {
                 stop "no timed register path $way $instance"
             }
-            set path [lindex $paths 0]
-            set slack [sta::time_sta_ui [$path slack]]
+
+            # each path group gives its own worst, so the groups are merged by slack
+            set ranked [lsort -real -index 0 [lmap path $paths {list [sta::time_sta_ui [$path slack]] $path}]]
+            set ranked [lrange $ranked 0 [expr {$crossing_path_count - 1}]]
+            lassign [lindex $ranked 0] slack path
             judge timing [expr {$slack >= 0.0}] \
                 [format "%s %-8s %s %s slack %7.3f from %s to %s" $label $way $instance $check_name $slack \
                     [get_full_name [get_property $path startpoint]] [get_full_name [$path pin]]] \
                 [format "%s slack %s %s %.3f ns" $check_name $way $instance $slack]
 
-            puts $stream "$check_name paths $way $instance, [llength $paths] worst endpoints"
-            foreach path $paths {
-                puts $stream [format "%8.3f %s %s" [sta::time_sta_ui [$path slack]] \
-                    [get_full_name [get_property $path startpoint]] [get_full_name [$path pin]]]
+            puts $stream "$check_name paths $way $instance, [llength $ranked] worst endpoints"
+            foreach item $ranked {
+                lassign $item slack other
+                puts $stream [format "%8.3f %s %s" $slack [get_full_name [get_property $other startpoint]] [get_full_name [$other pin]]]
             }
             puts $stream ""
             flush $stream
             sta::redirect_file_append_begin $crossing
-            sta::report_path_end [lindex $paths 0]
+            sta::report_path_end $path
             sta::redirect_file_end
         }
     }
     close $stream
 
-    set paths $build/timing.$mode.$corner.paths
-    report_checks -path_delay $check -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -format end > $paths
-    report_checks -path_delay $check -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 3 >> $paths
+    set worst_paths $build/timing.$mode.$corner.paths
+    report_checks -path_delay $check -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -format end > $worst_paths
+    report_checks -path_delay $check -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 3 >> $worst_paths
 }
 
 # clock insertion from the pin to every register and SRAM clock pin of both levels, each the mean
@@ -279,7 +282,8 @@ if {"clocks" in $reports && $mode eq "func"} {
             [format "%s %-10s insertion %6.3f at %s, limit %.3f" $label $clock $latest $pin $limit] \
             [format "%s insertion above %.3f ns (%.3f)" $clock $limit $latest]
 
-        # SRAMs take their clock ahead of the registers on purpose, so the skew is taken over the registers.
+        # An SRAM's clock arrival is judged by its own setup and hold checks, so the skew is taken over
+        # the registers.
         if {[dict exists $clock_skew_limits $clock]} {
             set limit [dict get $clock_skew_limits $clock]
             set registers [lsort -real -index 0 $registers]

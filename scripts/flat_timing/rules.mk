@@ -10,6 +10,7 @@ ifeq ($(FLAT_TOP_STAGE),6_final)
 FLAT_TOP_NETLIST ?= build/frb_top/6_final.v
 FLAT_TOP_SPEF ?= build/frb_top/6_final.spef
 else
+FLAT_TOP_ODB ?= build/frb_top/$(FLAT_TOP_STAGE).odb
 FLAT_TOP_NETLIST ?= $(FLAT_BUILD)/frb_top.v
 FLAT_TOP_SPEF ?= $(FLAT_BUILD)/frb_top.spef
 endif
@@ -43,7 +44,7 @@ clock-trees: flat-views
 flat-views:
 ifneq ($(FLAT_TOP_STAGE),6_final)
 	@mkdir -p $(FLAT_BUILD)/logs
-	LEVEL=frb_top LEVEL_DIR=flow/top BUILD=$(FLAT_BUILD) CORNER=slow TOP_ODB=build/frb_top/$(FLAT_TOP_STAGE).odb \
+	LEVEL=frb_top LEVEL_DIR=flow/top BUILD=$(FLAT_BUILD) CORNER=slow TOP_ODB=$(FLAT_TOP_ODB) \
 	    $(OPENROAD) scripts/flat_timing/top_views.tcl > $(FLAT_BUILD)/logs/top_views.log 2>&1 \
 	    || { tail -20 $(FLAT_BUILD)/logs/top_views.log; exit 1; }
 endif
