@@ -27,7 +27,7 @@ define flat_sessions
 	@failed=0; for session in $(1); do \
 	    rm -f $(FLAT_BUILD)/$(2).$$session.summary; \
 	    env $(call flat_env,$${session%.*},$${session#*.},$(2)) $(flat_sta) > $(FLAT_BUILD)/logs/$(2).$$session.log 2>&1 || failed=1; \
-	    cat $(FLAT_BUILD)/$(2).$$session.summary 2>/dev/null || tail -5 $(FLAT_BUILD)/logs/$(2).$$session.log; \
+	    cat $(FLAT_BUILD)/$(2).$$session.summary 2>/dev/null || tail -5 $(FLAT_BUILD)/logs/$(2).$$session.log | grep -v '^flat_timing:'; \
 	    grep -h '^flat_timing:' $(FLAT_BUILD)/logs/$(2).$$session.log; \
 	done; exit $$failed
 endef
