@@ -1,6 +1,8 @@
 source flow/lib/common.tcl
 
-load_stage $build/5_route.odb
+# the closing round's database, where the level runs one
+set routed_stage [expr {[info exists eco_stage] && $eco_stage ? "5_3_eco" : "5_route"}]
+load_stage $build/$routed_stage.odb
 global_connect
 check_supplies
 check_placement -verbose

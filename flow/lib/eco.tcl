@@ -1,0 +1,124 @@
+source flow/lib/common.tcl
+
+# parasitics of the routed layout by the kit's extraction rules
+# Extraction reorders every routed wire, and the detailed router then stops on them as
+# non-orthogonal (DRT-1010), so the routed layout is extracted in a session of its own.
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+    read_db $build/5_route.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_rcx_rules
+    write_spef $build/5_route.spef
+    puts "saved $build/5_route.spef"
+    exit
+}
+
+load_stage $build/5_route.odb
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+apply_dont_use
+free_test_inputs
+foreach corner $corners {
+    read_spef -corner $corner $build/5_route.spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4
+
+# cells as routed
+set block [ord::get_db_block]
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# loads and hold on the extracted parasitics
+# repair_design checks each load as extracted but buffers by its own estimate of the net, and
+# sign-off's slow corner reads wire capacitance 12% above the kit's extraction. Only a margin on
+# the limit makes it act on a routed net that the estimate puts just under the limit.
+# It also sizes a new buffer for a net without wires, and a buf_1 left to drive the routed rest
+# of an SRAM output cost the read path 0.2 ns, so the weak buffers sit this repair out.
+set_dont_use [get_lib_cells $eco_weak_buffers]
+repair_design -cap_margin $eco_cap_margin
+unset_dont_use [get_lib_cells $eco_weak_buffers]
+repair_timing -hold -hold_margin $eco_hold_margin
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {![dict exists $routed $name] || [lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+set masters {}
+foreach inst $changed {
+    dict incr masters [[$inst getMaster] getName]
+}
+puts "eco: [llength $changed] cells new or resized, $masters"
+
+# legalize with every other cell held in place
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# nets of the new, resized and moved cells are routed again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build/5_3_eco.congestion.rpt
+detailed_route -output_drc $build/5_3_eco.drc.rpt -verbose 1
+filler_placement $kit_fillers
+global_connect
+
+# antennas on the new routes
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas $kit_diode -iterations 1
+    filler_placement $kit_fillers
+    global_connect
+    detailed_route -output_drc $build/5_3_eco.drc.rpt -verbose 1
+}
+check_supplies
+check_placement -verbose
+
+# markers left by the router
+set markers 0
+if {[file exists $build/5_3_eco.drc.rpt]} {
+    set stream [open $build/5_3_eco.drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+}
+set stream [open $build/5_3_eco.drc_count w]
+puts $stream [format "%-24s %10d" "router markers" $markers]
+close $stream
+
+check_antennas -report_file $build/5_3_eco.antenna.rpt
+save_stage 5_3_eco
