@@ -71,5 +71,11 @@ set hold_margin 0.05
 set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 set repair_at_global_route 1
 
+# closing round on the routed layout's parasitics
+set eco_stage 1
+set eco_cap_margin 15
+set eco_hold_margin 0.08
+set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+
 # timing
 set timing_excluded_ports {}
