@@ -61,8 +61,9 @@ set_multicycle_path -hold -1 -from [get_clocks mclk] -to $link
 
 # scan outputs
 set_load 10.0 [get_ports {scan_out*}]
-# In function scan_out shows each chain's last flop and nothing samples it, so it is only bounded to one core period.
-set_max_delay 8.695 -to [get_ports {scan_out*}]
+# In function scan_out shows each chain's last flop and nothing samples it, so it is only bounded to one core
+# period from the launching flop's clock pin.
+set_max_delay 8.695 -ignore_clock_latency -to [get_ports {scan_out*}]
 
 # chip reset
 # rst_n asserts asynchronously and every domain releases it through its own synchronizer, so the pin is only bounded.

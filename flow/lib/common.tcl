@@ -98,8 +98,13 @@ proc load_stage {odb {mode func}} {
 # repair in the functional session too. Timing reports and views read the SDC as written.
 proc free_test_inputs {} {
     global repair_free_inputs
-    if {[info exists repair_free_inputs] && [llength $repair_free_inputs]} {
-        unset_case_analysis [get_ports $repair_free_inputs]
+    if {![info exists repair_free_inputs]} return
+    foreach name $repair_free_inputs {
+        if {[string first / $name] >= 0} {
+            unset_case_analysis [get_pins $name]
+        } else {
+            unset_case_analysis [get_ports $name]
+        }
     }
 }
 

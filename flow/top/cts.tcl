@@ -87,10 +87,11 @@ set_propagated_clock [all_clocks]
 # strip trunks
 # Each trunk runs from core_clk's pad up the spine to the channel between the partitions, through
 # the channel and along the strip to its root, with a buffer at every trunk step.
+# The first buffer stands at the start, so that core_clk's pad drives short wires only.
 proc trunk {name net points} {
     global clock_root_buffer clock_trunk_step
     set stage 0
-    set travelled 0.0
+    set travelled $clock_trunk_step
     lassign [lindex $points 0] x y
     foreach point [lrange $points 1 end] {
         lassign $point next_x next_y
@@ -99,7 +100,7 @@ proc trunk {name net points} {
         while {$length - $done + $travelled >= $clock_trunk_step} {
             set done [expr {$done + $clock_trunk_step - $travelled}]
             set travelled 0.0
-            set fraction [expr {$done / $length}]
+            set fraction [expr {$length > 0 ? $done / $length : 0.0}]
             set net [drive_loads $clock_root_buffer ${name}_$stage $net {} \
                 [expr {$x + $fraction * ($next_x - $x)}] [expr {$y + $fraction * ($next_y - $y)}]]
             incr stage
@@ -290,49 +291,79 @@ while 1 {
 
 # shift clock taps
 # In shift every fclk and mclk leaf must arrive with the core_clk leaves. Each clock mux's shift
-# input therefore hangs from the core_clk tree buffer nearest to it among those early enough by
-# the mux and its own tree, both as measured in function, or from the root where none is, and
-# delay buffers make up the rest.
-set core_mean $mean
-set taps {}
-lassign [[[lindex $tree_root 0] getInst] getLocation] x y
-lappend taps [list $core_root [rise_arrival [[$core_root getFirstOutput] getName] core_clk $slow] $x $y]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni [concat $clock_buffers $clock_balance_buffer]} continue
-    set time [rise_arrival [$inst getName]/X core_clk $slow]
-    if {$time ne ""} {
-        lappend taps [list [[$inst findITerm X] getNet] $time {*}[$inst getLocation]]
-    }
-}
-foreach {mux clock} $clock_muxes pin $shift_pins {
+# input hangs from core_clk's root through a buffered trunk of its own, up the spine, through the
+# channel between the partitions where the mux lies in a strip, and on to the mux. Where a tap is
+# still late, every core_clk head takes a delay buffer, top and partitions alike, and the early
+# taps then take delay buffers until their leaves meet the core_clk leaves.
+lassign [$root_driver getLocation] root_x root_y
+set root_x [um $root_x]
+set root_y [um $root_y]
+foreach {mux clock} $clock_muxes {
+    set name [lindex [split $mux .] 0]
     set output [rise_arrival $mux/X $clock $slow]
     set mux_delay [expr {$output - [rise_arrival $mux/A0 $clock $slow]}]
     lassign [spread [lmap sink [clock_sinks $clock] {rise_arrival $sink $clock $slow}]] - - clock_mean -
-    set target [expr {$core_mean - ($clock_mean - $output) - $mux_delay}]
-    lassign [[$pin getInst] getLocation] x y
-    set best {}
-    foreach tap [lsort -real -index 1 $taps] {
-        lassign $tap net time tx ty
-        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-        if {$best eq "" || ($time <= $target - $shift_tap_allowance && $distance < [lindex $best 0])} {
-            set best [list $distance $net $tx $ty]
-        }
-    }
-    lassign $best - tap tx ty
+    set offset($name) [expr {$clock_mean - $output + $mux_delay}]
+}
+foreach {mux clock} $clock_muxes pin $shift_pins {
     set name [lindex [split $mux .] 0]
-    drive_loads $clock_root_buffer ${name}_shift_tap $tap [list $pin] \
-        [ord::dbu_to_microns $tx] [ord::dbu_to_microns $ty]
-    set first [[$block findInst ${name}_shift_tap] findITerm A]
+    lassign [$pin getAvgXY] - x y
+    set x [um $x]
+    set y [um $y]
+    if {$x > $strip_edge(west) && $x < $strip_edge(east)} {
+        set points [list [list $root_x $root_y] [list $root_x $y] [list $x $y]]
+    } else {
+        set points [list [list $root_x $root_y] [list $root_x $channel_y] [list $x $channel_y] [list $x $y]]
+    }
+    $pin connect [trunk ${name}_shift_trunk $core_root $points]
+    set first [$block findInst ${name}_shift_trunk_0]
+    set tap_head($name) [expr {$first eq "NULL" ? $pin : [$first findITerm A]}]
+    set tap_pin($name) $pin
+}
+estimate_parasitics -placement
+
+proc core_mean {} {
+    global top_sinks slow
+    lassign [spread [lmap pin $top_sinks {rise_arrival $pin core_clk $slow}]] - - mean -
+    return $mean
+}
+set delay_stage 0
+while {$delay_stage < $clock_balance_limit} {
+    set core_mean [core_mean]
+    set late [tcl::mathfunc::max {*}[lmap name [array names tap_pin] {
+        expr {[rise_arrival [$tap_pin($name) getName] core_clk $slow] - ($core_mean - $offset($name))}
+    }]]
+    puts [format "core_clk leaves %.3f ns, latest shift tap %.3f ns late" $core_mean $late]
+    if {$late <= $clock_balance_step / 2} break
+    # one stage a step, several at once while far from the goal
+    for {set stages [expr {max(1, int($late / $clock_balance_step))}]} {$stages > 0} {incr stages -1} {
+        set next {}
+        foreach pin [concat $tree_root [list $trunk_root]] {
+            lassign [[$pin getInst] getLocation] x y
+            set cell core_clk_shift_delay_${delay_stage}_[llength $next]
+            drive_loads $clock_balance_buffer $cell [$pin getNet] [list $pin] [um $x] [um $y]
+            lappend next [[$block findInst $cell] findITerm A]
+        }
+        set tree_root [lrange $next 0 end-1]
+        set trunk_root [lindex $next end]
+        incr delay_stage
+    }
     estimate_parasitics -placement
+}
+set core_mean [core_mean]
+foreach name [lsort [array names tap_pin]] {
+    set target [expr {$core_mean - $offset($name)}]
+    set tap_input $tap_head($name)
+    lassign [[$tap_input getInst] getLocation] x y
     set delay_stage 0
-    while {[rise_arrival [$pin getName] core_clk $slow] < $target - $clock_balance_step / 2 && $delay_stage < $clock_balance_limit} {
-        drive_loads $clock_balance_buffer ${name}_shift_delay_$delay_stage [$first getNet] [list $first] \
-            [ord::dbu_to_microns $tx] [ord::dbu_to_microns $ty]
+    while {[rise_arrival [$tap_pin($name) getName] core_clk $slow] < $target - $clock_balance_step / 2 && $delay_stage < $clock_balance_limit} {
+        drive_loads $clock_balance_buffer ${name}_shift_delay_$delay_stage [$tap_input getNet] [list $tap_input] [um $x] [um $y]
+        set tap_input [[$block findInst ${name}_shift_delay_$delay_stage] findITerm A]
         estimate_parasitics -placement
         incr delay_stage
     }
-    puts [format "%s shift input at %.3f ns from %s, %.3f ns wanted for the core_clk leaves' %.3f ns" $mux \
-        [rise_arrival [$pin getName] core_clk $slow] [$tap getName] $target $core_mean]
+    puts [format "%s shift input at %.3f ns, %.3f ns wanted for the core_clk leaves' %.3f ns" $name \
+        [rise_arrival [$tap_pin($name) getName] core_clk $slow] $target $core_mean]
 }
 detailed_placement
 
@@ -341,6 +372,7 @@ detailed_placement
 # window reports, so repair leaves them alone.
 set ::clock_tree_built 1
 read_constraints func
+free_test_inputs
 estimate_parasitics -placement
 set link_cells [concat [lmap iterm $link_pins {[$iterm getInst] getName}] \
     [lmap port [get_ports $timing_excluded_ports] {
@@ -352,13 +384,6 @@ repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
-# hold in shift
-# With test_mode left free core_clk also reaches the fclk and mclk trees through the clock muxes,
-# as in shift, so a second hold repair covers the crossings that become single-clock paths there.
-unset_case_analysis [get_ports $shift_select]
-unset_case_analysis [get_pins $shift_select_pin]
-repair_timing -hold -hold_margin $hold_margin
-read_constraints func
 detailed_placement
 optimize_mirroring
 check_placement -verbose

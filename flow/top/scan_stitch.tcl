@@ -144,7 +144,6 @@ set scan_en_net [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 set latch_master [$db findMaster $kit_lockup_latch]
 set tie_master [$db findMaster [lindex $kit_tie_high 0]]
 set core_tree [[[[$block findInst u_pad_core_clk] findITerm p2c] getNet] getName]
-set report [open $build/3_place.scan w]
 set latches 0
 
 foreach {chain partition} $chain_partitions {
@@ -181,7 +180,8 @@ foreach {chain partition} $chain_partitions {
     set previous_tree ""
     set previous_location $here
     set length 0
-    puts $report "chain $chain scan_in\[$chain\]"
+    set chain_list [open $build/3_place.chain_$chain.scan w]
+    puts $chain_list "scan_in\[$chain\]"
     foreach tree $tree_order {
         foreach unit [walk [dict get $trees $tree] $here] {
             if {$previous_tree ne "" && $previous_tree ne $tree} {
@@ -196,7 +196,7 @@ foreach {chain partition} $chain_partitions {
                 [$latch findITerm Q] connect $out
                 place_near $latch $previous_location
                 place_near $tie $previous_location
-                puts $report "lockup [$latch getName] $previous_tree"
+                puts $chain_list [$latch getName]
                 set previous $out
                 incr latches
             }
@@ -209,7 +209,7 @@ foreach {chain partition} $chain_partitions {
                     set previous [new_net [$inst getName]_scan]
                     $q connect $previous
                 }
-                puts $report [$inst getName]
+                puts $chain_list [$inst getName]
                 incr length
             }
             set previous_tree $tree
@@ -218,9 +218,9 @@ foreach {chain partition} $chain_partitions {
         }
     }
     $entry connect $previous
-    puts $report "partition $partition"
-    puts $report "scan_out\[$chain\]"
+    puts $chain_list $partition
+    puts $chain_list "scan_out\[$chain\]"
+    close $chain_list
     puts "scan: chain $chain, $length top flops on [llength $tree_order] trees before $partition"
 }
-close $report
 puts "scan: $latches lock-up latches"

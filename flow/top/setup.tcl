@@ -75,6 +75,9 @@ set place_density 0.55
 set place_padding 1
 set port_buffers 0
 set scan_chains 1
+# scan_en is held at 0 in function, which repair would take for a constant, so its case is lifted
+# on the port and on the pad's core side while the repairs run
+set repair_free_inputs {scan_en u_pad_scan_en/p2c}
 set repair_setup 0
 
 # clock tree
@@ -99,7 +102,7 @@ set repair_at_global_route 1
 set extra_gds [list $io_views/gds/sg13g2_io.gds $::env(FLOW_HOME)/platforms/ihp-sg13g2/gds/$bondpad.gds \
     build/frb_partition/6_final.gds]
 
-# clock muxes, each with the clock it passes in function, and the least delay allowed for a shift tap's buffer and wire
+# clock muxes, each with the clock it passes in function
 set clock_muxes {
     u_fclk_a_mux.u_cell fclk_a
     u_fclk_b_mux.u_cell fclk_b
@@ -107,9 +110,6 @@ set clock_muxes {
     u_fclk_d_mux.u_cell fclk_d
     u_mclk_mux.u_cell mclk
 }
-set shift_tap_allowance 0.3
-set shift_select test_mode
-set shift_select_pin u_pad_test_mode/p2c
 
 # capture link launch cells and their leaf level on the mclk root
 set link_launch_cells [list u_cap_clock.u_cell u_capture_link.cap_valid]
