@@ -315,10 +315,46 @@ Die and pad ring
      - 355
      -
 
-The die is the core plus 710 um. A core of 2690 um on a side gives a die of
-3400 um. Each side then has 3400 - 2 x 140 - 2 x 180 = 2760 um between the corner
-cells, which is 34 I/O sites of 80 um and 40 um of filler. The north side uses
-31 sites and the west and east sides 28 each, so the die is set by the core.
+The die is the core plus twice the ring, 355.32 um once it is rounded to the row
+grid. The core of 2630.88 um gives a die of 3341.52 um, and each side then has
+3341.52 - 2 x 140 - 2 x 180 = 2701.52 um between the corner cells, which is 33 I/O
+sites of 80 um and 61.52 um of filler. The north side uses 31 sites and the west
+and east sides 28 each, so the die is set by the core.
+
+Die outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen RTL gives a partition outline of 732.48 x 1084.86 um at 52%
+utilization, and the top's floorplan script builds the die from it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Width (um)
+     - Height (um)
+   * - strips, partitions and spine: 2 x 330 + 2 x 732.48 + 490
+     - 2614.96
+     -
+   * - partitions, channel and link band: 2 x 1084.86 + 25 + 45
+     -
+     - 2239.72
+   * - square core, the larger side rounded up to 30.24 um
+     - 2630.88
+     - 2630.88
+   * - ring on each side, 70 + 70 + 180 + 35 = 355 um on the 0.48 um site and 3.78 um row grids
+     - 355.20
+     - 355.32
+   * - die, core plus twice the larger ring
+     - 3341.52
+     - 3341.52
+
+30.24 um is the least common multiple of the site width and the row height, so
+the core holds whole sites and rows. The width of the columns sets the core, and
+391 um of its height lie between the north partitions and the link band, open to
+the strips' and the spine's logic. The die
+is 3341.52 x 3341.52 um, 11.17 mm2, and this is the outline proposed as the goal
+on die area.
 
 Core arrangement
 ~~~~~~~~~~~~~~~~
@@ -326,7 +362,7 @@ Core arrangement
 From west to east the core holds a receiver strip, the column of partitions A over
 B, the central spine, the column of C over D, and a receiver strip. A band along
 the north edge carries the capture link. Coordinates are from the south-west corner
-of the core.
+of the core, as the floorplan script places them at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -336,51 +372,45 @@ of the core.
      - y (um)
      - Holds
    * - west receiver strip
-     - 0 to 300
-     - 0 to 2690
+     - 0 to 330
+     - 0 to 2630.88
      - receivers A and B, their event FIFOs
    * - partition B
-     - 300 to 1070
-     - 0 to 1310
+     - 330 to 1062.48
+     - 0 to 1084.86
      - ``frb_partition``, R0
    * - partition A
-     - 300 to 1070
-     - 1335 to 2645
+     - 330 to 1062.48
+     - 1110.06 to 2194.92
      - ``frb_partition``, R0
    * - spine
-     - 1070 to 1620
-     - 0 to 2645
+     - 1062.48 to 1568.40
+     - 0 to 2585.88
      - sequencer, decoder, arbiter, record FIFO, span and record registers
    * - partition D
-     - 1620 to 2390
-     - 0 to 1310
+     - 1568.40 to 2300.88
+     - 0 to 1084.86
      - ``frb_partition``, MY
    * - partition C
-     - 1620 to 2390
-     - 1335 to 2645
+     - 1568.40 to 2300.88
+     - 1110.06 to 2194.92
      - ``frb_partition``, MY
    * - east receiver strip
-     - 2390 to 2690
-     - 0 to 2690
+     - 2300.88 to 2630.88
+     - 0 to 2630.88
      - receivers C and D, their event FIFOs
    * - north band
-     - 300 to 2390
-     - 2645 to 2690
+     - 330 to 2300.88
+     - 2585.88 to 2630.88
      - capture link launch flops, ``cap_clk`` cell, ``mclk`` leaf
    * - keep-out
-     - 2440 to 2690
+     - 2380.88 to 2630.88
      - 0 to 250
      - reserved for the process monitor
 
-.. list-table:: Core size
-   :header-rows: 1
-
-   * - Direction
-     - Sum (um)
-   * - width
-     - 300 + 770 + 550 + 770 + 300 = 2690
-   * - height
-     - 1310 + 25 + 1310 + 45 = 2690
+The spine takes the 15.92 um by which the square core exceeds the sum of the
+columns, and the 391 um between the north partitions and the link band hold
+logic of the strips and the spine.
 
 A and B are placed R0 and C and D mirrored (MY), so that every partition has its
 event pins on its outer edge and its span, record, configuration and flow control
@@ -435,10 +465,12 @@ them. Each window entry adds about 330 cells and 7,500 um2 (estimate), which is
 Receiver strips
 ~~~~~~~~~~~~~~~
 
-A strip is 300 um wide. Next to the pads, a 40 um column holds each port's lane
+A strip is 330 um wide. Next to the pads, a 40 um column holds each port's lane
 flops, frame alignment and receiver in the shadow of its own pads. Then comes the
-column of event FIFO SRAMs, 219.77 um when rotated with a 10 um halo on each side,
-and a 20 um channel where their pins face the partition. The west SRAMs are placed
+column of event FIFO SRAMs, 219.7 um wide when rotated, after a 10 um halo, and a
+60 um channel where their pins and the partition's event pins meet. The first
+routed floorplan had 300 um strips and a 30 um channel, and global routing
+overflowed there. The west SRAMs are placed
 R90 and the east ones R270, so that their pins face the partitions. The FIFO write
 and read logic sits above and below each SRAM in its column, and the read side
 ends at the partition's outer edge. On the east side port D's receiver, SRAM and
@@ -447,10 +479,15 @@ pads start above the keep-out.
 Spine
 ~~~~~
 
-The spine takes the 550 um that a square core leaves. Its west 240 um is a column
-for the SRAMs (R90, pins facing east) and the east 310 um a column of logic. From
-north to south it holds the arbiter with the two record FIFO SRAMs, the flow
-program SRAM with the sequencer, and at its south end the ``core_clk`` root, the
+The spine takes the 490 um that a square core leaves and holds logic only. The
+flow program SRAM and the two record FIFO SRAMs lie in a row (R0, pins facing
+south) in the band between the north partitions and the capture link band, the
+flow program at the west end and the record FIFO under the link's pads. The first
+routed floorplan stacked all three SRAMs in a column along the spine's west side,
+10 um from A and B, and a second one stood the flow program in the spine's middle.
+Global routing overflowed along the column in each, since an SRAM leaves no
+vertical layer to cross it. From north to south the spine holds the arbiter, the
+sequencer, and at its south end the ``core_clk`` root, the
 reset synchronizers and the configuration decoder. The span bus, the tester
 horizon and the record buses are registered in the spine and again at each
 partition's inner edge, so every leg of them has a whole cycle.

@@ -37,16 +37,20 @@ place_macro_at $sram(b) $west_x $south_y R90
 place_macro_at $sram(c) $east_x $north_y R270
 place_macro_at $sram(d) $east_x $south_y R270
 
-# spine column, north to south from under the capture link band: record FIFO halves, then the flow
-# program, pins facing the logic column
+# the flow program and the record FIFO halves in a row along the band between the north partitions
+# and the capture link band, pins facing south, the record FIFO under the link's pads
+# The spine is then logic only. A column of these SRAMs in the spine, and the flow program alone in
+# its middle, each walled its logic off from the partitions' inner pins or from itself, and global
+# routing overflowed along them.
 set record_sram RM_IHPSG13_2P_512x32_c2_bm_bist
 set record_high [macro_of $record_sram *record_fifo*high*]
 set record_low [macro_of $record_sram *record_fifo*low*]
 set program [macro_of RM_IHPSG13_1P_512x64_c2_bm_bist *]
 lassign [footprint $record_high] record_length record_depth
 lassign [footprint $program] program_length program_depth
-set column_x [expr {$spine_x0 + $macro_halo}]
-set top [expr {$core_y1 - $link_band - $macro_halo}]
-place_macro_at $record_high $column_x [expr {$top - $record_length}] R90
-place_macro_at $record_low $column_x [expr {$top - 2 * $record_length - 2 * $macro_halo}] R90
-place_macro_at $program $column_x [expr {$top - 2 * $record_length - $program_length - 4 * $macro_halo}] R90
+set row_top [expr {$core_y1 - $link_band - $macro_halo}]
+set program_x [expr {$core_x0 + $macro_halo}]
+set record_x [expr {$program_x + $program_length + 2 * $macro_halo}]
+place_macro_at $program $program_x [expr {$row_top - $program_depth}] R0
+place_macro_at $record_high $record_x [expr {$row_top - $record_depth}] R0
+place_macro_at $record_low [expr {$record_x + $record_length + 2 * $macro_halo}] [expr {$row_top - $record_depth}] R0

@@ -59,5 +59,6 @@ proc link_cells {} {
             lappend cells [$inst getName]
         }
     }
-    return [lsort -unique $cells]
+    # joined, so that the escaped brackets of the odb names reach the timer as bus indices
+    return [join [lsort -unique $cells]]
 }

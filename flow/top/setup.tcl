@@ -48,8 +48,10 @@ set io_width 80.0
 set seal_ring_gap 70.0
 set bondpad_size 70.0
 set core_ring_gap 35.0
-set strip_width 300.0
-set spine_width 550.0
+# The strips leave 60 um between each event FIFO SRAM and its partition's event pins, where 30 um
+# overflowed, and the spine gives up the 60 um that this takes.
+set strip_width 330.0
+set spine_width 490.0
 set partition_channel 25.0
 set link_band 45.0
 set lane_column 40.0

@@ -1,13 +1,13 @@
 # the plan's partition utilization, and the least channel at each partition edge
-# Outer edges face their event FIFO SRAM across the strip's 20 um pin channel and its 10 um halo.
-# A and B face the spine's SRAM column across its halo, C and D its 310 um logic column. B and D
-# sit on the core's south edge, and A and C leave the 45 um link band to the north.
+# Outer edges face their event FIFO SRAM across the strip's 60 um pin channel, and inner edges each
+# other across the spine's 505 um of logic. B and D sit on the core's south edge, and A and C face
+# the row of spine SRAMs 161 um to the north.
 set planned_utilization 0.52
 set channel_plan {
-    u_part_a {west 30.0 east 10.0 south 25.0 north 45.0}
-    u_part_b {west 30.0 east 10.0 south 0.0 north 25.0}
-    u_part_c {west 310.0 east 30.0 south 25.0 north 45.0}
-    u_part_d {west 310.0 east 30.0 south 0.0 north 25.0}
+    u_part_a {west 60.0 east 505.0 south 25.0 north 160.0}
+    u_part_b {west 60.0 east 505.0 south 0.0 north 25.0}
+    u_part_c {west 505.0 east 60.0 south 25.0 north 160.0}
+    u_part_d {west 505.0 east 60.0 south 0.0 north 25.0}
 }
 
 source flow/lib/common.tcl
