@@ -37,6 +37,7 @@ COMMON = flow/lib/common.tcl $(KIT) $(LEVEL_DIR)/setup.tcl $(wildcard $(LEVEL_DI
 FLOORPLAN_HOOKS = flow/lib/scan_replace.tcl $(wildcard $(addprefix $(LEVEL_DIR)/,floorplan.tcl pads.tcl macros.tcl power.tcl pad_straps.tcl))
 PLACE_HOOKS = flow/lib/scan_stitch.tcl $(wildcard $(addprefix $(LEVEL_DIR)/,place.tcl scan_stitch.tcl))
 ROUTE_HOOKS = $(wildcard $(LEVEL_DIR)/pre_route.tcl)
+FINAL_HOOKS = $(wildcard $(LEVEL_DIR)/finish.tcl $(LEVEL_DIR)/finish.py)
 SDC = $(wildcard sdc/$(LEVEL)*.sdc)
 
 # run a stage script, keep its log, show its end when it fails
@@ -136,7 +137,7 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco
 
 # the final database with its DEF, netlist, SPEF and GDS
 FINAL_FILES = $(addprefix $(BUILD)/6_final,.def .v .spef .gds)
-inputs_6_final = $(BUILD)/$(ROUTED_STAGE).odb $(FINAL_SCRIPT) flow/lib/stream.py $(COMMON) $(SDC)
+inputs_6_final = $(BUILD)/$(ROUTED_STAGE).odb $(FINAL_SCRIPT) flow/lib/stream.py $(FINAL_HOOKS) $(COMMON) $(SDC)
 $(BUILD)/6_final.odb: $(STAMPS)/6_final
 	$(call stage,6_final,$(OPENROAD) $(FINAL_SCRIPT))
 $(FINAL_FILES): $(BUILD)/6_final.odb

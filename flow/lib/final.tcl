@@ -32,3 +32,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_rcx_rules
 write_spef $build/6_final.spef
 puts "saved $build/6_final.spef"
+
+# the level's own finishing of the layout stream
+if {[file exists $level_dir/finish.tcl]} {
+    source $level_dir/finish.tcl
+}
