@@ -235,20 +235,23 @@ def measure(name, spec):
     processor.output("fillable", fillable)
     areas = {}
     script = []
+    obstacles = []
     for number in numbers:
         parts = []
-        for purpose in (DRAWING, PIN):
+        for purpose in (DRAWING, PIN, FILL):
             if layout.find_layer(number, purpose) is not None:
-                processor.input(f"drawn{number}_{purpose}", shapes((number, purpose)))
-                parts.append(f"drawn{number}_{purpose}")
+                processor.input(f"shapes{number}_{purpose}", shapes((number, purpose)))
+                parts.append(f"shapes{number}_{purpose}")
+                if purpose == FILL or not spec.get("device"):
+                    obstacles.append(f"shapes{number}_{purpose}")
         areas[number] = Tiles()
         processor.output(f"areas{number}", areas[number])
-        script.append(f"var metal{number} = {' + '.join(parts) or 'open - open'}; "
-                      f"_output(areas{number}, (metal{number} & _tile).area)")
-    if spec.get("device"):
-        script.append("_output(fillable, open & _tile)")
+        script.append(f"_output(areas{number}, (({' + '.join(parts) or 'open - open'}) & _tile).area)")
+    # a block's own fill stays, and the new fill keeps clear of it as of drawn shapes
+    if obstacles:
+        script.append(f"_output(fillable, (open & _tile) - ({' + '.join(obstacles)}).sized({keep}))")
     else:
-        script.append(f"_output(fillable, (open & _tile) - metal{numbers[0]}.sized({keep}))")
+        script.append("_output(fillable, open & _tile)")
     processor.queue("; ".join(script))
     processor.execute(f"{name} fill area")
     return {number: tiles.values for number, tiles in areas.items()}, fillable.values
