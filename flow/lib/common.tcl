@@ -4,6 +4,13 @@ set build $::env(BUILD)
 
 source flow/lib/kit.tcl
 source $level_dir/setup.tcl
+
+# routing defaults a level may change
+foreach {name value} {route_iterations 50 antenna_rounds 3} {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
 if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} {
     source $::env(SETTINGS)
 }

@@ -8,7 +8,7 @@ detailed_route -output_drc $build/5_route.drc.rpt -verbose 1
 # antennas on the detailed routes
 # Long wires can come out of detailed routing over the antenna ratio where global routing was
 # below it. Diodes go in where the fill makes room, and the router then connects them.
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
     remove_fillers
     repair_antennas $kit_diode -iterations 1
     filler_placement $kit_fillers

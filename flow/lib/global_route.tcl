@@ -16,7 +16,7 @@ if {[file exists $level_dir/pre_route.tcl]} {
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $build/5_1_grt.congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations $route_iterations -congestion_report_file $build/5_1_grt.congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_checks -corner slow -path_delay max -format end
 report_checks -corner fast -path_delay min -format end
@@ -34,7 +34,9 @@ if {$repair_at_global_route} {
 }
 
 # antennas
-repair_antennas $kit_diode -iterations 5 -ratio_margin 10
+if {$antenna_rounds > 0} {
+    repair_antennas $kit_diode -iterations 5 -ratio_margin 10
+}
 check_antennas -report_file $build/5_1_grt.antenna.rpt
 estimate_parasitics -global_routing
 report_checks -corner slow -path_delay max -format end

@@ -98,7 +98,16 @@ set hold_margin 0.05
 # Metal2 carries the cells' pin access and keeps most of its tracks in reserve. The top's long
 # wires run on Metal4 and Metal5.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set repair_at_global_route 1
+# Repair on the global routes' parasitics put three buffers in and then spent over 20 minutes in
+# the incremental reroute of a chip that routes with residual overflow, so the top's timing is
+# repaired after the tree and closed on the routed layout instead.
+set repair_at_global_route 0
+# Each incremental reroute (after repairs and at every antenna round) runs the maze router again
+# over the residual overflow and took over 20 minutes. Ten rounds of congestion repair leave it
+# to the detailed router, and antenna diodes beyond those at the partitions' edges wait for the
+# sign-off's antenna check.
+set route_iterations 10
+set antenna_rounds 0
 
 # layouts beyond the kit's cells and SRAMs
 set extra_gds [list $io_views/gds/sg13g2_io.gds $::env(FLOW_HOME)/platforms/ihp-sg13g2/gds/$bondpad.gds \
