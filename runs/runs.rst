@@ -209,6 +209,32 @@ its two SRAMs over its core.
      - 15,711
      - 52.0%
      - :doc:`005-partition-back-end`
+   * - 15
+     - 26eb6b3
+     - partition
+     - closing round, final
+     - +0.044
+     - 0
+     - +0.083
+     - n/a
+     - 0
+     - 294,806
+     - 15,711
+     - 52.0%
+     - :doc:`008-partition-eco`
+   * - 16
+     - 26eb6b3
+     - partition
+     - sign-off
+     - +0.028
+     - 0
+     - +0.076
+     - n/a
+     - 0
+     - 294,806
+     - 15,711
+     - 52.0%
+     - :doc:`008-partition-eco`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.
