@@ -99,7 +99,7 @@ filler_placement $kit_fillers
 global_connect
 
 # antennas on the new routes
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
     remove_fillers
     repair_antennas $kit_diode -iterations 1
     filler_placement $kit_fillers
