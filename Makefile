@@ -211,7 +211,7 @@ TOP_EARLY_INPUT ?= build/frb_top/1_synth.v
 .PHONY: signoff-design signoff-design-partition signoff-design-top signoff-early early-partition early-top
 
 # both levels side by side, each with half the machine for its mutant runs
-SIGNOFF_FUNCTION = lock,design,bench,mutants
+SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 7
 
 signoff-design: signoff-design-partition signoff-design-top
