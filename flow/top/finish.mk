@@ -24,7 +24,9 @@ $(FINISH_TRIAL): flow/top/finish_trial.tcl flow/top/finish.py flow/lib/stream.py
 	@grep "^finish:" $(FINISH_BUILD)/$(FINISH_STAGE)_finished.log
 
 # the kit's density deck, and its main deck with the fill, seal ring and pad rules, on the finished layout
+# The deck runs its whole front or back end unless both are switched off, and then only the tables named.
 FINISH_TABLES = activfiller gatpolyfiller metalnfiller topmetal1filler topmetal2filler sealring pad
+FINISH_TABLES_ONLY = $(foreach part,feol beol offgrid angle pin forbidden,-rd no_$(part)=true)
 finish-density: $(FINISH_TRIAL)
 	klayout -b -r $(KIT_DECKS)/rule_decks/density.drc -rd input=$< -rd topcell=frb_top -rd run_mode=deep \
 	    -rd threads=$(THREADS) -rd report=$(FINISH_REPORTS)/density.lyrdb -rd log=$(FINISH_REPORTS)/density.log \
@@ -33,7 +35,7 @@ finish-density: $(FINISH_TRIAL)
 
 finish-drc: $(FINISH_TRIAL)
 	klayout -b -r $(KIT_DECKS)/ihp-sg13g2.drc -rd input=$< -rd topcell=frb_top -rd run_mode=deep \
-	    -rd threads=$(THREADS) -rd tables="$(FINISH_TABLES)" -rd report=$(FINISH_REPORTS)/main.lyrdb \
+	    -rd threads=$(THREADS) -rd tables="$(FINISH_TABLES)" $(FINISH_TABLES_ONLY) -rd report=$(FINISH_REPORTS)/main.lyrdb \
 	    -rd log=$(FINISH_REPORTS)/main.log > $(FINISH_BUILD)/main.out 2>&1
 	python3 flow/top/markers.py $(FINISH_BUILD)/main.lyrdb $(FINISH_BUILD)/main.out
 

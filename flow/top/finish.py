@@ -135,8 +135,8 @@ if intruders:
     fail(f"{len(intruders)} cells enter the seal ring's gap of {seal_ring_gap} um: {places}")
 print(f"finish: seal ring {reach:.2f} um deep inside a gap of {seal_ring_gap} um")
 
-# fill frame inside the seal ring, clear of its shapes by the kit's seal ring spacing
-frame = pya.Region(inner.enlarged(-round(5.0 / dbu), -round(5.0 / dbu)))
+# fill frame inside the seal ring and its chamfered corners, clear of its shapes by the kit's seal ring spacing
+frame = seal_metal.holes().sized(-round(5.0 / dbu))
 
 # cell outlines: solid cells keep out every layer, other cells the device layers, blocks are entered
 device_layers = [index for index in (layout.find_layer(*pair) for pair in DEVICE_LAYERS) if index is not None]
