@@ -155,7 +155,7 @@ $(foreach stage,4_cts 5_1_grt 5_route 6_final,$(eval $(call stage_timing,$(stage
 
 # abstract and timing views for the level above, from the latest stage
 LATEST_STAGE_frb_partition = 6_final
-LATEST_STAGE_frb_top = 3_place
+LATEST_STAGE_frb_top = 6_final
 LATEST_STAGE = $(LATEST_STAGE_$(LEVEL))
 VIEW_STAGE ?= $(LATEST_STAGE)
 VIEWS = $(BUILD)/views
@@ -187,12 +187,16 @@ inputs_picture = $(BUILD)/$(LATEST_STAGE).odb flow/lib/picture.tcl flow/lib/pict
 $(BUILD)/$(LATEST_STAGE).png: $(STAMPS)/picture
 	$(call stage,picture,STAGE=$(LATEST_STAGE) $(OPENROAD) flow/lib/picture.tcl)
 
-# the placed pictures in the documents
+# the pictures in the documents, placed and final
 doc-pictures:
 	$(MAKE) LEVEL=frb_partition LATEST_STAGE=3_place picture
+	$(MAKE) LEVEL=frb_partition picture
+	$(MAKE) LEVEL=frb_top LATEST_STAGE=3_place picture
 	$(MAKE) LEVEL=frb_top picture
 	cp build/frb_partition/3_place.png doc/images/frb_partition_placed.png
+	cp build/frb_partition/6_final.png doc/images/frb_partition_final.png
 	cp build/frb_top/3_place.png doc/images/frb_top_placed.png
+	cp build/frb_top/6_final.png doc/images/frb_top_final.png
 
 # floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
