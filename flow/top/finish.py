@@ -25,21 +25,20 @@ threads = int(argument("threads", 4))
 seal_ring_gap = float(argument("seal_ring_gap", 70.0))
 report_file = globals().get("report")
 
-# fill kinds: passes of shapes, each centred in its pitch, and the clearance to drawn shapes
-# Device fill keeps clear of every cell outline, by more than the largest of the kit's device fill spacings.
-# Its poly covers the diffusion with the kit's end cap, which takes the poly density past its floor
-# where the free area would hold too little of both side by side. Metal1 is two rows of fill to a
-# placement row, which fits it between the rails of filler cells. A second pass of small squares
-# reaches the gaps between routed wires.
+# fill kinds: clearance to drawn shapes, and passes of shapes centred in their pitch
+# Device fill keeps clear of cell outlines by more than the kit's largest device fill spacing. Its
+# poly covers the diffusion with the kit's end cap, since the free area is too small for both side by
+# side. Metal1 fill is half a placement row high, to fit between the rails of filler cells. A second
+# pass of small squares reaches the gaps between routed wires.
 LAYERS = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
           "TopMetal1": 126, "TopMetal2": 134}
 SMALL = ((1.5, 1.5), (1.0, 1.0))
 FILLS = {
-    "device": dict(keep=2.0, device=True, passes=[((5.44, 5.44), {"Activ": (4.2, 4.2), "GatPoly": (4.6, 4.6)})]),
-    "Metal1": dict(keep=0.42, passes=[((5.0, 2.4), {"Metal1": (4.0, 1.9)}), (SMALL[0], {"Metal1": SMALL[1]})]),
-    **{f"Metal{n}": dict(keep=0.42, passes=[((5.0, 5.0), {f"Metal{n}": (4.0, 4.0)}), (SMALL[0], {f"Metal{n}": SMALL[1]})])
+    "device": dict(clearance=2.0, device=True, passes=[((5.44, 5.44), {"Activ": (4.2, 4.2), "GatPoly": (4.6, 4.6)})]),
+    "Metal1": dict(clearance=0.42, passes=[((5.0, 2.4), {"Metal1": (4.0, 1.9)}), (SMALL[0], {"Metal1": SMALL[1]})]),
+    **{f"Metal{n}": dict(clearance=0.42, passes=[((5.0, 5.0), {f"Metal{n}": (4.0, 4.0)}), (SMALL[0], {f"Metal{n}": SMALL[1]})])
        for n in range(2, 6)},
-    **{f"TopMetal{n}": dict(keep=3.1, passes=[((8.1, 13.1), {f"TopMetal{n}": (5.0, 10.0)})]) for n in (1, 2)},
+    **{f"TopMetal{n}": dict(clearance=3.1, passes=[((8.1, 13.1), {f"TopMetal{n}": (5.0, 10.0)})]) for n in (1, 2)},
 }
 
 # the kit's global density limits and those of any 800 um window, in percent
@@ -216,12 +215,12 @@ def tiling(border):
 
 # drawn area per tile and layer, and the area that fill may take
 def measure(name, spec):
-    keep = round(spec["keep"] / dbu)
+    clearance = round(spec["clearance"] / dbu)
     numbers = [LAYERS[layer_name] for layer_name in spec["passes"][0][1]]
     if spec.get("device"):
-        blocked = (solid_outlines + cell_outlines).sized(keep)
+        blocked = (solid_outlines + cell_outlines).sized(clearance)
     else:
-        blocked = solid_outlines.sized(keep)
+        blocked = solid_outlines.sized(clearance)
         for pair in (TRANS, NO_METAL_FILL):
             blocked += region(pair).sized(round(1.0 / dbu))
     for number in numbers:
@@ -229,19 +228,21 @@ def measure(name, spec):
             blocked += region((number, purpose))
     # the processor holds a reference to each input region, which must outlive it
     open_area = frame - blocked
-    processor = tiling(spec["keep"] + 1.0)
+    processor = tiling(spec["clearance"] + 1.0)
     processor.input("open", open_area)
     fillable = Tiles()
     processor.output("fillable", fillable)
     areas = {}
     script = []
     obstacles = []
+    # pins are metal to keep clear of, but the kit's density deck counts only drawing and fill
     for number in numbers:
         parts = []
         for purpose in (DRAWING, PIN, FILL):
             if layout.find_layer(number, purpose) is not None:
                 processor.input(f"shapes{number}_{purpose}", shapes((number, purpose)))
-                parts.append(f"shapes{number}_{purpose}")
+                if purpose != PIN:
+                    parts.append(f"shapes{number}_{purpose}")
                 if purpose == FILL or not spec.get("device"):
                     obstacles.append(f"shapes{number}_{purpose}")
         areas[number] = Tiles()
@@ -249,7 +250,7 @@ def measure(name, spec):
         script.append(f"_output(areas{number}, (({' + '.join(parts) or 'open - open'}) & _tile).area)")
     # a block's own fill stays, and the new fill keeps clear of it as of drawn shapes
     if obstacles:
-        script.append(f"_output(fillable, (open & _tile) - ({' + '.join(obstacles)}).sized({keep}))")
+        script.append(f"_output(fillable, (open & _tile) - ({' + '.join(obstacles)}).sized({clearance}))")
     else:
         script.append("_output(fillable, open & _tile)")
     processor.queue("; ".join(script))
