@@ -132,10 +132,10 @@ reason = "the top bit of a record's kind, 0 for every pins and mask record that 
 
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part_*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan segments are stitched in the layout flow ahead of each partition's chain, and scan_en only switches them in test"
+reason = "the top's scan segments are stitched in the layout flow ahead of each partition's chain, so each partition's scan_in now follows the last flop of its segment; scan_en only switches the chains in test, and with it at 0 no partition reads its scan_in"
 
 [[allow]]
 what = "latch"
