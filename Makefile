@@ -255,7 +255,7 @@ layout-partition:
 	$(MAKE) LEVEL=frb_partition THREADS=$(SIGNOFF_FULL_CORES) final views timing-6_final
 
 layout-top:
-	$(MAKE) LEVEL=frb_top THREADS=$(SIGNOFF_FULL_CORES) final timing-6_final
+	$(MAKE) -k LEVEL=frb_top THREADS=$(SIGNOFF_FULL_CORES) final timing-6_final interface-reports
 
 signoff-partition:
 	$(SIGNOFF) run $(SIGNOFF_PARTITION) -j $(SIGNOFF_FULL_CORES) --out build/signoff-partition
