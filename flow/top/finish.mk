@@ -18,7 +18,7 @@ $(FINISH_TRIAL): flow/top/finish_trial.tcl flow/top/finish.py flow/lib/stream.py
 	@test -f build/frb_top/$(FINISH_STAGE).odb -a -f build/frb_partition/6_final.gds \
 	    || { echo "finish: build/frb_top/$(FINISH_STAGE).odb or build/frb_partition/6_final.gds is missing"; exit 1; }
 	@mkdir -p $(FINISH_BUILD)
-	LEVEL=frb_top LEVEL_DIR=flow/top BUILD=build/frb_top STAGE=$(FINISH_STAGE) FINISH_BUILD=$(FINISH_BUILD) \
+	LEVEL=frb_top LEVEL_DIR=flow/top BUILD=build/frb_top STAGE=$(FINISH_STAGE) FINISH_BUILD=$(FINISH_BUILD) THREADS=$(THREADS) \
 	    $(OPENROAD) flow/top/finish_trial.tcl > $(FINISH_BUILD)/$(FINISH_STAGE)_finished.log 2>&1 \
 	    || { tail -20 $(FINISH_BUILD)/$(FINISH_STAGE)_finished.log; exit 1; }
 	@grep "^finish:" $(FINISH_BUILD)/$(FINISH_STAGE)_finished.log

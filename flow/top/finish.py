@@ -179,6 +179,7 @@ def outlines_of(cell):
 kinds[seal_ring.cell_index()] = "via"
 solid_outlines, cell_outlines = outlines_of(chip)
 solid_indexes = [index for index, found in kinds.items() if found == "solid"]
+solid_tree = sorted({called for index in solid_indexes for called in [index, *layout.cell(index).called_cells()]})
 print(f"finish: {solid_outlines.count()} solid outlines, {cell_outlines.count()} cell outlines "
       f"({time.time() - started:.0f} s)")
 
@@ -230,9 +231,10 @@ def measure(name, spec):
     open_area = frame - blocked
     processor = tiling(spec["clearance"] + 1.0)
     processor.input("open", open_area)
+    processor.input("solid", solid_outlines)
     fillable = Tiles()
     processor.output("fillable", fillable)
-    areas = {}
+    areas, over_solid = {}, {}
     script = []
     obstacles = []
     # pins are metal to keep clear of, but the kit's density deck counts only drawing and fill
@@ -245,9 +247,11 @@ def measure(name, spec):
                     parts.append(f"shapes{number}_{purpose}")
                 if purpose == FILL or not spec.get("device"):
                     obstacles.append(f"shapes{number}_{purpose}")
-        areas[number] = Tiles()
+        areas[number], over_solid[number] = Tiles(), Tiles()
         processor.output(f"areas{number}", areas[number])
-        script.append(f"_output(areas{number}, (({' + '.join(parts) or 'open - open'}) & _tile).area)")
+        processor.output(f"over_solid{number}", over_solid[number])
+        drawn = f"({' + '.join(parts) or 'open - open'})"
+        script.append(f"_output(areas{number}, ({drawn} & _tile).area); _output(over_solid{number}, {drawn} & solid & _tile)")
     # a block's own fill stays, and the new fill keeps clear of it as of drawn shapes
     if obstacles:
         script.append(f"_output(fillable, (open & _tile) - ({' + '.join(obstacles)}).sized({clearance}))")
@@ -255,7 +259,8 @@ def measure(name, spec):
         script.append("_output(fillable, open & _tile)")
     processor.queue("; ".join(script))
     processor.execute(f"{name} fill area")
-    return {number: tiles.values for number, tiles in areas.items()}, fillable.values
+    return ({number: tiles.values for number, tiles in areas.items()},
+            {number: tiles.values for number, tiles in over_solid.items()}, fillable.values)
 
 
 # area of the solid cells, once a master, spread over each outline by its tiles
@@ -290,6 +295,20 @@ def solid_area_per_tile(number):
                     per_tile[key_tile] = per_tile.get(key_tile, 0) + area * share
 
     walk(chip, pya.ICplxTrans())
+    return per_tile
+
+
+# drawn shapes over a solid cell that coincide with its own, which the solid's area already holds
+def overlap_per_tile(number, over_solid):
+    index = layout.find_layer(number, DRAWING)
+    per_tile = {}
+    for key, above in over_solid.items():
+        if index is None or above.is_empty():
+            continue
+        inside = pya.RecursiveShapeIterator(layout, chip, index, above, True)
+        inside.unselect_all_cells()
+        inside.select_cells(solid_tree)
+        per_tile[key] = (pya.Region(inside) & above).area()
     return per_tile
 
 
@@ -361,13 +380,15 @@ lines = []
 failures = []
 for name, spec in FILLS.items():
     begun = time.time()
-    areas, fillable = measure(name, spec)
+    areas, over_solid, fillable = measure(name, spec)
     filled = fill(name, spec, fillable)
     for layer_name in spec["passes"][0][1]:
         number = LAYERS[layer_name]
         drawn = areas[number]
         for key, area in solid_area_per_tile(number).items():
             drawn[key] = drawn.get(key, 0) + area
+        for key, area in overlap_per_tile(number, over_solid[number]).items():
+            drawn[key] -= area
         fill_area = filled.get(number, {})
         total = {key: drawn.get(key, 0) + fill_area.get(key, 0) for key in set(drawn) | set(fill_area)}
         drawn_only = 100 * sum(drawn.values()) / die_box.area()

@@ -21,4 +21,5 @@ exec klayout -zz -r flow/lib/stream.py -rd placed=$trial/$stage.def -rd lefs=[jo
 # seal ring and fill
 exec env PDK=ihp-sg13g2 KLAYOUT_PATH=$kit_root/libs.tech/klayout klayout -n sg13g2 -zz -r flow/top/finish.py \
     -rd streamed=$trial/$stage.gds -rd out=$trial/${stage}_finished.gds -rd top=$design \
-    -rd seal_ring_gap=$seal_ring_gap -rd report=$trial/${stage}_finished.density >@ stdout 2>@ stderr
+    -rd seal_ring_gap=$seal_ring_gap -rd threads=$::env(THREADS) -rd report=$trial/${stage}_finished.density \
+    >@ stdout 2>@ stderr
