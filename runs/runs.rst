@@ -235,6 +235,45 @@ its two SRAMs over its core.
      - 15,711
      - 52.0%
      - :doc:`008-partition-eco`
+   * - 17
+     - 4cc3a62
+     - top
+     - clock tree
+     - +0.029
+     - 0
+     - +0.050
+     - n/a
+     - n/a
+     - 492,092
+     - 17,125
+     - 64.7%
+     - :doc:`009-top-first-pass`
+   * - 18
+     - 4cc3a62
+     - top
+     - final
+     - -1.333
+     - -340.6
+     - -0.177
+     - 320
+     - 0
+     - 499,931
+     - 17,125
+     - 64.8%
+     - :doc:`009-top-first-pass`
+   * - 19
+     - 4cc3a62
+     - top
+     - sign-off
+     - -1.695
+     - -586.9
+     - -0.128
+     - n/a
+     - not ended
+     - 499,931
+     - 17,125
+     - 64.8%
+     - :doc:`009-top-first-pass`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.

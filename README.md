@@ -10,89 +10,144 @@ times) build the records. The chip (`frb_top`) holds the pad ring, 15 SRAMs, the
 receivers, the sequencer, the record arbiter and FIFO and the capture link. It is
 built in IHP SG13G2 for 115 MHz at the slow corner (1.08 V, 125 C).
 
-![frb_top after placement](doc/images/frb_top_placed.png)
+![frb_top, final layout](doc/images/frb_top_final.png)
 
-The chip after placement: pads by side, receiver strips with their event FIFO
-SRAMs, partitions A over B (west) and C over D (east, mirrored), the spine with
-the flow program and record FIFO SRAMs, and the process-monitor keep-out at the
-south-east corner.
+The chip's final layout: pads by side, the receiver strips with their event FIFO
+SRAMs, partitions A over B (west) and C over D (east, mirrored), the spine of
+logic between them, the flow program and record FIFO SRAMs in a row under the
+capture link band, and the process-monitor keep-out at the south-east corner.
+The placed picture is doc/images/frb_top_placed.png.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and placed
-on the designed floorplan, and the testbench passes. The partition is taken through
-scan, clock tree, routing and GDS, and its full sign-off run ends SIGNOFF OPEN with
-three items pending (signoff/pending). The top has its clock trees but no routing
-or GDS yet. Top figures are from commit 4d3e15d and partition figures from
-2988974 unless the run named says otherwise; the picture above is the placement
-of commit 03c25e1.
+The partition is signed off: its full sign-off run ends SIGNOFF PASS with 29 checks
+passed and nothing pending, and its figures are recorded in runs/signoff.csv. The
+top is taken through scan, clock trees, global and detailed routing, seal ring,
+fill and GDS, and its first full sign-off run is recorded in
+[runs/009](runs/009-top-first-pass.rst). RTL is frozen (below). Partition figures
+are from commit 26eb6b3 ([run 16](runs/008-partition-eco.rst)); top figures are
+from commit 4cc3a62 ([runs 17 to 19](runs/009-top-first-pass.rst)) unless the run
+named says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Capture link throughput | at least 24.9 M records/s | 25.0 | testbench `+test=workload` |
 | Core cycles per retired event | at most 3.0 | 3.0 | testbench `+test=drain` |
-| Setup, `frb_partition`, slow corner, func | slack >= 0 at 8.695 ns | +0.053 ns at placement without scan, -0.023 ns with scan; +0.041 ns at sign-off, routed and extracted | [run 5](runs/003-window-depth.rst), [run 14](runs/005-partition-back-end.rst) |
-| Hold, `frb_partition`, fast corner | slack >= 0 | -0.041 ns at sign-off on 9 SRAM data inputs (pending) | run 14 |
-| Setup, `frb_top`, slow corner, func | slack >= 0 | placement +0.390 ns `core_clk`; after the clock tree +0.373 ns `core_clk`, +0.349 ns `fclk_*`, +0.523 ns `mclk` | [run 9](runs/007-link-pads.rst) |
-| Hold, `frb_top`, fast corner, func | slack >= 0 | +0.047 ns after the clock tree | run 9 |
-| Setup and hold, shift at 40 ns | slack >= 0 | setup +19.297 ns; hold -0.798 ns at the top after the tree (open) | run 9 |
-| Cells per partition | about 16,000 | 15,711 (`WINDOW_DEPTH` 5) | [run 5](runs/003-window-depth.rst) |
-| Top's own cells | about 14,000 | 17,125 | run 7 |
-| Partition utilization | 52% | 52.0% | run 5 |
-| Channels between partitions | 25 um | 25.2 um | [run 7](runs/004-top-placement.rst) |
-| Keep-out | 250 x 250 um, south-east | placed, no cell or signal pad against it | run 7 |
-| Capture-link window, both corners | within 0.8 ns of `cap_clk` falling | worst lane: slow +0.035 ns late, +0.003 ns early; fast +0.024 and +0.451 ns (clock tree, placement parasitics) | run 9 |
-| Lane spread per port, both corners | 0.4 ns | at most 0.172 ns (port D, slow) | run 9 |
-| Gray pointer bit skew | within 1 ns | 0.29 to 0.64 ns, except port A's read pointer at 1.187 ns slow (open) | run 9 |
-| `core_clk` insertion and skew | 6.0 ns, 0.8 ns | 2.81 to 3.94 ns at the top's registers, skew 1.13 ns (open; 0.72 ns at [run 8](runs/006-top-clock-trees.rst)); 1.21 to 1.36 ns inside the partition | runs 9 and 14 |
-| `fclk_*` and `mclk` insertion | 3.5 ns | at most 2.33 ns and 2.05 ns | run 9 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.06% partition (sign-off); top not run yet | run 14 |
-| Sign-off, `frb_partition` | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (DRC 0 markers, LVS, equivalence, gate simulation, routing, antenna, IR drop among them); open are hold, one SRAM output's load (80.8 fF against 64 fF) and the record file | run 14 |
-| Sign-off, `frb_top` | SIGNOFF PASS | lock, design, bench, coverage and mutants pass (mutants 27 of 30 and 16 of 20; 27 to 28 of 30 and 19 of 20 at the partition, since one draw is decided by a proof that can time out under load); no layout yet | |
+| Setup, `frb_partition`, slow corner | slack >= 0 at 8.695 ns | +0.028 ns at sign-off, both modes | [run 16](runs/008-partition-eco.rst) |
+| Hold, `frb_partition`, fast corner | slack >= 0 | +0.076 ns at sign-off | run 16 |
+| Setup, `frb_top`, slow corner, func | slack >= 0 | after the clock tree +0.029 ns; routed -1.333 ns (flow), -1.695 ns at sign-off, 734 endpoints (open) | [runs 17 to 19](runs/009-top-first-pass.rst) |
+| Hold, `frb_top`, fast corner, func | slack >= 0 | after the clock tree +0.050 ns; routed -0.177 ns (flow), -0.128 ns at sign-off (open) | runs 17 to 19 |
+| Setup and hold, shift at 40 ns | slack >= 0 | setup +14.621 ns; hold -0.227 ns (flow) and -0.400 ns at sign-off at synchroniser inputs (open) | runs 18 and 19 |
+| Cells per partition | about 16,000 | 15,711 synthesized (`WINDOW_DEPTH` 5), 20,113 placed with scan, tree and repairs | run 16 |
+| Top's own cells | about 14,000 | 17,125 synthesized | run 17 |
+| Partition utilization | 52% | 52.0% synthesized cells; 62.6% with scan, tree and repairs | run 16 |
+| Channels between partitions | 25 um | 25.20 um; 60 um to the event FIFO SRAMs, 161 um to the SRAM row | run 18 |
+| Keep-out | 250 x 250 um, south-east | placed, free of cells and signal wires | run 18 |
+| Die | outline at RTL freeze | 3341.52 x 3341.52 um | run 18 |
+| Capture-link window, both corners | within 0.8 ns of `cap_clk` falling | routed, slow: late side +0.051 ns, early side -0.023 ns (open); fast: +0.028 and +0.445 ns | run 18 |
+| Lane spread per port, both corners | 0.4 ns | routed: at most 0.261 ns (port D, slow) | run 18 |
+| Gray pointer bit skew | within 1 ns | routed: at most 0.681 ns (port C's read pointer, slow) | run 18 |
+| `core_clk` insertion and skew over both levels | 6.0 ns, 0.8 ns | routed, flat: at most 4.155 ns; skew 0.742 ns slow, 0.400 ns fast | run 18 |
+| `fclk_*` and `mclk` insertion | 3.5 ns | routed, flat: at most 3.422 ns and 2.315 ns | run 18 |
+| Scan chains | four, through the top and each partition | 2,881 to 2,941 flops a chain, each shifting its pattern through in the final netlists | run 18 |
+| Four-state reset | no control output unknown after reset | none at either level | run 18 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.06% partition; top 0.53% on VDD and 0.46% on VSS at 146 mW | runs 16 and 19 |
+| Sign-off, `frb_partition` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 16 |
+| Sign-off, `frb_top` | SIGNOFF PASS | first full run: 19 checks pass, 7 fail (slack, electrical, clocks, antenna, routing, and equiv and rtl on the partitions' scan inputs, since configured); DRC and LVS had not ended (open) | run 19 |
 
-The figures after the clock tree rest on placement parasitics and on the
-partition's clock insertion by estimate (1.13 ns slow), since its post-tree views
-are not in yet.
+The figures after the top's clock tree rest on placement parasitics, the routed
+figures on the flow's extraction of the final layout, and those marked sign-off on
+the sign-off tool's own extraction.
 
-Closed:
+### RTL freeze
+
+RTL is frozen as it stands at commit 4d3e15d, the last change to rtl/. From here
+on an RTL change needs a reason from a report, a review or a failing test, named in
+its commit message. The frozen RTL
+gives partitions of 732.48 x 1084.86 um at 52% utilization, and with the 330 um
+receiver strips, the 490 um spine, the 25 um channel, the 45 um link band, the
+250 um keep-out and the kit's pad ring (seal ring gap, bond pad, I/O cell and core
+ring, 355.32 um a side) the die is 3341.52 x 3341.52 um (11.17 mm2). The derivation
+is in the plan (doc/plan.rst, Floorplan, Die outline at RTL freeze), and this is
+the outline proposed as the goal on die area.
+
+### Closed
+
 - The interface specification, the plan, the integration notes and the review
   table (doc/).
 - The reference model and its generated test cases (model/, tests/cases/).
 - The RTL of both levels and the self-checking testbench, which passes all twelve
   runs at both levels, with mutants caught above the bars.
-- The project's flow through placement at both levels, with timing met at the
-  slow corner, the partition's flow to a routed, DRC- and LVS-clean GDS, the
-  floorplan check in CI, and the top's clock trees with the
-  capture-link window, lane spread and Gray skew reports
-  (`make LEVEL=frb_top check-interface-reports` sees each fail on a bad input).
+- The partition from RTL to a signed-off GDS: scan, clock tree, routing, a closing
+  round on the routed layout, fill, extraction, GDS and its timing views, one
+  corner a session.
+- The top's flow through GDS: scan segments with lock-up latches, its clock trees
+  with trunks into the receiver strips and buffered shift taps, global and detailed
+  routing, the seal ring and density fill.
+- The project's own checks, each seen to fail on a bad input: the floorplan check,
+  the capture-link window, lane spread and Gray skew reports, flat timing and clock
+  insertion over both levels, the partition and channel figures, the scan shift
+  simulation through every chain and the four-state reset simulation.
 
-Open:
-- The `core_clk` skew over the top's registers (1.13 ns) and port A's read-pointer
-  Gray skew (1.187 ns), which regressed when the link moved to the 30 mA pad, and
-  hold in shift mode.
-- The partition's three pending sign-off items.
-- The top's scan segments, routing, fill, GDS and the hand-off views, and with
-  them every layout, deck and timing sign-off check of the top.
-- The top's IR drop, the scan shift simulation, the four-state simulation and
-  flat timing across the hierarchy.
-- RTL freeze is not declared.
+### Open
+
+- `frb_top` is not signed off; every miss of its first sign-off run stands in
+  signoff/pending with its figure. The main ones are below.
+- Routed setup on `core_clk`: -1.695 ns at sign-off over 734 endpoints, most of them
+  the sequencer's stacks, after nets such as `u_config_decoder.port_enable[1]` were
+  routed far longer than placement estimated (0.317 pF, 2.0 ns slope). The top has
+  no closing round on its routed layout yet, and repair at global route is off.
+- Hold: -0.128 ns in function (31 endpoints, fast corner) and -0.400 ns in shift at
+  the synchronisers' inputs, which shift hold repair leaves alone to keep the Gray
+  pointers' 1 ns bound.
+- The capture link's early side misses by 23 ps at the slow corner on the routed
+  layout.
+- Electrical: `test_mode` leaves its pad unbuffered (4.2 ns slope), 26 pins over
+  their load limit, `core_clk`'s pad drives 9 loads against 8, and 138 clock pins
+  have a slope above 150 ps at the typical corner.
+- 170 nets over the antenna ratio: the top runs no antenna rounds yet, since each
+  incremental reroute took over 20 minutes.
+- Routing: the 71 signal ports end on their bond pads on TopMetal2, above the
+  locked top layer of Metal5. The core's signal wiring stays on Metal2 to Metal5;
+  the locked limit leaves no room for a pad ring's bond pads.
+- Density: Metal2 at 34.9% of the chip against 35%, and 800 um windows over the
+  partitions below 25% on Metal2 and Metal3, since the partitions' layouts hold no
+  fill. Nine pad joints where an IOVdd pad meets another pad need a 1 um I/O filler.
+- The top's DRC and LVS: its first full sign-off run had not ended them when this
+  pass landed (after 45 minutes LVS was still extracting devices from the 167 MB
+  GDS). The rtl check failed on the partitions' scan inputs like equiv did; equiv
+  passes with those pins held at 0 in `[[inserted]]`, and rtl has not run again.
+- The partition's layout at the top was built against the partition's views from
+  before its closing round; sign-off reads the views after it.
 
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`). It runs sign-off's lock,
-design, bench and mutant checks on both levels, the partition's flow through
-placement with its constraint checks, the floorplan check and its failing case, and
-sign-off's early checks on both levels.
+design, bench, coverage and mutant checks on both levels, the partition's flow
+through placement with its constraint checks, the floorplan check and its failing
+case, and sign-off's early checks on both levels.
 
 `make` builds both levels through placement and writes the partition's timing
-views for the top; `make LEVEL=frb_top timing-4_cts` adds the top's clock trees
-and interface reports; `make LEVEL=frb_top timing` rebuilds only what changed, since
-every stage is keyed on the content of its inputs. `make picture` draws a level's
-latest database, and `make doc-pictures` writes the pictures in doc/images.
+views for the top. `make LEVEL=frb_partition final views` takes the partition to
+its final layout and its timing views, one corner a session, and `make LEVEL=frb_top
+final timing-6_final interface-reports` does the same for the chip, with the
+capture-link window, lane spread and Gray skew reports. Every stage is keyed on
+the content of its inputs, so a stage runs again only when one of them changed.
+`make LEVEL=<level> handoff` gathers a level's GDS, LEF, Liberty views, netlist,
+SPEF and constraints in build/handoff.
+
+`make signoff` rebuilds both levels from the sources to GDS, runs `signoff run`
+on each and then the project's own checks, and lists the steps that failed. It
+runs outside CI and takes about two hours on 8 threads. The own checks are also
+targets of their own: `flat-timing`, `clock-trees`, `floorplan-figures`,
+`scan-shift-partition`, `scan-shift-top`, `four-state-partition` and
+`four-state-top`, each with a target that sees it fail on a bad input
+(`check-flat-timing`, `check-clock-trees`, `check-floorplan-figures`,
+`scan-shift-bad`, `four-state-bad`, `LEVEL=frb_top check-interface-reports`).
 
 The project needs the machine's `signoff` command (the sign-off tool: only its
 SIGNOFF PASS signs the design off), OpenROAD, Yosys with `read_slang`,
-Verilator, KLayout, `jq` and the IHP SG13G2 kit in `$PDK_ROOT`.
+Icarus Verilog, Verilator, KLayout, `jq` and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Layout of the repository
 
@@ -104,7 +159,7 @@ Verilator, KLayout, `jq` and the IHP SG13G2 kit in `$PDK_ROOT`.
 | tests/cases/ | generated test cases and the floorplan check's bad input |
 | sdc/ | constraints by level and mode |
 | flow/ | the Tcl flow library (`lib`) and each level's settings and hooks |
-| scripts/ | the floorplan check |
+| scripts/ | the project's own checks: floorplan, flat timing, floorplan figures, scan shift and four-state simulations |
 | signoff/ | sign-off configurations, locked limits and pending items |
 | designs/ | design descriptions for sign-off |
 | doc/ | specification, plan, integration notes, review table |
