@@ -28,16 +28,18 @@ report_file = globals().get("report")
 # fill kinds: clearance to drawn shapes, and passes of shapes centred in their pitch
 # Device fill keeps clear of cell outlines by more than the kit's largest device fill spacing. Its
 # poly covers the diffusion with the kit's end cap, since the free area is too small for both side by
-# side. Metal1 fill is half a placement row high, to fit between the rails of filler cells. A second
-# pass of small squares reaches the gaps between routed wires.
+# side. Metal1 fill is half a placement row high, to fit between the rails of filler cells. Metal3 to
+# Metal5 take sparser squares than Metal2, which leaves room below the 60% ceiling for the top's own
+# routing. A second pass of small squares reaches the gaps between routed wires.
 LAYERS = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
           "TopMetal1": 126, "TopMetal2": 134}
 SMALL = ((1.5, 1.5), (1.0, 1.0))
 FILLS = {
     "device": dict(clearance=2.0, device=True, passes=[((5.44, 5.44), {"Activ": (4.2, 4.2), "GatPoly": (4.6, 4.6)})]),
     "Metal1": dict(clearance=0.42, passes=[((5.0, 2.4), {"Metal1": (4.0, 1.9)}), (SMALL[0], {"Metal1": SMALL[1]})]),
-    **{f"Metal{n}": dict(clearance=0.42, passes=[((5.0, 5.0), {f"Metal{n}": (4.0, 4.0)}), (SMALL[0], {f"Metal{n}": SMALL[1]})])
-       for n in range(2, 6)},
+    "Metal2": dict(clearance=0.42, passes=[((5.0, 5.0), {"Metal2": (4.0, 4.0)}), (SMALL[0], {"Metal2": SMALL[1]})]),
+    **{f"Metal{n}": dict(clearance=0.42, passes=[((5.0, 5.0), {f"Metal{n}": (3.5, 3.5)}), (SMALL[0], {f"Metal{n}": SMALL[1]})])
+       for n in range(3, 6)},
     **{f"TopMetal{n}": dict(clearance=3.1, passes=[((8.1, 13.1), {f"TopMetal{n}": (5.0, 10.0)})]) for n in (1, 2)},
 }
 
