@@ -192,10 +192,10 @@ Its checks:
    * - routing
      - the 71 signal ports end on their bond pads on TopMetal2, above the locked top layer,
        Metal5; the core's signal wiring stays on Metal2 to Metal5
-   * - DRC, LVS
-     - not ended when this record was written: the chip's GDS holds 167 MB with its fill,
-       and after 45 minutes LVS was still extracting devices and DRC was still preparing the
-       layout
+   * - LVS
+     - pass, 28 of 28 items, after 70 minutes of the run
+   * - DRC
+     - not ended when this record was written: the chip's GDS holds 167 MB with its fill
 
 Each miss stands in ``signoff/pending`` with its figure. Excerpts:
 
@@ -208,6 +208,7 @@ Each miss stands in ``signoff/pending`` with its figure. Excerpts:
     PASS  mutants      2 of 2 items passed, 1383 s
 
 The run had not ended when this pass landed, so it has no verdict line yet. Of the checks that
-ended, 19 passed, 7 failed (antenna, clocks, electrical, equiv, routing, rtl, slack) and 2 had
+ended, 20 passed, LVS among them, 7 failed (antenna, clocks, electrical, equiv, routing, rtl,
+slack) and 2 had
 nothing to judge (frozen, rebuilt). At the guide's advice for a top, the next runs leave DRC out
 until the rest passes.

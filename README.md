@@ -53,7 +53,7 @@ named says otherwise.
 | Four-state reset | no control output unknown after reset | none at either level | run 18 |
 | Static IR drop | 1.0% partition, 2.0% top | 0.06% partition; top 0.53% on VDD and 0.46% on VSS at 146 mW | runs 16 and 19 |
 | Sign-off, `frb_partition` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 16 |
-| Sign-off, `frb_top` | SIGNOFF PASS | first full run: 19 checks pass, 7 fail (slack, electrical, clocks, antenna, routing, and equiv and rtl on the partitions' scan inputs, since configured); DRC and LVS had not ended (open) | run 19 |
+| Sign-off, `frb_top` | SIGNOFF PASS | first full run: 20 checks pass, LVS among them, 7 fail (slack, electrical, clocks, antenna, routing, and equiv and rtl on the partitions' scan inputs, since configured); DRC had not ended (open) | run 19 |
 
 The figures after the top's clock tree rest on placement parasitics, the routed
 figures on the flow's extraction of the final layout, and those marked sign-off on
@@ -113,9 +113,8 @@ the outline proposed as the goal on die area.
 - Density: Metal2 at 34.9% of the chip against 35%, and 800 um windows over the
   partitions below 25% on Metal2 and Metal3, since the partitions' layouts hold no
   fill. Nine pad joints where an IOVdd pad meets another pad need a 1 um I/O filler.
-- The top's DRC and LVS: its first full sign-off run had not ended them when this
-  pass landed (after 45 minutes LVS was still extracting devices from the 167 MB
-  GDS). The rtl check failed on the partitions' scan inputs like equiv did; equiv
+- The top's DRC: its first full sign-off run had not ended it when this pass
+  landed (LVS passed after 70 minutes on the 167 MB GDS). The rtl check failed on the partitions' scan inputs like equiv did; equiv
   passes with those pins held at 0 in `[[inserted]]`, and rtl has not run again.
 - The partition's layout at the top was built against the partition's views from
   before its closing round; sign-off reads the views after it.
