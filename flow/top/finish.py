@@ -25,7 +25,7 @@ threads = int(argument("threads", 4))
 seal_ring_gap = float(argument("seal_ring_gap", 70.0))
 report_file = globals().get("report")
 
-# fill kinds: clearance to drawn shapes, and passes of shapes centred in their pitch
+# fill kinds: clearance to drawn shapes, and passes of shapes stepped by their pitch
 # Device fill keeps clear of cell outlines by more than the kit's largest device fill spacing. Its
 # poly covers the diffusion with the kit's end cap, since the free area is too small for both side by
 # side. Metal1 fill is half a placement row high, to fit between the rails of filler cells. Metal3 to
@@ -33,12 +33,12 @@ report_file = globals().get("report")
 # routing. A second pass of small squares reaches the gaps between routed wires.
 LAYERS = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
           "TopMetal1": 126, "TopMetal2": 134}
-SMALL = ((1.5, 1.5), (1.0, 1.0))
+SMALL = ((1.45, 1.45), (1.0, 1.0))
 FILLS = {
     "device": dict(clearance=2.0, device=True, passes=[((5.44, 5.44), {"Activ": (4.2, 4.2), "GatPoly": (4.6, 4.6)})]),
-    "Metal1": dict(clearance=0.42, passes=[((5.0, 2.4), {"Metal1": (4.0, 1.9)}), (SMALL[0], {"Metal1": SMALL[1]})]),
-    "Metal2": dict(clearance=0.42, passes=[((5.0, 5.0), {"Metal2": (4.0, 4.0)}), (SMALL[0], {"Metal2": SMALL[1]})]),
-    **{f"Metal{n}": dict(clearance=0.42, passes=[((5.0, 5.0), {f"Metal{n}": (3.5, 3.5)}), (SMALL[0], {f"Metal{n}": SMALL[1]})])
+    "Metal1": dict(clearance=0.45, passes=[((5.0, 2.4), {"Metal1": (4.0, 1.9)}), (SMALL[0], {"Metal1": SMALL[1]})]),
+    "Metal2": dict(clearance=0.45, passes=[((5.0, 5.0), {"Metal2": (4.0, 4.0)}), (SMALL[0], {"Metal2": SMALL[1]})]),
+    **{f"Metal{n}": dict(clearance=0.45, passes=[((5.0, 5.0), {f"Metal{n}": (3.5, 3.5)}), (SMALL[0], {f"Metal{n}": SMALL[1]})])
        for n in range(3, 6)},
     **{f"TopMetal{n}": dict(clearance=3.1, passes=[((8.1, 13.1), {f"TopMetal{n}": (5.0, 10.0)})]) for n in (1, 2)},
 }
@@ -327,28 +327,41 @@ def shares(box):
 
 
 # fill cells, one a pass, each pass in what the one before left over
+# A pass places its shapes wherever they fit in the fill area, at the clearance from drawn shapes,
+# and steps them by its pitch. Each tile's area gives up half a spacing along the tile's edges, so
+# that shapes on both sides of a tile line keep their spacing too.
 def fill(name, spec, fillable):
     holder = layout.create_cell(f"{chip.name}_{name}_fill")
-    areas = {key: region.merged() for key, region in fillable.items()}
-    shape_areas = {}
+    step = round(tile / dbu)
+    passes = []
     for number, (pitch, shapes_of_pass) in enumerate(spec["passes"], 1):
         shape = layout.create_cell(f"{chip.name}_{name}_fill_{number}")
         pitch_x, pitch_y = (round(value / dbu) for value in pitch)
-        shape_areas[shape.cell_index()] = {}
+        areas = {}
         for layer_name, (width, height) in shapes_of_pass.items():
             width, height = round(width / dbu), round(height / dbu)
-            x, y = (pitch_x - width) // 2, (pitch_y - height) // 2
-            shape.shapes(layer((LAYERS[layer_name], FILL))).insert(pya.Box(x, y, x + width, y + height))
-            shape_areas[shape.cell_index()][LAYERS[layer_name]] = width * height
-        for key, region in areas.items():
+            shape.shapes(layer((LAYERS[layer_name], FILL))).insert(pya.Box(-width // 2, -height // 2, width - width // 2, height - height // 2))
+            areas[LAYERS[layer_name]] = width * height
+        footprint = shape.bbox()
+        passes.append((shape, footprint, pitch_x, pitch_y, areas))
+    edge = max(max(pitch_x - footprint.width(), pitch_y - footprint.height()) for _, footprint, pitch_x, pitch_y, _ in passes)
+
+    remaining = {}
+    for (ix, iy), region in fillable.items():
+        inner = pya.Box(die_box.left + ix * step, die_box.bottom + iy * step,
+                        die_box.left + (ix + 1) * step, die_box.bottom + (iy + 1) * step).enlarged(-(edge // 2 + 1), -(edge // 2 + 1))
+        remaining[ix, iy] = region.merged() & pya.Region(inner)
+    for shape, footprint, pitch_x, pitch_y, _ in passes:
+        margin = pya.Vector(pitch_x - footprint.width(), pitch_y - footprint.height())
+        for key, region in remaining.items():
             partly, unfilled = pya.Region(), pya.Region()
-            holder.fill_region(region, shape.cell_index(), pya.Box(0, 0, pitch_x, pitch_y), None, partly,
-                               pya.Vector(), unfilled, pya.Box())
-            areas[key] = partly + unfilled
+            holder.fill_region(region, shape.cell_index(), footprint, pya.Vector(pitch_x, 0), pya.Vector(0, pitch_y),
+                               None, partly, margin, unfilled, pya.Box())
+            remaining[key] = partly + unfilled
     chip.insert(pya.CellInstArray(holder.cell_index(), pya.Trans()))
 
+    shape_areas = {shape.cell_index(): areas for shape, _, _, _, areas in passes}
     filled = {}
-    step = round(tile / dbu)
     for instance in holder.each_inst():
         for place in instance.cell_inst.each_trans():
             key = ((place.disp.x - die_box.left) // step, (place.disp.y - die_box.bottom) // step)
