@@ -104,13 +104,41 @@ proc load_stage {odb {mode func}} {
 # The repairs see the level's test inputs free of case analysis, so that shift paths get hold
 # repair in the functional session too. Timing reports and views read the SDC as written.
 proc free_test_inputs {} {
-    global repair_free_inputs
-    if {![info exists repair_free_inputs]} return
-    foreach name $repair_free_inputs {
-        if {[string first / $name] >= 0} {
+    global repair_free_inputs repair_free_nets
+    if {[info exists repair_free_inputs]} {
+        foreach name $repair_free_inputs {
+            if {[string first / $name] >= 0} {
+                unset_case_analysis [get_pins $name]
+            } else {
+                unset_case_analysis [get_ports $name]
+            }
+        }
+    }
+    # A test input whose loads must keep their mode, such as a clock mux's select, is freed on its
+    # net alone: the case moves from the driving pin onto the net's end loads, past the buffers and
+    # inverters that repair puts in, so that repair can buffer the net and the loads stay held.
+    if {[info exists repair_free_nets]} {
+        foreach {name value} $repair_free_nets {
             unset_case_analysis [get_pins $name]
+            hold_loads [get_pins $name] $value
+        }
+    }
+}
+
+proc hold_loads {driver value} {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set master [get_lib_cells -of_objects $cell]
+        if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+            set next [expr {[get_property $master is_inverter] ? 1 - $value : $value}]
+            hold_loads [get_pins -of_objects $cell -filter "direction == output"] $next
+        } elseif {[info exists ::clock_muxes] && [dict exists $::clock_muxes [get_full_name $cell]]} {
+            # A clock mux's select keeps its slope checked: the arcs from the select and from the
+            # input that the mode leaves unselected are disabled in place of the case.
+            set_disable_timing -from S -to X $cell
+            set_disable_timing -from A[expr {1 - $value}] -to X $cell
         } else {
-            unset_case_analysis [get_ports $name]
+            set_case_analysis $value $load
         }
     }
 }

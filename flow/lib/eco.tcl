@@ -31,7 +31,8 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
+set incremental_args [expr {[info exists incremental_route_args] ? $incremental_route_args : {}}]
+global_route -start_incremental {*}$incremental_args
 
 # loads and hold on the extracted parasitics
 # repair_design checks each load as extracted but buffers by its own estimate of the net, and
@@ -42,6 +43,10 @@ global_route -start_incremental
 set_dont_use [get_lib_cells $eco_weak_buffers]
 repair_design -cap_margin $eco_cap_margin
 unset_dont_use [get_lib_cells $eco_weak_buffers]
+# a level that closes setup on the routed layout too (eco_setup) repairs it ahead of hold
+if {[info exists eco_setup] && $eco_setup} {
+    repair_timing -setup -repair_tns 100
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -93,7 +98,7 @@ dict for {name net} $touched {
     }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/5_3_eco.congestion.rpt
+global_route -end_incremental {*}$incremental_args -congestion_report_file $build/5_3_eco.congestion.rpt
 detailed_route -output_drc $build/5_3_eco.drc.rpt -verbose 1
 filler_placement $kit_fillers
 global_connect

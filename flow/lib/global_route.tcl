@@ -24,12 +24,18 @@ report_worst_slack -max
 report_worst_slack -min
 
 # timing repair on the routes' parasitics, then the moved cells' nets routed again
+# A level whose routes keep some overflow gives the incremental reroutes a bound of their own
+# (incremental_route_args), since each otherwise runs the full count of congestion rounds again.
+set incremental_args [expr {[info exists incremental_route_args] ? $incremental_route_args : {}}]
 if {$repair_at_global_route} {
+    if {[info exists repair_design_at_global_route] && $repair_design_at_global_route} {
+        repair_design
+    }
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
-    global_route -start_incremental
+    global_route -start_incremental {*}$incremental_args
     detailed_placement
-    global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion_after_repair.rpt
+    global_route -end_incremental {*}$incremental_args -congestion_report_file $build/5_1_grt.congestion_after_repair.rpt
     estimate_parasitics -global_routing
 }
 

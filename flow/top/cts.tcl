@@ -365,6 +365,14 @@ foreach name [lsort [array names tap_pin]] {
     puts [format "%s shift input at %.3f ns, %.3f ns wanted for the core_clk leaves' %.3f ns" $name \
         [rise_arrival [$tap_pin($name) getName] core_clk $slow] $target $core_mean]
 }
+
+# pad root
+# core_clk's pad now drives the heads of the delay chains and of the shift trunks, nine pins against
+# the kit's fanout limit of 8, so one root buffer at the trunks' start takes them all. It delays
+# every branch alike and leaves the balance as it stands.
+set pad_loads [lmap iterm [$core_root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+drive_loads $clock_root_buffer core_clk_pad_root $core_root $pad_loads $root_x [um [$core yMin]]
+puts "core_clk pad root drives [llength $pad_loads] pins"
 detailed_placement
 
 # timing repair against the built tree

@@ -18,22 +18,29 @@ proc supply_pad {kind side} {
     error "no free $master pad for the $side side"
 }
 
+# The kit's IOVdd pad breaks Cnt.b and TV2.b where it abuts a Vdd pad (the pad joint check in
+# flow/top/pad_joints.py), and a 1 um filler between clears it, so each IOVdd pad stands 1 um clear
+# of the pads on both sides and the ring's fill closes the gaps.
+set supply_gap {IOVDD 1.0}
+
 # groups of abutting pads along one side in order, each centred where asked
 # unless the group before it pushes it further along
 proc place_side {side groups} {
-    global io_width supply_masters
+    global io_width supply_masters supply_gap
     set row IO_[string toupper $side]
     set end -1e9
     foreach {center entries} $groups {
         set position [expr {max($center - [llength $entries] * $io_width / 2.0, $end)}]
         foreach entry $entries {
+            set gap [expr {[dict exists $supply_gap $entry] ? [dict get $supply_gap $entry] : 0.0}]
             if {[dict exists $supply_masters $entry]} {
                 set name [supply_pad $entry $side]
             } else {
                 set name [pad_of $entry]
             }
+            set position [expr {$position + $gap}]
             place_pad -row $row -location $position $name
-            set position [expr {$position + $io_width}]
+            set position [expr {$position + $io_width + $gap}]
         }
         set end $position
     }

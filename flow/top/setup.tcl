@@ -79,7 +79,12 @@ set port_buffers 0
 set scan_chains 1
 # scan_en is held at 0 in function, which repair would take for a constant, so its case is lifted
 # on the port and on the pad's core side while the repairs run
-set repair_free_inputs {scan_en u_pad_scan_en/p2c}
+# test_mode is held too, and its net from the pad crosses the die to the partitions, the clock
+# muxes and the reset bypasses (3.8 ns of slope unbuffered on the first routed layout). Its case is
+# lifted on the port and the pad's core side and held at the net's loads instead, where the clock
+# muxes keep their functional clock by disabled arcs, so that repair buffers the net.
+set repair_free_inputs {scan_en u_pad_scan_en/p2c test_mode}
+set repair_free_nets {u_pad_test_mode/p2c 0}
 set repair_setup 0
 
 # clock tree
@@ -98,16 +103,24 @@ set hold_margin 0.05
 # Metal2 carries the cells' pin access and keeps most of its tracks in reserve. The top's long
 # wires run on Metal4 and Metal5.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-# Repair on the global routes' parasitics put three buffers in and then spent over 20 minutes in
-# the incremental reroute of a chip that routes with residual overflow, so the top's timing is
-# repaired after the tree and closed on the routed layout instead.
-set repair_at_global_route 0
-# Each incremental reroute (after repairs and at every antenna round) runs the maze router again
-# over the residual overflow and took over 20 minutes. Ten rounds of congestion repair leave it
-# to the detailed router, and antenna diodes beyond those at the partitions' edges wait for the
-# sign-off's antenna check.
+# The partitions block every routing layer, so a net between a strip and the spine runs round a
+# partition, through a channel, where placement's estimate draws it straight across: on the first
+# routed layout u_config_decoder.port_enable[1] had 0.305 pF of wire against 0.154 estimated, and
+# setup fell from +0.029 ns after the tree to -1.333 ns routed. Loads and timing are therefore
+# repaired on the global routes' parasitics, and closed on the routed layout's extraction.
+set repair_at_global_route 1
+set repair_design_at_global_route 1
+set eco_stage 1
+set eco_setup 1
+set eco_cap_margin 15
+set eco_hold_margin 0.05
+set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+# Routing leaves some overflow over the event FIFO SRAMs, where only Metal5 crosses, and the
+# detailed router clears it. An incremental reroute with the default 50 congestion rounds took over
+# 20 minutes on it, so the reroutes after repairs and antenna diodes take a bound of their own.
 set route_iterations 10
-set antenna_rounds 0
+set incremental_route_args {-congestion_iterations 3 -allow_congestion}
+set antenna_rounds 1
 
 # layouts beyond the kit's cells and SRAMs
 set extra_gds [list $io_views/gds/sg13g2_io.gds $::env(FLOW_HOME)/platforms/ihp-sg13g2/gds/$bondpad.gds \
