@@ -6,7 +6,9 @@ source flow/lib/kit.tcl
 source $level_dir/setup.tcl
 
 # routing defaults a level may change
-foreach {name value} {route_iterations 50 antenna_rounds 3} {
+# A level whose global routes keep some overflow passes -allow_congestion in antenna_args: each
+# diode's reroute otherwise rips up and reroutes every net over the overflow, up to 31 times.
+foreach {name value} {route_iterations 50 antenna_rounds 3 antenna_args {}} {
     if {![info exists $name]} {
         set $name $value
     }

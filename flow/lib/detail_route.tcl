@@ -10,7 +10,7 @@ detailed_route -output_drc $build/5_route.drc.rpt -verbose 1
 # below it. Diodes go in where the fill makes room, and the router then connects them.
 for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
     remove_fillers
-    repair_antennas $kit_diode -iterations 1
+    repair_antennas $kit_diode {*}$antenna_args -iterations 1
     filler_placement $kit_fillers
     global_connect
     detailed_route -output_drc $build/5_route.drc.rpt -verbose 1

@@ -106,7 +106,7 @@ global_connect
 # antennas on the new routes
 for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
     remove_fillers
-    repair_antennas $kit_diode -iterations 1
+    repair_antennas $kit_diode {*}$antenna_args -iterations 1
     filler_placement $kit_fillers
     global_connect
     detailed_route -output_drc $build/5_3_eco.drc.rpt -verbose 1

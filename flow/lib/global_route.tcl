@@ -41,7 +41,7 @@ if {$repair_at_global_route} {
 
 # antennas
 if {$antenna_rounds > 0} {
-    repair_antennas $kit_diode -iterations 5 -ratio_margin 10
+    repair_antennas $kit_diode {*}$antenna_args -iterations 5 -ratio_margin 10
 }
 check_antennas -report_file $build/5_1_grt.antenna.rpt
 estimate_parasitics -global_routing

@@ -121,6 +121,7 @@ set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
 set route_iterations 10
 set incremental_route_args {-congestion_iterations 3 -allow_congestion}
 set antenna_rounds 1
+set antenna_args {-allow_congestion}
 
 # layouts beyond the kit's cells and SRAMs
 set extra_gds [list $io_views/gds/sg13g2_io.gds $::env(FLOW_HOME)/platforms/ihp-sg13g2/gds/$bondpad.gds \
