@@ -14,12 +14,20 @@ estimate_parasitics -placement
 set_dont_touch [get_cells [link_cells]]
 
 # The synchronisers' inputs cross between clocks that are asynchronous in function, where each
-# bit must reach its first stage within 1 ns of the others, and a hold buffer for the shift
-# trees' mismatch would break that. Their nets stay as they are, and any hold left on them in
-# shift is reported.
-set crossing_nets [lsort -unique [lmap pin [get_pins -hierarchical *stage1*/D] {get_full_name [get_nets -of_objects $pin]}]]
-set_dont_touch [get_nets $crossing_nets]
-puts "shift hold: [llength $crossing_nets] synchroniser input nets kept as they are"
+# Gray bit must reach its first stage within 1 ns of leaving its register (sdc/frb_top.func.sdc,
+# Gray codes). In shift the crossing is a path on one clock, and its hold depends on how the
+# shift trees meet. Repair here sees the same 1 ns bound, so that a hold buffer goes in only where
+# the bound still holds, and repair of hold keeps every setup check met.
+set gray_first_stages [get_pins [list \
+    u_event_fifo_*.u_write_gray_sync.stage1*/D \
+    u_event_fifo_*.u_dropped_sync.stage1*/D \
+    u_port_*.u_read_gray_sync.stage1*/D \
+    u_config_fifo.u_write_gray_sync.stage1*/D \
+    u_config_fifo.u_read_gray_sync.stage1*/D \
+    u_record_fifo.u_write_gray_sync.stage1*/D \
+    u_record_fifo.u_read_gray_sync.stage1*/D]]
+set_max_delay 1.0 -ignore_clock_latency -to $gray_first_stages
+puts "shift hold: [llength $gray_first_stages] Gray first stages held to 1 ns"
 
 report_checks -corner fast -path_delay min -format end
 repair_timing -hold -hold_margin $hold_margin
@@ -29,7 +37,6 @@ global_connect
 estimate_parasitics -placement
 report_checks -corner fast -path_delay min -format end
 unset_dont_touch [get_cells [link_cells]]
-unset_dont_touch [get_nets $crossing_nets]
 
 check_supplies
 save_stage 4_cts
