@@ -84,6 +84,51 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -clk_nets $tree_nets
 set_propagated_clock [all_clocks]
 
+# leaf repeaters
+# The fclk and mclk trees have too few sinks for the tool's sink clustering, so their last level
+# drives up to eight sinks spread over some 150 x 280 um, and those clock pins saw up to 0.45 ns of
+# slope at the slow corner, against sign-off's 150 ps at the typical one. The sinks of a tree net
+# that lie further than leaf_reach from their driver are gathered in squares of that size, each
+# square with a leaf buffer of its own at its sinks' centre.
+proc split_leaves {} {
+    global leaf_reach leaf_buffer
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu $leaf_reach]
+    set count 0
+    set nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        lassign [$driver getAvgXY] - x0 y0
+        set groups [dict create]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match clkbuf_* [$inst getName]]} continue
+            lassign [$iterm getAvgXY] - x y
+            if {abs($x - $x0) + abs($y - $y0) <= $reach} continue
+            dict lappend groups "[expr {$x / $reach}] [expr {$y / $reach}]" $iterm
+        }
+        if {![dict size $groups]} continue
+        incr nets
+        dict for {key loads} $groups {
+            set xs 0
+            set ys 0
+            foreach iterm $loads {
+                lassign [$iterm getAvgXY] - x y
+                incr xs $x
+                incr ys $y
+            }
+            set n [llength $loads]
+            drive_loads $leaf_buffer clkleaf_$count $net $loads [um [expr {$xs / $n}]] [um [expr {$ys / $n}]]
+            incr count
+        }
+    }
+    puts "leaf repeaters: $count on $nets tree nets"
+}
+split_leaves
+
 # strip trunks
 # Each trunk runs from core_clk's pad up the spine to the channel between the partitions, through
 # the channel and along the strip to its root, with a buffer at every trunk step.

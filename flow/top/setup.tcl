@@ -98,6 +98,8 @@ set clock_balance_buffer sg13g2_buf_2
 set clock_balance_step 0.1
 set clock_balance_limit 20
 set hold_margin 0.05
+set leaf_reach 50.0
+set leaf_buffer sg13g2_buf_8
 
 # routing
 # Metal2 carries the cells' pin access and keeps most of its tracks in reserve. The top's long
