@@ -411,13 +411,18 @@ foreach name [lsort [array names tap_pin]] {
         [rise_arrival [$tap_pin($name) getName] core_clk $slow] $target $core_mean]
 }
 
-# pad root
+# pad roots
 # core_clk's pad now drives the heads of the delay chains and of the shift trunks, nine pins against
-# the kit's fanout limit of 8, so one root buffer at the trunks' start takes them all. It delays
-# every branch alike and leaves the balance as it stands.
+# the kit's fanout limit of 8, so two root buffers at the trunks' start take them, the shift
+# trunks on one and the rest on the other. Each delays its branches alike and leaves the balance
+# as it stands.
 set pad_loads [lmap iterm [$core_root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-drive_loads $clock_root_buffer core_clk_pad_root $core_root $pad_loads $root_x [um [$core yMin]]
-puts "core_clk pad root drives [llength $pad_loads] pins"
+set groups [list [lmap iterm $pad_loads {expr {[regexp {^u_\w+_mux} [[$iterm getInst] getName]] ? $iterm : [continue]}}] \
+    [lmap iterm $pad_loads {expr {[regexp {^u_\w+_mux} [[$iterm getInst] getName]] ? [continue] : $iterm}}]]
+foreach group $groups index {0 1} {
+    drive_loads $clock_root_buffer core_clk_pad_root_$index $core_root $group $root_x [um [$core yMin]]
+    puts "core_clk pad root $index drives [llength $group] pins"
+}
 detailed_placement
 
 # timing repair against the built tree
