@@ -11,6 +11,12 @@ synth = "build/frb_top/1_synth.v"
 odb = "build/frb_top/$stage.odb"
 gds = "build/frb_top/$stage.gds"
 
+# The chip's DRC runs the kit's main rules and its density rules, as a release of over 10,000
+# cells does. The extra (maximal) rule set took over 70 minutes of the first pass's DRC on the
+# 11 mm2 chip and is left out; what it found then is listed in the README.
+[decks]
+extra_rules = false
+
 # the pads' timing views
 [[corner]]
 name = "slow_1p08V_125C"
@@ -45,8 +51,8 @@ lib = { slow = "$partition_views/frb_partition_slow.lib", typical = "$partition_
 
 # the core's supply enters where the ring's straps reach each VDD and VSS pad, as printed by flow/top/supply_sources.tcl
 [power]
-sources.VDD = [["TopMetal2", 3040.00, 537.50], ["TopMetal2", 3040.00, 1702.50], ["TopMetal2", 471.00, 3040.00], ["TopMetal2", 2871.00, 3040.00], ["TopMetal2", 831.00, 301.00], ["TopMetal2", 2511.00, 301.00], ["TopMetal2", 301.00, 1435.50], ["TopMetal2", 301.00, 2555.50]]
-sources.VSS = [["TopMetal2", 3031.00, 446.65], ["TopMetal2", 3031.00, 1771.65], ["TopMetal1", 533.60, 3031.00], ["TopMetal1", 2787.60, 3031.00], ["TopMetal1", 751.00, 310.00], ["TopMetal1", 2591.00, 310.00], ["TopMetal2", 310.00, 384.65], ["TopMetal2", 310.00, 1504.65]]
+sources.VDD = [["TopMetal2", 3040.00, 537.50], ["TopMetal2", 3040.00, 1704.50], ["TopMetal2", 471.00, 3040.00], ["TopMetal2", 2879.00, 3040.00], ["TopMetal2", 831.00, 301.00], ["TopMetal2", 2513.00, 301.00], ["TopMetal2", 301.00, 1437.50], ["TopMetal2", 301.00, 2559.50]]
+sources.VSS = [["TopMetal2", 3031.00, 446.65], ["TopMetal2", 3031.00, 1773.65], ["TopMetal1", 533.60, 3031.00], ["TopMetal1", 2791.60, 3031.00], ["TopMetal1", 751.00, 310.00], ["TopMetal1", 2593.00, 310.00], ["TopMetal2", 310.00, 384.65], ["TopMetal2", 310.00, 1506.65]]
 
 [[mode]]
 name = "func"

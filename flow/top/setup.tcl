@@ -116,7 +116,10 @@ set eco_stage 1
 set eco_setup 1
 set eco_cap_margin 15
 set eco_hold_margin 0.05
-set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+# The weak buffers sit out the round's load repair, as in the partition, and so do the delay cells:
+# with buf_1 and buf_2 barred, repair_design took sg13g2_dlygate4sd3_1 for its fanout buffers,
+# and two of them in series cost u_arbiter.fifo_data[26] 2.1 ns (-0.345 ns on the final layout).
+set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # Routing leaves some overflow over the event FIFO SRAMs, where only Metal5 crosses, and the
 # detailed router clears it. An incremental reroute with the default 50 congestion rounds took over
 # 20 minutes on it, so the reroutes after repairs and antenna diodes take a bound of their own.
