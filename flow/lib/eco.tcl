@@ -41,11 +41,15 @@ global_route -start_incremental {*}$incremental_args
 # It also sizes a new buffer for a net without wires, and a buf_1 left to drive the routed rest
 # of an SRAM output cost the read path 0.2 ns, so the weak buffers sit this repair out.
 set_dont_use [get_lib_cells $eco_weak_buffers]
-repair_design -cap_margin $eco_cap_margin
+# A level may add a slew margin (eco_slew_margin) and, where it repairs setup in the round
+# (eco_setup), a setup margin (eco_setup_margin), for sign-off's extraction reading above the kit's.
+set slew_args [expr {[info exists eco_slew_margin] ? [list -slew_margin $eco_slew_margin] : {}}]
+repair_design -cap_margin $eco_cap_margin {*}$slew_args
 unset_dont_use [get_lib_cells $eco_weak_buffers]
 # a level that closes setup on the routed layout too (eco_setup) repairs it ahead of hold
 if {[info exists eco_setup] && $eco_setup} {
-    repair_timing -setup -repair_tns 100
+    set setup_args [expr {[info exists eco_setup_margin] ? [list -setup_margin $eco_setup_margin] : {}}]
+    repair_timing -setup -repair_tns 100 {*}$setup_args
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 report_worst_slack -max -digits 3
