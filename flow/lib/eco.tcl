@@ -103,7 +103,10 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental {*}$incremental_args -congestion_report_file $build/5_3_eco.congestion.rpt
-detailed_route -output_drc $build/5_3_eco.drc.rpt -verbose 1
+# A level may bound the round's routing passes (eco_route_iterations): on the top, three markers
+# outlasted 30 passes at a minute each.
+set route_args [expr {[info exists eco_route_iterations] ? [list -droute_end_iter $eco_route_iterations] : {}}]
+detailed_route -output_drc $build/5_3_eco.drc.rpt -verbose 1 {*}$route_args
 filler_placement $kit_fillers
 global_connect
 

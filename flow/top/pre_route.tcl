@@ -54,3 +54,18 @@ puts "antenna diodes at the partitions' edges: $diodes"
 # the capture link's matched cells stay as the clock tree stage left them through the repairs
 source $level_dir/query.tcl
 set_dont_touch [get_cells [link_cells]]
+
+# The receive lanes run from each pad straight to its lane flop, matched by placement and judged by
+# the lane spread report. Hold repair on the global routes' parasitics put a delay cell on eight
+# lanes of ports B and D (the routes read their fclk trees 1 ns apart from placement's estimate
+# there), where the tree stage had met hold, so the lanes' nets stay as they are.
+set lane_nets {}
+foreach port {a b c d} {
+    foreach lane [concat rx_${port}_frame [lmap i {0 1 2 3 4 5 6 7} {string cat rx_${port}_data\[ $i \]}]] {
+        lappend lane_nets [[[$block findInst [pad_of $lane]] findITerm p2c] getNet]
+    }
+}
+foreach net $lane_nets {
+    $net setDoNotTouch 1
+}
+puts "lane nets kept as they are: [llength $lane_nets]"
