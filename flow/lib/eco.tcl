@@ -116,7 +116,7 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr roun
     repair_antennas $kit_diode {*}$antenna_args -iterations 1
     filler_placement $kit_fillers
     global_connect
-    detailed_route -output_drc $build/5_3_eco.drc.rpt -verbose 1
+    detailed_route -output_drc $build/5_3_eco.drc.rpt -verbose 1 {*}$route_args
 }
 check_supplies
 check_placement -verbose

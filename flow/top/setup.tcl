@@ -122,7 +122,7 @@ set eco_cap_margin 30
 set eco_slew_margin 30
 set eco_setup_margin 0.25
 set eco_hold_margin 0.05
-set eco_route_iterations 20
+set eco_route_iterations 12
 # The weak buffers sit out the round's load repair, as in the partition, and so do the delay cells:
 # with buf_1 and buf_2 barred, repair_design took sg13g2_dlygate4sd3_1 for its fanout buffers,
 # and two of them in series cost u_arbiter.fifo_data[26] 2.1 ns (-0.345 ns on the final layout).
