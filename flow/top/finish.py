@@ -34,6 +34,7 @@ report_file = globals().get("report")
 LAYERS = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
           "TopMetal1": 126, "TopMetal2": 134}
 SMALL = ((1.45, 1.45), (1.0, 1.0))
+GRID = 0.005
 FILLS = {
     "device": dict(clearance=2.0, device=True, passes=[((5.44, 5.44), {"Activ": (4.2, 4.2), "GatPoly": (4.6, 4.6)})]),
     "Metal1": dict(clearance=0.45, passes=[((5.0, 2.4), {"Metal1": (4.0, 1.9)}), (SMALL[0], {"Metal1": SMALL[1]})]),
@@ -358,6 +359,19 @@ def fill(name, spec, fillable):
             holder.fill_region(region, shape.cell_index(), footprint, pya.Vector(pitch_x, 0), pya.Vector(0, pitch_y),
                                None, partly, margin, unfilled, pya.Box())
             remaining[key] = partly + unfilled
+    # The fill tool places each pattern from its region's own corner, off the kit's 5 nm grid
+    # (the main deck's *_filler_Offgrid markers, over a million a layer on the first run of this
+    # fill), so each placement moves to the nearest grid point. Pitches, sizes and the clearances
+    # above are whole multiples of the grid, and the move of at most 2.5 nm each way leaves every
+    # spacing above the kit's fill rules.
+    grid = round(GRID / dbu)
+    for instance in list(holder.each_inst()):
+        array = instance.cell_inst
+        disp = array.trans.disp
+        snapped = pya.Vector(grid * round(disp.x / grid), grid * round(disp.y / grid))
+        if snapped != disp:
+            array.trans = pya.Trans(snapped)
+            instance.cell_inst = array
     chip.insert(pya.CellInstArray(holder.cell_index(), pya.Trans()))
 
     shape_areas = {shape.cell_index(): areas for shape, _, _, _, areas in passes}
