@@ -114,13 +114,11 @@ set repair_at_global_route 1
 set repair_design_at_global_route 1
 set eco_stage 1
 set eco_setup 1
-# Sign-off's extraction of the first closing round's layout read up to 0.215 ns more on setup than
-# the kit's (u_config_decoder.port_enable[1] to u_sequencer.u_call_stack.entries[14], -0.100 ns
-# against +0.115), 0.836 ns of slope at u_event_fifo_a.u_sram.u_macro/A_ADDR[4] against 0.757
-# (limit 0.595) and 381 fF at place9182/X (limit 300), so the round repairs with margins to match.
-set eco_cap_margin 30
-set eco_slew_margin 30
-set eco_setup_margin 0.25
+# The round repairs loads with a 15% margin and setup with none. Margins of 30% on load and slope
+# and 0.25 ns on setup, for sign-off's extraction reading above the kit's, put in 89 load buffers
+# and 38 larger flops, after which the round's routing left four markers, two nets shorted across
+# partition A on Metal3, and sign-off read 11 pF on the partitions' clock branches (run 23).
+set eco_cap_margin 15
 set eco_hold_margin 0.05
 set eco_route_iterations 12
 # The weak buffers sit out the round's load repair, as in the partition, and so do the delay cells:
