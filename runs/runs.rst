@@ -274,6 +274,58 @@ its two SRAMs over its core.
      - 17,125
      - 64.8%
      - :doc:`009-top-first-pass`
+   * - 20
+     - 372ba30
+     - top
+     - final
+     - +0.115
+     - 0.0
+     - +0.049
+     - 308
+     - 0
+     - 516,857
+     - 17,125
+     - 65.0%
+     - :doc:`010-top-closing`
+   * - 21
+     - 372ba30
+     - top
+     - sign-off
+     - -0.100
+     - -0.6
+     - +0.038
+     - n/a
+     - not ended
+     - 516,857
+     - 17,125
+     - 65.0%
+     - :doc:`010-top-closing`
+   * - 22
+     - f4e6a3f
+     - top
+     - final
+     - n/a
+     - n/a
+     - n/a
+     - 308
+     - 4
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`010-top-closing`
+   * - 23
+     - f4e6a3f
+     - top
+     - sign-off, partial
+     - -1.509
+     - -649.3
+     - -1.552
+     - n/a
+     - not run
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`010-top-closing`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.
