@@ -82,7 +82,7 @@ A trial of the new global-route stage on the first pass's tree database repaired
 its incremental reroute, bounded to 3 rounds, took 3 s. Its antenna repair, then without
 ``-allow_congestion``, was stopped after 6 minutes in the global router's reroute.
 
-The partition sets none of the new settings, so the edits of the shared scripts leave its stages
+The partition sets none of the new settings, so the edits of the flow library's scripts leave its stages
 as they were; its stages were re-stamped with ``make -t`` after each such edit rather than run
 again, and a rebuild from a clean checkout (below) shows them unchanged. The top's stages ahead of
 a stage whose only new input was a setting that they don't read were re-stamped in the same way:
