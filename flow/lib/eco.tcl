@@ -118,16 +118,48 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr roun
     global_connect
     detailed_route -output_drc $build/5_3_eco.drc.rpt -verbose 1 {*}$route_args
 }
+
+# markers left by the router, and the nets that they name
+proc router_markers {report} {
+    set markers 0
+    set nets {}
+    if {[file exists $report]} {
+        set stream [open $report]
+        set text [read $stream]
+        close $stream
+        set markers [regexp -all -line {^\s*violation type:} $text]
+        foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+            if {$name ni $nets && $name ni {VDD VSS}} {
+                lappend nets $name
+            }
+        }
+    }
+    return [list $markers $nets]
+}
+
+# A bounded routing can end with markers. A level may then route the nets that they name again
+# from their global routes (eco_reroute_rounds): on the second closing round's layout two nets
+# were left with a Metal3 wire straight across partition A after 12 passes (run 23).
+lassign [router_markers $build/5_3_eco.drc.rpt] markers marker_nets
+set reroute_rounds [expr {[info exists eco_reroute_rounds] ? $eco_reroute_rounds : 0}]
+for {set round 1} {$round <= $reroute_rounds && $markers > 0 && [llength $marker_nets]} {incr round} {
+    puts "eco: reroute round $round, $markers markers on [llength $marker_nets] nets: [join $marker_nets]"
+    remove_fillers
+    global_route -start_incremental {*}$incremental_args
+    foreach name $marker_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental {*}$incremental_args
+    detailed_route -output_drc $build/5_3_eco.drc.rpt -verbose 1 {*}$route_args
+    filler_placement $kit_fillers
+    global_connect
+    lassign [router_markers $build/5_3_eco.drc.rpt] markers marker_nets
+}
 check_supplies
 check_placement -verbose
-
-# markers left by the router
-set markers 0
-if {[file exists $build/5_3_eco.drc.rpt]} {
-    set stream [open $build/5_3_eco.drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $stream]]
-    close $stream
-}
 set stream [open $build/5_3_eco.drc_count w]
 puts $stream [format "%-24s %10d" "router markers" $markers]
 close $stream

@@ -28,10 +28,20 @@ report_worst_slack -min
 # (incremental_route_args), since each otherwise runs the full count of congestion rounds again.
 set incremental_args [expr {[info exists incremental_route_args] ? $incremental_route_args : {}}]
 if {$repair_at_global_route} {
-    if {[info exists repair_design_at_global_route] && $repair_design_at_global_route} {
-        repair_design
+    # A level may repair with margins here (grt_slew_margin, grt_cap_margin, grt_setup_margin),
+    # ahead of detailed routing, where the closing round on the routed layout can't add many cells
+    # without disturbing the routes.
+    set design_args {}
+    foreach {setting flag} {grt_slew_margin -slew_margin grt_cap_margin -cap_margin} {
+        if {[info exists $setting]} {
+            lappend design_args $flag [set $setting]
+        }
     }
-    repair_timing -setup -repair_tns 100
+    set setup_args [expr {[info exists grt_setup_margin] ? [list -setup_margin $grt_setup_margin] : {}}]
+    if {[info exists repair_design_at_global_route] && $repair_design_at_global_route} {
+        repair_design {*}$design_args
+    }
+    repair_timing -setup -repair_tns 100 {*}$setup_args
     repair_timing -hold -hold_margin $hold_margin
     global_route -start_incremental {*}$incremental_args
     detailed_placement

@@ -90,6 +90,9 @@ set_propagated_clock [all_clocks]
 # slope at the slow corner, against sign-off's 150 ps at the typical one. The sinks of a tree net
 # that lie further than leaf_reach from their driver are gathered in squares of that size, each
 # square with a leaf buffer of its own at its sinks' centre.
+# core_clk's tree is clustered by the tool and keeps its leaves as built: 204 repeaters on its
+# nets gave some of its sinks one buffer more than their neighbours, and its skew over the
+# registers of both levels rose to 0.878 ns on the first closing round's layout (run 20).
 proc split_leaves {} {
     global leaf_reach leaf_buffer
     set block [ord::get_db_block]
@@ -97,7 +100,7 @@ proc split_leaves {} {
     set count 0
     set nets 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
+        if {[$net getSigType] ne "CLOCK" || [string match *core_clk* [$net getName]]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
         lassign [$driver getAvgXY] - x0 y0
@@ -106,6 +109,9 @@ proc split_leaves {} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[string match clkbuf_* [$inst getName]]} continue
+            # A lock-up latch stays on its leaf buffer: behind a repeater scan_lockup_1_1 took fclk_b
+            # at 3.547 ns, over the tree's 3.5 ns (run 20).
+            if {[string match scan_lockup_* [$inst getName]]} continue
             lassign [$iterm getAvgXY] - x y
             if {abs($x - $x0) + abs($y - $y0) <= $reach} continue
             dict lappend groups "[expr {$x / $reach}] [expr {$y / $reach}]" $iterm

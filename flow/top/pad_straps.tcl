@@ -11,6 +11,9 @@ set block [ord::get_db_block]
 set top_via [$tech findVia TopVia2EWNS]
 set via_pitch [ord::microns_to_dbu 1.96]
 set via_margin [ord::microns_to_dbu 0.95]
+# gap kept between a new cut's metal and a via already on the net: with the cuts' 0.5 um
+# enclosure this keeps their cuts 1.2 um apart, above TopVia2's spacing rule
+set via_clearance [ord::microns_to_dbu 0.2]
 set strap_clearance [ord::microns_to_dbu 3.0]
 set pad_margin [ord::microns_to_dbu 8.0]
 
@@ -34,13 +37,29 @@ proc overlap {a b} {
     return [list $x0 $y0 $x1 $y1]
 }
 
-# a field of TopVia2 cuts over a rectangle
-proc via_field {swire rect} {
-    global top_via via_pitch via_margin
+# a field of TopVia2 cuts over a rectangle, leaving out each cut that would meet one of the
+# net's vias already there
+# Where a core grid stripe on TopMetal1 ends on the TopMetal2 ring, pdngen has its own via array,
+# and cuts of a strap's field laid over it overlapped that array's cuts (TV2.a at 60 places and
+# TV2.b at 89 on the first closing round's layout, all at the north VSS pads).
+proc via_field {swire rect vias} {
+    global top_via via_pitch via_margin via_clearance
     lassign $rect x0 y0 x1 y1
+    set half [expr {$via_pitch / 2}]
     for {set x [expr {$x0 + $via_margin}]} {$x <= $x1 - $via_margin} {incr x $via_pitch} {
         for {set y [expr {$y0 + $via_margin}]} {$y <= $y1 - $via_margin} {incr y $via_pitch} {
-            odb::dbSBox_create $swire $top_via $x $y STRIPE
+            set clear 1
+            foreach via $vias {
+                lassign $via vx0 vy0 vx1 vy1
+                if {$x + $half + $via_clearance > $vx0 && $x - $half - $via_clearance < $vx1 &&
+                    $y + $half + $via_clearance > $vy0 && $y - $half - $via_clearance < $vy1} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                odb::dbSBox_create $swire $top_via $x $y STRIPE
+            }
         }
     }
 }
@@ -86,6 +105,7 @@ foreach {net master other} {VDD sg13g2_IOPadVdd VSS VSS sg13g2_IOPadVss VDD} {
         expr {![$box isVia] && [$box getWireShapeType] eq "RING" ? $box : [continue]}
     }]
     set wires [lmap box [concat {*}[lmap swire [$supply getSWires] {$swire getWires}]] {expr {[$box isVia] ? [continue] : [box_of $box]}}]
+    set vias [lmap box [concat {*}[lmap swire [$supply getSWires] {$swire getWires}]] {expr {[$box isVia] ? [box_of $box] : [continue]}}]
     set swire [odb::dbSWire_create $supply ROUTED]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master} continue
@@ -145,10 +165,10 @@ foreach {net master other} {VDD sg13g2_IOPadVdd VSS VSS sg13g2_IOPadVss VDD} {
 
         # cuts to the ring where it lies on the other layer, and to the pad's TopMetal1 rail under a TopMetal2 strap
         if {[[$ring_box getTechLayer] getName] ne $layer} {
-            via_field $swire [overlap $strap [box_of $ring_box]]
+            via_field $swire [overlap $strap [box_of $ring_box]] $vias
         }
         if {$net eq "VSS" && $layer eq "TopMetal2"} {
-            via_field $swire [overlap $strap $rail]
+            via_field $swire [overlap $strap $rail] $vias
         }
     }
 }

@@ -112,15 +112,27 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # repaired on the global routes' parasitics, and closed on the routed layout's extraction.
 set repair_at_global_route 1
 set repair_design_at_global_route 1
+# Sign-off's extraction of the first closing round's layout read up to 0.215 ns more on setup than
+# the kit's, 0.836 ns of slope at u_event_fifo_a.u_sram.u_macro/A_ADDR[4] (limit 0.595) and 381 fF
+# at place9182/X (limit 300) (run 21). The closing round's load repair estimates the nets that it
+# buffers without wires, and its margins there broke its routing (run 23), so the margins go in
+# at global route, where the routes' parasitics stand for every net and detailed routing follows.
+set grt_slew_margin 30
+set grt_cap_margin 30
+set grt_setup_margin 0.15
 set eco_stage 1
 set eco_setup 1
-# The round repairs loads with a 15% margin and setup with none. Margins of 30% on load and slope
+# The round repairs loads with a 15% margin and setup with 0.1 ns. Margins of 30% on load and slope
 # and 0.25 ns on setup, for sign-off's extraction reading above the kit's, put in 89 load buffers
 # and 38 larger flops, after which the round's routing left four markers, two nets shorted across
 # partition A on Metal3, and sign-off read 11 pF on the partitions' clock branches (run 23).
 set eco_cap_margin 15
 set eco_hold_margin 0.05
-set eco_route_iterations 12
+set eco_setup_margin 0.1
+# The round's routing takes 24 passes, and the nets of any markers left are then routed once more
+# from their global routes: at 12 passes, two nets kept a Metal3 wire across partition A (run 23).
+set eco_route_iterations 24
+set eco_reroute_rounds 1
 # The weak buffers sit out the round's load repair, as in the partition, and so do the delay cells:
 # with buf_1 and buf_2 barred, repair_design took sg13g2_dlygate4sd3_1 for its fanout buffers,
 # and two of them in series cost u_arbiter.fifo_data[26] 2.1 ns (-0.345 ns on the final layout).
