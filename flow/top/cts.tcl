@@ -378,11 +378,84 @@ proc core_mean {} {
     lassign [spread [lmap pin $top_sinks {rise_arrival $pin core_clk $slow}]] - - mean -
     return $mean
 }
+
+# The only paths between a mux's clock and core_clk are the crossings, which in shift become paths
+# on one clock. At the Gray pointers' first stages hold repair may add only what their 1 ns bound
+# leaves (flow/top/shift_hold.tcl), and with the taps set by the trees' means the first closing
+# round's layout missed shift hold there by 0.279 ns (u_port_c.write_gray[7] into
+# u_event_fifo_c's synchroniser) and 0.261 ns the other way (u_event_fifo_a.read_gray[6] into
+# u_port_a's), at sign-off (run 21). So a tap is set where its clock's ends of these crossings meet
+# the core_clk ends: the earliest launch after its capture by as much in one direction as in the
+# other. A clock without crossings of both directions keeps the trees' means.
+proc launch_of {iterm} {
+    for {set hops 0} {$hops < 8} {incr hops} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set iterm [$inst findITerm A]
+    }
+    return ""
+}
+set gray_patterns {u_event_fifo_*.u_write_gray_sync.stage1* u_event_fifo_*.u_dropped_sync.stage1*
+    u_port_*.u_read_gray_sync.stage1* u_config_fifo.u_write_gray_sync.stage1* u_config_fifo.u_read_gray_sync.stage1*
+    u_record_fifo.u_write_gray_sync.stage1* u_record_fifo.u_read_gray_sync.stage1*}
+array set crossings {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![llength [lmap pattern $gray_patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
+    set launch [launch_of [$inst findITerm D]]
+    if {$launch eq "" || [$launch findITerm CLK] eq "NULL"} {
+        fail "no launch register found for $name"
+    }
+    set capture_pin $name/CLK
+    set launch_pin [$launch getName]/CLK
+    foreach {mux clock} $clock_muxes {
+        set tap [lindex [split $mux .] 0]
+        if {[rise_arrival $capture_pin core_clk $slow] ne "" && [rise_arrival $launch_pin $clock $slow] ne ""} {
+            lappend crossings($tap,into_core) [list $launch_pin $capture_pin]
+        } elseif {[rise_arrival $launch_pin core_clk $slow] ne "" && [rise_arrival $capture_pin $clock $slow] ne ""} {
+            lappend crossings($tap,from_core) [list $launch_pin $capture_pin]
+        }
+    }
+}
+foreach {mux clock} $clock_muxes {
+    set tap [lindex [split $mux .] 0]
+    set mux_input($tap) [list $mux/A0 $clock]
+    puts [format "%s crossings: %d into core_clk, %d from it" $tap \
+        [llength [expr {[info exists crossings($tap,into_core)] ? $crossings($tap,into_core) : {}}]] \
+        [llength [expr {[info exists crossings($tap,from_core)] ? $crossings($tap,from_core) : {}}]]]
+}
+
+# the arrival wanted at a tap: from its crossings where it has both directions, else the means
+proc tap_target {tap} {
+    global crossings mux_input offset slow
+    if {![info exists crossings($tap,into_core)] || ![info exists crossings($tap,from_core)]} {
+        return [expr {[core_mean] - $offset($tap)}]
+    }
+    lassign $mux_input($tap) input clock
+    set base [rise_arrival $input $clock $slow]
+    # a register of the tap's clock arrives in shift at the tap's arrival plus its tree's delay
+    set into [tcl::mathfunc::min {*}[lmap pair $crossings($tap,into_core) {
+        lassign $pair launch capture
+        expr {[rise_arrival $launch $clock $slow] - $base - [rise_arrival $capture core_clk $slow]}
+    }]]
+    set from [tcl::mathfunc::min {*}[lmap pair $crossings($tap,from_core) {
+        lassign $pair launch capture
+        expr {[rise_arrival $launch core_clk $slow] - [rise_arrival $capture $clock $slow] + $base}
+    }]]
+    return [expr {($from - $into) / 2.0}]
+}
+
 set delay_stage 0
 while {$delay_stage < $clock_balance_limit} {
     set core_mean [core_mean]
     set late [tcl::mathfunc::max {*}[lmap name [array names tap_pin] {
-        expr {[rise_arrival [$tap_pin($name) getName] core_clk $slow] - ($core_mean - $offset($name))}
+        expr {[rise_arrival [$tap_pin($name) getName] core_clk $slow] - [tap_target $name]}
     }]]
     puts [format "core_clk leaves %.3f ns, latest shift tap %.3f ns late" $core_mean $late]
     if {$late <= $clock_balance_step / 2} break
@@ -403,7 +476,7 @@ while {$delay_stage < $clock_balance_limit} {
 }
 set core_mean [core_mean]
 foreach name [lsort [array names tap_pin]] {
-    set target [expr {$core_mean - $offset($name)}]
+    set target [tap_target $name]
     set tap_input $tap_head($name)
     lassign [[$tap_input getInst] getLocation] x y
     set delay_stage 0
@@ -413,8 +486,8 @@ foreach name [lsort [array names tap_pin]] {
         estimate_parasitics -placement
         incr delay_stage
     }
-    puts [format "%s shift input at %.3f ns, %.3f ns wanted for the core_clk leaves' %.3f ns" $name \
-        [rise_arrival [$tap_pin($name) getName] core_clk $slow] $target $core_mean]
+    puts [format "%s shift input at %.3f ns, %.3f ns wanted (the trees' means would want %.3f ns)" $name \
+        [rise_arrival [$tap_pin($name) getName] core_clk $slow] $target [expr {$core_mean - $offset($name)}]]
 }
 
 # pad roots
