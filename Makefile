@@ -38,6 +38,7 @@ FLOORPLAN_HOOKS = flow/lib/scan_replace.tcl $(wildcard $(addprefix $(LEVEL_DIR)/
 PLACE_HOOKS = flow/lib/scan_stitch.tcl $(wildcard $(addprefix $(LEVEL_DIR)/,place.tcl scan_stitch.tcl))
 ROUTE_HOOKS = $(wildcard $(LEVEL_DIR)/pre_route.tcl)
 FINAL_HOOKS = $(wildcard $(LEVEL_DIR)/finish.tcl $(LEVEL_DIR)/finish.py)
+ECO_HOOKS = $(wildcard $(LEVEL_DIR)/eco_edits.tcl)
 SDC = $(wildcard sdc/$(LEVEL)*.sdc)
 
 # run a stage script, keep its log, show its end when it fails
@@ -129,7 +130,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/5_route
 	@cat $(BUILD)/5_route.drc_count
 
 # the routed layout extracted in one session, repaired and routed again in the next
-inputs_5_3_eco = $(BUILD)/5_route.odb $(ECO_SCRIPT) $(COMMON) $(SDC)
+inputs_5_3_eco = $(BUILD)/5_route.odb $(ECO_SCRIPT) $(ECO_HOOKS) $(COMMON) $(SDC)
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco
 	$(call stage,5_3_eco.extract,ECO_STEP=extract $(OPENROAD) $(ECO_SCRIPT))
 	$(call stage,5_3_eco,$(OPENROAD) $(ECO_SCRIPT))

@@ -34,6 +34,11 @@ remove_fillers
 set incremental_args [expr {[info exists incremental_route_args] ? $incremental_route_args : {}}]
 global_route -start_incremental {*}$incremental_args
 
+# the level's own edits on the routed layout, ahead of the repairs
+if {[file exists $level_dir/eco_edits.tcl]} {
+    source $level_dir/eco_edits.tcl
+}
+
 # loads and hold on the extracted parasitics
 # repair_design checks each load as extracted but buffers by its own estimate of the net, and
 # sign-off's slow corner reads wire capacitance 12% above the kit's extraction. Only a margin on

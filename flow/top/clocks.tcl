@@ -70,3 +70,115 @@ proc view_insertion {liberty pin} {
     }
     return [tcl::mathfunc::max {*}[lmap {- value} $values {set value}]]
 }
+
+# Gray crossings in shift
+# The only paths between a clock mux's clock and core_clk are the crossings, which in shift become
+# paths on one clock, core_clk through the mux's shift input (its tap). At the Gray pointers' first
+# stages hold repair may add only what their 1 ns bound leaves (flow/top/shift_hold.tcl), and with
+# the taps set by the trees' means the first closing round's layout missed shift hold there by
+# 0.279 ns (u_port_c.write_gray[7] into u_event_fifo_c's synchroniser) and by 0.261 ns the other
+# way (u_event_fifo_a.read_gray[6] into u_port_a's) at sign-off (run 21). A tap is therefore
+# wanted where its clock's ends of these crossings meet the core_clk ends: the earliest data at a
+# capture comes as far after that capture's clock in one direction as in the other.
+
+# the register that launches the data at an input, through buffers and delay cells
+proc launch_of {iterm} {
+    for {set hops 0} {$hops < 8} {incr hops} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set iterm [$inst findITerm A]
+    }
+    return ""
+}
+
+# earliest arrival at a pin of data launched by a clock's rising edge, at one corner, in ns
+proc early_arrival {pin clock corner} {
+    sta::worst_slack_cmd min
+    set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+    set earliest {}
+    foreach edge {rise fall} {
+        set paths [$vertex path_iterator $edge min]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) \S+ (\S+) \^} [$path tag] -> path_corner path_clock]
+                && $path_corner eq $corner && $path_clock eq $clock} {
+                set time [sta::time_sta_ui [$path arrival]]
+                set earliest [expr {$earliest eq "" ? $time : min($earliest, $time)}]
+            }
+        }
+        $paths finish
+    }
+    return $earliest
+}
+
+# each tap's crossings into core_clk and out of it, as launch clock pin, capture data pin and
+# capture clock pin, in ::crossings(TAP,into_core) and ::crossings(TAP,from_core)
+proc gray_crossings {corner} {
+    global clock_muxes gray_stage_patterns crossings
+    array unset crossings
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![llength [lmap pattern $gray_stage_patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
+        set launch [launch_of [$inst findITerm D]]
+        if {$launch eq "" || [$launch findITerm CLK] eq "NULL"} {
+            fail "no launch register found for $name"
+        }
+        set capture_pin $name/CLK
+        set launch_pin [$launch getName]/CLK
+        foreach {mux clock} $clock_muxes {
+            set tap [lindex [split $mux .] 0]
+            if {[rise_arrival $capture_pin core_clk $corner] ne "" && [rise_arrival $launch_pin $clock $corner] ne ""} {
+                lappend crossings($tap,into_core) [list $launch_pin $name/D $capture_pin]
+            } elseif {[rise_arrival $launch_pin core_clk $corner] ne "" && [rise_arrival $capture_pin $clock $corner] ne ""} {
+                lappend crossings($tap,from_core) [list $launch_pin $name/D $capture_pin]
+            }
+        }
+    }
+    foreach {mux clock} $clock_muxes {
+        set tap [lindex [split $mux .] 0]
+        puts [format "%s crossings: %d into core_clk, %d from it" $tap \
+            [llength [expr {[info exists crossings($tap,into_core)] ? $crossings($tap,into_core) : {}}]] \
+            [llength [expr {[info exists crossings($tap,from_core)] ? $crossings($tap,from_core) : {}}]]]
+    }
+}
+
+# time from a launch register's clock pin to the earliest data at the capture's input
+proc data_delay {launch data clock corner} {
+    set early [early_arrival $data $clock $corner]
+    if {$early eq ""} {
+        fail "no data from $launch at $data"
+    }
+    return [expr {$early - [rise_arrival $launch $clock $corner]}]
+}
+
+# the core_clk arrival wanted at a tap's mux input, or nothing for a tap without crossings of both
+# directions. A register of the tap's clock arrives in shift at the tap's arrival plus its tree's
+# delay from the mux; each side is the earliest data at a capture less that capture's clock.
+proc tap_wanted {tap corner} {
+    global crossings clock_muxes
+    if {![info exists crossings($tap,into_core)] || ![info exists crossings($tap,from_core)]} {
+        return ""
+    }
+    foreach {mux clock} $clock_muxes {
+        if {[lindex [split $mux .] 0] eq $tap} break
+    }
+    set base [rise_arrival $mux/A0 $clock $corner]
+    set into [tcl::mathfunc::min {*}[lmap crossing $crossings($tap,into_core) {
+        lassign $crossing launch data capture
+        expr {[rise_arrival $launch $clock $corner] - $base + [data_delay $launch $data $clock $corner] \
+            - [rise_arrival $capture core_clk $corner]}
+    }]]
+    set from [tcl::mathfunc::min {*}[lmap crossing $crossings($tap,from_core) {
+        lassign $crossing launch data capture
+        expr {[rise_arrival $launch core_clk $corner] + [data_delay $launch $data core_clk $corner] \
+            - [rise_arrival $capture $clock $corner] + $base}
+    }]]
+    return [expr {($from - $into) / 2.0}]
+}

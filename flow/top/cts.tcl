@@ -232,6 +232,67 @@ for {set g 0} {$g < $groups} {incr g} {
 }
 estimate_parasitics -placement
 
+# lane edge trim
+# The output pads pass a rising lane more slowly than a falling one into 10 pF: on the first closing
+# round's layout the rising lanes met the window's late side by 0.05 ns at the slow corner and by
+# 0.02 ns at the fast one, while the falling lanes missed its early side by 0.03 ns at the slow
+# corner with 0.28 ns to spare on their late side (run 20). Each lane's pad is therefore driven
+# through a NOR with its other inputs tied low and a NAND with its other input tied high, in place
+# of the lane's buffer: the NOR's stacked pull-ups and the NAND's stacked pull-downs both act on a
+# falling lane, so that it reaches its pad later against a rising one, and the cap_clk lead then
+# centres both edges in the window. The cells are matched by hand like the launch flops, so the
+# repairs leave them alone (link_cells in flow/top/query.tcl).
+if {[llength $link_lane_trim]} {
+    lassign $link_lane_trim nor_master nand_master
+    set db [ord::get_db]
+    set lane 0
+    foreach port [lsort -dictionary [lmap port [get_ports $timing_excluded_ports] {get_full_name $port}]] {
+        set c2p [[$block findInst [pad_of $port]] findITerm c2p]
+        set out [$c2p getNet]
+        set driver [[$out getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            # the lane's buffer from placement gives way to the two cells
+            set in [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+        } else {
+            set in $out
+            $c2p disconnect
+            set out [odb::dbNet_create $block link_trim_${lane}_out]
+            $c2p connect $out
+        }
+        set name link_trim_$lane
+        set nor [odb::dbInst_create $block [$db findMaster $nor_master] ${name}_nor]
+        set nand [odb::dbInst_create $block [$db findMaster $nand_master] ${name}_nand]
+        set low [odb::dbInst_create $block [$db findMaster [lindex $kit_tie_low 0]] ${name}_low]
+        set high [odb::dbInst_create $block [$db findMaster [lindex $kit_tie_high 0]] ${name}_high]
+        set middle [odb::dbNet_create $block ${name}_middle]
+        set low_net [odb::dbNet_create $block ${name}_low]
+        set high_net [odb::dbNet_create $block ${name}_high]
+        [$low findITerm [lindex $kit_tie_low 1]] connect $low_net
+        [$high findITerm [lindex $kit_tie_high 1]] connect $high_net
+        foreach mterm [[$nor getMaster] getMTerms] {
+            set pin [$mterm getName]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            switch $pin {
+                A { [$nor findITerm A] connect $in }
+                Y { [$nor findITerm Y] connect $middle }
+                default { [$nor findITerm $pin] connect $low_net }
+            }
+        }
+        [$nand findITerm A] connect $middle
+        [$nand findITerm B] connect $high_net
+        [$nand findITerm Y] connect $out
+        foreach inst [list $nor $nand $low $high] {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+        incr lane
+    }
+    global_connect
+    puts "lane edge trim on $lane lanes: $nor_master and $nand_master"
+}
+
 # cap_clk lead
 # cap_clk must reach its pad's input a set lead after the lanes reach theirs, so that the pads'
 # outputs straddle its falling edge. The cap_clk cell is sized to drive its pad like the lanes'
@@ -379,76 +440,21 @@ proc core_mean {} {
     return $mean
 }
 
-# The only paths between a mux's clock and core_clk are the crossings, which in shift become paths
-# on one clock. At the Gray pointers' first stages hold repair may add only what their 1 ns bound
-# leaves (flow/top/shift_hold.tcl), and with the taps set by the trees' means the first closing
-# round's layout missed shift hold there by 0.279 ns (u_port_c.write_gray[7] into
-# u_event_fifo_c's synchroniser) and 0.261 ns the other way (u_event_fifo_a.read_gray[6] into
-# u_port_a's), at sign-off (run 21). So a tap is set where its clock's ends of these crossings meet
-# the core_clk ends: the earliest launch after its capture by as much in one direction as in the
-# other. A clock without crossings of both directions keeps the trees' means.
-proc launch_of {iterm} {
-    for {set hops 0} {$hops < 8} {incr hops} {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-            return $inst
-        }
-        set iterm [$inst findITerm A]
-    }
-    return ""
-}
-set gray_patterns {u_event_fifo_*.u_write_gray_sync.stage1* u_event_fifo_*.u_dropped_sync.stage1*
-    u_port_*.u_read_gray_sync.stage1* u_config_fifo.u_write_gray_sync.stage1* u_config_fifo.u_read_gray_sync.stage1*
-    u_record_fifo.u_write_gray_sync.stage1* u_record_fifo.u_read_gray_sync.stage1*}
-array set crossings {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![llength [lmap pattern $gray_patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
-    set launch [launch_of [$inst findITerm D]]
-    if {$launch eq "" || [$launch findITerm CLK] eq "NULL"} {
-        fail "no launch register found for $name"
-    }
-    set capture_pin $name/CLK
-    set launch_pin [$launch getName]/CLK
-    foreach {mux clock} $clock_muxes {
-        set tap [lindex [split $mux .] 0]
-        if {[rise_arrival $capture_pin core_clk $slow] ne "" && [rise_arrival $launch_pin $clock $slow] ne ""} {
-            lappend crossings($tap,into_core) [list $launch_pin $capture_pin]
-        } elseif {[rise_arrival $launch_pin core_clk $slow] ne "" && [rise_arrival $capture_pin $clock $slow] ne ""} {
-            lappend crossings($tap,from_core) [list $launch_pin $capture_pin]
-        }
-    }
-}
-foreach {mux clock} $clock_muxes {
-    set tap [lindex [split $mux .] 0]
-    set mux_input($tap) [list $mux/A0 $clock]
-    puts [format "%s crossings: %d into core_clk, %d from it" $tap \
-        [llength [expr {[info exists crossings($tap,into_core)] ? $crossings($tap,into_core) : {}}]] \
-        [llength [expr {[info exists crossings($tap,from_core)] ? $crossings($tap,from_core) : {}}]]]
-}
-
-# the arrival wanted at a tap: from its crossings where it has both directions, else the means
+# A tap is set by the Gray crossings between its clock and core_clk (tap_wanted in
+# flow/top/clocks.tcl), ahead of that arrival by shift_tap_lead, and the closing round trims each
+# tap on the routed layout with delay buffers (flow/top/eco_edits.tcl). The fclk trees read later
+# routed than placed: on the second closing round's layout (run 22) the fclk_a and fclk_b registers'
+# mean arrivals came 0.48 and 0.24 ns after placement's estimate of the same trees, and core_clk's
+# at the event FIFOs 0.10 to 0.16 ns after. A clock without crossings of both directions keeps the
+# trees' means.
+gray_crossings $slow
 proc tap_target {tap} {
-    global crossings mux_input offset slow
-    if {![info exists crossings($tap,into_core)] || ![info exists crossings($tap,from_core)]} {
+    global offset slow shift_tap_lead
+    set wanted [tap_wanted $tap $slow]
+    if {$wanted eq ""} {
         return [expr {[core_mean] - $offset($tap)}]
     }
-    lassign $mux_input($tap) input clock
-    set base [rise_arrival $input $clock $slow]
-    # a register of the tap's clock arrives in shift at the tap's arrival plus its tree's delay
-    set into [tcl::mathfunc::min {*}[lmap pair $crossings($tap,into_core) {
-        lassign $pair launch capture
-        expr {[rise_arrival $launch $clock $slow] - $base - [rise_arrival $capture core_clk $slow]}
-    }]]
-    set from [tcl::mathfunc::min {*}[lmap pair $crossings($tap,from_core) {
-        lassign $pair launch capture
-        expr {[rise_arrival $launch core_clk $slow] - [rise_arrival $capture $clock $slow] + $base}
-    }]]
-    return [expr {($from - $into) / 2.0}]
+    return [expr {$wanted - $shift_tap_lead}]
 }
 
 set delay_stage 0
@@ -515,7 +521,7 @@ set link_cells [concat [lmap iterm $link_pins {[$iterm getInst] getName}] \
     [lmap port [get_ports $timing_excluded_ports] {
         set pad [pad_of [get_full_name $port]]
         lmap inst [pad_neighbours $pad c2p] {$inst getName}
-    }]]
+    }] [lmap inst [$block getInsts] {expr {[string match link_trim_* [$inst getName]] ? [$inst getName] : [continue]}}]]
 set_dont_touch [get_cells [lsort -unique [join $link_cells]]]
 repair_design
 repair_timing -setup -repair_tns 100

@@ -59,6 +59,12 @@ proc link_cells {} {
             lappend cells [$inst getName]
         }
     }
+    # and the lanes' edge trim cells (flow/top/cts.tcl)
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match link_trim_* [$inst getName]]} {
+            lappend cells [$inst getName]
+        }
+    }
     # joined, so that the escaped brackets of the odb names reach the timer as bus indices
     return [join [lsort -unique $cells]]
 }

@@ -97,6 +97,14 @@ set clock_trunk_step 500.0
 set clock_balance_buffer sg13g2_buf_2
 set clock_balance_step 0.1
 set clock_balance_limit 20
+# shift taps: the Gray pointers' first stages whose crossings set them, how far ahead of the
+# crossings' balance the tree stage sets them, and the delay buffers that the closing round may add
+# to trim them on the routed layout (flow/top/clocks.tcl, Gray crossings in shift)
+set gray_stage_patterns {u_event_fifo_*.u_write_gray_sync.stage1* u_event_fifo_*.u_dropped_sync.stage1*
+    u_port_*.u_read_gray_sync.stage1* u_config_fifo.u_write_gray_sync.stage1* u_config_fifo.u_read_gray_sync.stage1*
+    u_record_fifo.u_write_gray_sync.stage1* u_record_fifo.u_read_gray_sync.stage1*}
+set shift_tap_lead 0.5
+set shift_tap_trim_limit 12
 set hold_margin 0.05
 set leaf_reach 50.0
 set leaf_buffer sg13g2_buf_8
@@ -171,7 +179,11 @@ set link_leaf_buffer sg13g2_buf_8
 set link_leaf_fanout 6
 set cap_clock_cell sg13g2_inv_4
 set link_lead_buffer sg13g2_buf_2
-set link_lead_stages 6
+# each lane's pad driven through these two cells, a falling edge slowed in both (flow/top/cts.tcl)
+set link_lane_trim {sg13g2_nor3_2 sg13g2_nand2_2}
+# With the trim after the tree, seven lead stages gave the window -0.008/+0.147 ns at the slow corner
+# and +0.007/+0.526 ns at the fast one (late/early side), and eight +0.088/+0.039 and +0.048/+0.480.
+set link_lead_stages 8
 
 # timing
 # The capture link's outputs are judged against cap_clk at the pins, which ideal clocks can't show,
