@@ -149,6 +149,9 @@ set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlyg
 # detailed router clears it. An incremental reroute with the default 50 congestion rounds took over
 # 20 minutes on it, so the reroutes after repairs and antenna diodes take a bound of their own.
 set route_iterations 10
+# Detailed routing stops at 30 passes, since the closing round routes the layout again and reroutes
+# the nets of any markers left (eco_reroute_rounds).
+set route_end_iterations 30
 set incremental_route_args {-congestion_iterations 3 -allow_congestion}
 set antenna_rounds 1
 set antenna_args {-allow_congestion}
