@@ -185,7 +185,8 @@ for {set round 1} {$round <= $reroute_rounds && $markers > 0 && [llength $marker
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental {*}$incremental_args
+    # with no report file named, the global router wrote its congestion report under a garbled name
+    global_route -end_incremental {*}$incremental_args -congestion_report_file $build/5_3_eco.congestion_reroute.rpt
     detailed_route -output_drc $build/5_3_eco.drc.rpt -verbose 1 {*}$route_args
     filler_placement $kit_fillers
     global_connect
