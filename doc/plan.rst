@@ -278,6 +278,16 @@ would see about 4.5 ns of skew between a 1.5 ns tree and a 6 ns tree and fail
 hold in capture. The shift input of each clock mux is therefore taken from the
 ``core_clk`` tree at the insertion that matches.
 
+What must match is not the trees' means but the crossings themselves: between a
+mux's clock and ``core_clk`` the only paths are the crossings, and at a Gray
+pointer's first stage hold repair may add only what the pointer's 1 ns bound leaves.
+Each shift input (tap) is therefore set where the earliest data of the Gray
+crossings into ``core_clk`` comes as far after its capture clock as the earliest
+data of the crossings out of ``core_clk``. The fclk trees read later routed than
+placed, so the clock tree stage sets each tap 0.5 ns ahead of that balance and the
+closing round on the routed layout's extraction trims it with delay buffers at the
+mux (runs/011).
+
 A chain holds partition k's flops, about 2,600 by estimate, and the top's flops of
 its quarter, about 700 by estimate. One load takes about 3,300 shift cycles, 132 us
 at 25 MHz.
@@ -778,6 +788,17 @@ the slow corner) the lead is 0.23 ns and the range is 32 ps even at L = 1.0 ns.
 The window report after the top's clock tree confirmed it: with 16 mA pads the two
 sides summed to -0.018 ns at the slow corner, so no lead could close them. The 17
 lanes and ``cap_clk`` therefore use the 30 mA pad.
+
+The 30 mA pad passes a rising lane more slowly than a falling one into 10 pF: on the
+first routed layout the rising lanes met the late side by 0.052 ns at the slow corner
+and by 0.022 ns at the fast one, while the falling lanes missed the early side by
+0.030 ns at the slow corner with 0.28 ns to spare on their late side. Each lane
+therefore drives its pad through an edge trim, ``sg13g2_nor3_2`` with its other
+inputs tied low and ``sg13g2_nand2_2`` with its other input tied high. Both act on a
+falling lane through stacked transistors, so that it reaches its pad later against
+a rising one (0.04 ns apart in the window at the slow corner in place of 0.20 ns, and
+0.28 in place of 0.36 ns at the fast one), and the ``cap_clk`` lead grows to eight
+stages to centre both edges (runs/011).
 
 The kit's Liberty gives both pads a ``max_capacitance`` below the 10 pF board load
 (2.1 pF and 2.6 pF at the slow corner), while their delay tables reach 15 pF. The

@@ -326,6 +326,45 @@ its two SRAMs over its core.
      - 17,125
      - n/a
      - :doc:`010-top-closing`
+   * - 24
+     - c27d389
+     - top
+     - detailed routing, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 301
+     - 1
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`011-top-second-round`
+   * - 25
+     - 6506a38
+     - top
+     - final
+     - +0.139
+     - 0.0
+     - +0.051
+     - 311
+     - 3
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`011-top-second-round`
+   * - 25
+     - 6506a38
+     - top
+     - sign-off, partial
+     - met
+     - 0.0
+     - -0.160 (shift)
+     - n/a
+     - not ended
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`011-top-second-round`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.
