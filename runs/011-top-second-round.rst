@@ -243,3 +243,12 @@ the channel on Metal3, and ``detour_net8656_out`` takes the two east loads from
 The router's last pass still counted one Metal5 short, and its report names ``net8656`` across
 partition C at the old place (y 1924.76 um). The report and the written database disagree, and
 the cause is not settled; sign-off's routing check on a layout built with the detour will judge.
+
+Partition
+---------
+
+The partition sets none of the new settings. Its closing round, final stage and views were run
+again in the fresh clone at e1b2fa4, and ``make LEVEL=frb_partition reproduce`` found all 14 files
+the same as the signed-off build's (the SPEF and GDS apart from their dates). After the guarded
+edits of ``global_route.tcl``, ``eco.tcl`` and ``detail_route.tcl`` (bd55e38, b3f4c1b, 6506a38)
+its stages were re-stamped with ``make -t`` in both builds rather than run again.
