@@ -216,7 +216,9 @@ and the configuration FIFO's Gray first stages). The new misses come from the ne
   then names the tie's pin as the net's, so that neither the flow's timer nor sign-off found
   parasitics for 29 of the 34 tie nets, and Yosys stops on the final netlist ("Cannot add cell
   `\link_trim_0_high' because a signal with the same name was already created"), so that the scan
-  shift and four-state simulations could not run. The cells are named apart from 941b9ea on.
+  shift and four-state simulations could not run; sign-off's flattening of the final netlist for
+  gate simulation (``gatesim/final/flatten.log``) stopped on the same line. The cells are named
+  apart from 941b9ea on.
 - The lock-up latches on their leaf buffers: ``scan_lockup_1_1/GATE_N`` sees 435 ps of slope at the
   typical corner, where behind a repeater it had taken fclk_b 0.047 ns late.
 - Shift hold at port C: the taps are trimmed by the slow corner's balance, and eight buffers that

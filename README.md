@@ -124,7 +124,8 @@ the outline proposed as the goal on die area.
   the cause is not settled, and no layout with the detour has been built.
 - The lane trim's tie cells were named like their nets: sign-off's parasitics check misses 29
   tie nets, the flow's flat timing fails on them, and Yosys stops on the netlist, so the scan
-  shift and four-state simulations did not run on run 25. They are named apart from 941b9ea on,
+  shift and four-state simulations did not run on run 25; sign-off's flattening of the final
+  netlist for gate simulation stopped on the same clash. They are named apart from 941b9ea on,
   which has not been built.
 - Antenna: one net over the ratio (`net11294`, 536.6 against 200, on Metal3), left by the
   closing round's reroute, which has no antenna round of its own.
