@@ -116,13 +116,17 @@ filler_placement $kit_fillers
 global_connect
 
 # antennas on the new routes
-for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
-    remove_fillers
-    repair_antennas $kit_diode {*}$antenna_args -iterations 1
-    filler_placement $kit_fillers
-    global_connect
-    detailed_route -output_drc $build/5_3_eco.drc.rpt -verbose 1 {*}$route_args
+proc antenna_rounds {} {
+    global antenna_rounds kit_diode antenna_args kit_fillers build route_args
+    for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
+        remove_fillers
+        repair_antennas $kit_diode {*}$antenna_args -iterations 1
+        filler_placement $kit_fillers
+        global_connect
+        detailed_route -output_drc $build/5_3_eco.drc.rpt -verbose 1 {*}$route_args
+    }
 }
+antenna_rounds
 
 # markers left by the router, and the nets that they name
 proc router_markers {report} {
@@ -190,6 +194,10 @@ for {set round 1} {$round <= $reroute_rounds && $markers > 0 && [llength $marker
     detailed_route -output_drc $build/5_3_eco.drc.rpt -verbose 1 {*}$route_args
     filler_placement $kit_fillers
     global_connect
+    lassign [router_markers $build/5_3_eco.drc.rpt] markers marker_nets
+    # the reroute's new wires get their own antenna rounds: on the second closing round's layout
+    # one net was left at ratio 536.6 against 200 (run 25)
+    antenna_rounds
     lassign [router_markers $build/5_3_eco.drc.rpt] markers marker_nets
 }
 check_supplies

@@ -264,11 +264,8 @@ if {[llength $link_lane_trim]} {
         set name link_trim_$lane
         set nor [odb::dbInst_create $block [$db findMaster $nor_master] ${name}_nor]
         set nand [odb::dbInst_create $block [$db findMaster $nand_master] ${name}_nand]
-        # The tie cells' names differ from their nets': with the same name for both, the parasitics
-        # file named the tie's pin as the net's, and neither the flow's timer nor sign-off found
-        # parasitics for 29 of the 34 tie nets (run 25).
-        set low [odb::dbInst_create $block [$db findMaster [lindex $kit_tie_low 0]] ${name}_tie_low]
-        set high [odb::dbInst_create $block [$db findMaster [lindex $kit_tie_high 0]] ${name}_tie_high]
+        set low [odb::dbInst_create $block [$db findMaster [lindex $kit_tie_low 0]] ${name}_low]
+        set high [odb::dbInst_create $block [$db findMaster [lindex $kit_tie_high 0]] ${name}_high]
         set middle [odb::dbNet_create $block ${name}_middle]
         set low_net [odb::dbNet_create $block ${name}_low]
         set high_net [odb::dbNet_create $block ${name}_high]

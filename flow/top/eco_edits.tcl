@@ -1,3 +1,38 @@
+# Settings of the closing round alone. They stay out of flow/top/setup.tcl, which every stage
+# reads, so that a change here runs the closing round again and leaves the routed layout as built.
+# the repeaters that lead a net round a partition which it was routed across (detour_nets below)
+set detour_buffer sg13g2_buf_8
+# lane clock trim: a lane flop whose clock comes earlier than lane_clock_window before its port's
+# latest takes delay buffers at its clock pin
+set lane_clock_window 0.15
+set lane_clock_trim_limit 6
+# clock nets whose slope at a load passes clock_slope_repair at the slow corner get a repeater
+set clock_slope_repair 0.2
+set clock_repeater sg13g2_buf_16
+# slope repair at the driver of a signal net that is over its limit as routed
+set slope_buffer sg13g2_buf_4
+
+# tie cells named apart from their nets
+# The capture link's lane trim named each tie cell like its net (link_trim_N_low and _high, run 25).
+# The parasitics file then named the tie's pin where it meant the net's, and neither the flow's
+# timer nor sign-off found parasitics for 29 of the 34 tie nets; yosys stopped on the netlist. The
+# closing round renames any cell that shares a net's name, and the routed layout stays as it is.
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] eq "NULL"} continue
+    if {[regexp {^(.*)_(low|high)$} $name -> stem side]} {
+        set new ${stem}_tie_$side
+    } else {
+        set new ${name}_cell
+    }
+    if {![$inst rename $new]} {
+        fail "could not rename $name to $new"
+    }
+    incr renamed
+}
+puts "eco: $renamed cells renamed apart from their nets"
+
 # shift tap trim
 # The tree stage sets each clock mux's shift tap ahead of the balance that its Gray crossings want,
 # by shift_tap_lead (flow/top/cts.tcl), since the fclk trees read later routed than placed. On the
@@ -27,6 +62,166 @@ foreach {mux clock} $clock_muxes {
     if {$wanted - $arrival < -$clock_balance_step / 2} {
         puts [format "%s shift tap late by %.3f ns, which no trim buffer can take back" $tap [expr {$arrival - $wanted}]]
     }
+}
+
+# Every edit below reads its figures off the routed layout's extraction before it changes a net,
+# since a net whose pins change loses its extracted wire.
+
+# lane clock trim
+# The receive ports' lane flops hang on several leaves of their fclk tree: on run 25's layout port D's
+# lanes spread by 0.493 ns at the slow corner (limit 0.4, 'Receive ports' timing), all of it in the
+# flops' clock arrivals, with the data from pin to flop matched within 5 ps. A lane flop whose clock
+# comes more than lane_clock_window before its port's latest takes delay buffers at its clock pin,
+# one for every clock_balance_step that it is early by beyond the window.
+set lane_trims {}
+foreach port {a b c d} {
+    set lanes [list rx_${port}_frame]
+    for {set i 0} {$i < 8} {incr i} {
+        lappend lanes rx_${port}_data\[$i\]
+    }
+    set flops {}
+    foreach lane $lanes {
+        set found [lmap inst [pad_neighbours [pad_of $lane] p2c] {
+            expr {[$inst findITerm D] ne "NULL" ? $inst : [continue]}
+        }]
+        if {[llength $found] != 1} {
+            fail "$lane reaches [llength $found] flops from its pad"
+        }
+        lappend flops [lindex $found 0]
+    }
+    set arrivals [lmap inst $flops {rise_arrival [$inst getName]/CLK fclk_$port $slow}]
+    if {"" in $arrivals} {
+        fail "port $port: a lane flop has no fclk_$port arrival"
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    foreach inst $flops arrival $arrivals {
+        set count [expr {min($lane_clock_trim_limit,
+            max(0, int(ceil(($latest - $lane_clock_window - $arrival) / $clock_balance_step))))}]
+        if {$count > 0} {
+            lappend lane_trims $inst $count $arrival $latest
+        }
+    }
+}
+foreach {inst count arrival latest} $lane_trims {
+    set pin [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    set base [string map {\\ {} [ _ ] _ . _} [$inst getName]]
+    for {set added 0} {$added < $count} {incr added} {
+        drive_loads $clock_balance_buffer ${base}_lane_trim_$added [$pin getNet] [list $pin] [um $x] [um $y]
+        set pin [[$block findInst ${base}_lane_trim_$added] findITerm A]
+    }
+    puts [format "%s clock at %.3f ns, its port's latest at %.3f ns: %d trim buffers" [$inst getName] $arrival $latest $count]
+}
+
+# a point on the way from one point to another, clear of the macros and partitions, in um
+proc clear_point {x0 y0 x1 y1} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isPad]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[um [$box xMin]] - 10}] [expr {[um [$box yMin]] - 10}] \
+                [expr {[um [$box xMax]] + 10}] [expr {[um [$box yMax]] + 10}]]
+        }
+    }
+    foreach step {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9} {
+        set x [expr {$x0 + ($x1 - $x0) * $step}]
+        set y [expr {$y0 + ($y1 - $y0) * $step}]
+        set inside 0
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            return [list $x $y]
+        }
+    }
+    return [list $x1 $y1]
+}
+
+# clock slope repair
+# On run 25's layout clknet_5_29_0_fclk_b_root ran 1055 um from its buffer to two leaf repeaters and
+# a lock-up latch, which sign-off read at 435 ps of slope at the typical corner (limit 150). A clock
+# net with a load over clock_slope_repair at the slow corner takes a repeater on the way to its far
+# loads, those more than half its span from the driver, away from macros and partitions.
+set link [link_cells]
+set slope_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] getName] in $link} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin]} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {$worst > $clock_slope_repair} {
+        lappend slope_nets $net $worst
+    }
+}
+set repeated 0
+foreach {net worst} $slope_nets {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] - dx dy
+    set distances {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] - x y
+        lappend distances $iterm [expr {abs($x - $dx) + abs($y - $dy)}]
+    }
+    set span [tcl::mathfunc::max {*}[dict values $distances]]
+    set far [dict keys [dict filter $distances script {iterm distance} {expr {$distance > $span / 2}}]]
+    set fx [expr {[tcl::mathop::+ {*}[lmap iterm $far {lindex [$iterm getAvgXY] 1}]] / [llength $far]}]
+    set fy [expr {[tcl::mathop::+ {*}[lmap iterm $far {lindex [$iterm getAvgXY] 2}]] / [llength $far]}]
+    lassign [clear_point [um $dx] [um $dy] [um $fx] [um $fy]] x y
+    set name clock_repeater_$repeated
+    drive_loads $clock_repeater $name $net $far $x $y
+    incr repeated
+    puts [format "%s: %.3f ns of slope at the slow corner over %.0f um; %s at %.1f %.1f um drives its %d far loads" \
+        [$net getName] $worst [um $span] $name $x $y [llength $far]]
+}
+
+# slope repair at a signal net's driver
+# The round's repair_design buffers by its own estimate of a net, and on run 25's layout it left
+# _15554_ (sg13g2_o21ai_1, no larger size in the kit) driving 0.184 pF of routed wire at 2.72 ns of
+# slope (limit 2.507; sign-off read 3.03). A signal net over a slope limit as extracted, driven by a
+# cell of the core, takes slope_buffer beside its driver, which then drives the net's loads.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 4
+set text [sta::redirect_string_end]
+set slope_drivers {}
+foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[$inst isPad] || [[$inst getMaster] isBlock] || [$inst getName] in $link} continue
+    dict set slope_drivers [$net getName] $driver
+}
+set buffered 0
+dict for {name driver} $slope_drivers {
+    set net [$driver getNet]
+    set loads [lmap iterm [$net getITerms] {expr {$iterm ne $driver && [$iterm isInputSignal] ? $iterm : [continue]}}]
+    lassign [[$driver getInst] getLocation] x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $slope_buffer] slope_buffer_$buffered]
+    set out [odb::dbNet_create $block slope_buffer_${buffered}_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $out
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "$name: over its slope limit as routed; slope_buffer_$buffered beside [[$driver getInst] getName] drives its [llength $loads] loads"
+    incr buffered
 }
 
 # detours round the partitions

@@ -141,8 +141,6 @@ set eco_setup_margin 0.1
 # from their global routes: at 12 passes, two nets kept a Metal3 wire across partition A (run 23).
 set eco_route_iterations 24
 set eco_reroute_rounds 1
-# the repeaters that lead a net round a partition which it was routed across (flow/top/eco_edits.tcl)
-set detour_buffer sg13g2_buf_8
 # The weak buffers sit out the round's load repair, as in the partition, and so do the delay cells:
 # with buf_1 and buf_2 barred, repair_design took sg13g2_dlygate4sd3_1 for its fanout buffers,
 # and two of them in series cost u_arbiter.fifo_data[26] 2.1 ns (-0.345 ns on the final layout).
