@@ -47,6 +47,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "frb_partition"
 lef = "$partition_views/frb_partition.lef"
 gds = "build/frb_partition/6_final.gds"
+# the partition's own sign-off run (make signoff-partition), which the top's levels and LVS read
+report = "build/signoff-partition/report.json"
 lib = { slow = "$partition_views/frb_partition_slow.lib", typical = "$partition_views/frb_partition_typ.lib", fast = "$partition_views/frb_partition_fast.lib" }
 
 # the core's supply enters where the ring's straps reach each VDD and VSS pad, as printed by flow/top/supply_sources.tcl

@@ -39,6 +39,7 @@ puts "eco: $renamed cells renamed apart from their nets"
 # routed layout's extraction each tap then takes delay buffers at its mux, one for every step of
 # clock_balance_step that it is still early by. The count is read off the arrivals as extracted,
 # ahead of the edits, since a net whose pins change loses its extracted wire.
+source $level_dir/query.tcl
 source $level_dir/clocks.tcl
 set slow [lindex $corners 0]
 gray_crossings $slow
