@@ -6,8 +6,9 @@ set detour_buffer sg13g2_buf_8
 # latest takes delay buffers at its clock pin
 set lane_clock_window 0.15
 set lane_clock_trim_limit 6
-# clock nets whose slope at a load passes clock_slope_repair at the slow corner get a repeater
-set clock_slope_repair 0.2
+# clock nets whose slope at a register's or latch's clock pin passes clock_slope_repair at the slow
+# corner get a repeater (sign-off's limit is 150 ps at the typical corner)
+set clock_slope_repair 0.15
 set clock_repeater sg13g2_buf_16
 # slope repair at the driver of a signal net that is over its limit as routed
 set slope_buffer sg13g2_buf_4
@@ -144,10 +145,16 @@ proc clear_point {x0 y0 x1 y1} {
 
 # clock slope repair
 # On run 25's layout clknet_5_29_0_fclk_b_root ran 1055 um from its buffer to two leaf repeaters and
-# a lock-up latch, which sign-off read at 435 ps of slope at the typical corner (limit 150). A clock
-# net with a load over clock_slope_repair at the slow corner takes a repeater on the way to its far
-# loads, those more than half its span from the driver, away from macros and partitions.
+# a lock-up latch, which sign-off read at 435 ps of slope at the typical corner (limit 150 at the
+# registers' and latches' clock pins). A clock net with such a sink over clock_slope_repair at the
+# slow corner takes a repeater on the way to its far loads, those more than half its span from the
+# driver, away from macros and partitions. The trees' own buffers are not judged: their inputs take
+# slopes up to 1.2 ns on the long nets to the leaf repeaters, and the sinks beyond are sharp.
 set link [link_cells]
+set sinks {}
+foreach pin [sta::all_registers -clock_pins] {
+    dict set sinks [get_full_name $pin] 1
+}
 set slope_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -156,10 +163,9 @@ foreach net [$block getNets] {
     set worst 0.0
     foreach iterm [$net getITerms] {
         if {$iterm eq $driver || ![$iterm isInputSignal]} continue
-        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {[llength $pin]} {
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {![dict exists $sinks $name]} continue
+        set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
     }
     if {$worst > $clock_slope_repair} {
         lappend slope_nets $net $worst

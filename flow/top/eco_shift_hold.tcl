@@ -10,6 +10,14 @@
 # It runs in two sessions, as the closing round does: the extraction, then the repair and routing.
 source flow/lib/common.tcl
 source $level_dir/query.tcl
+source $level_dir/clocks.tcl
+
+# settings of this step
+set slow_corner [lindex $corners 0]
+set fast_corner fast
+# delay per tap trim buffer where a tap has none to measure it by, at each corner (run 25)
+set shift_trim_step [dict create $slow_corner 0.106 $fast_corner 0.046]
+set shift_hold_margin 0.0
 
 set spef $build/5_3_eco.before_shift.spef
 if {$::env(ECO_STEP) eq "shift_extract"} {
@@ -43,10 +51,133 @@ foreach inst [$block getInsts] {
     dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# the clock mux whose tree reaches a clock pin, or core for core_clk's own trees
+proc tree_of {iterm} {
+    global clock_muxes
+    for {set hops 0} {$hops < 64} {incr hops} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+            return core
+        }
+        set inst [$driver getInst]
+        if {[dict exists $clock_muxes [$inst getName]]} {
+            return [lindex [split [$inst getName] .] 0]
+        }
+        set next [$inst findITerm A]
+        if {$next eq "NULL"} {
+            set next [$inst findITerm CLK]
+        }
+        if {$next eq "NULL"} {
+            return core
+        }
+        set iterm $next
+    }
+    return core
+}
+
+# worst hold slack at each of the given pins at one corner, as a dict
+proc hold_slacks {pins corner} {
+    sta::redirect_string_begin
+    report_checks -corner $corner -path_delay min -to $pins -group_path_count [expr {[llength $pins] + 10}] \
+        -endpoint_path_count 1 -format end -digits 4
+    set text [sta::redirect_string_end]
+    set slacks {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> pin slack]} {
+            dict set slacks [string map {\\ {}} $pin] $slack
+        }
+    }
+    return $slacks
+}
+
+# shift tap balance at both corners
+# The tree stage sets each tap, and the closing round trims it, by the slow corner's balance of its
+# crossings (flow/top/eco_edits.tcl). A trim buffer delays a tap by about 0.106 ns at the slow corner
+# and 0.046 ns at the fast one (run 25), so the balance of one corner is not the other's: port C's
+# tap, balanced at the slow corner, left its crossings into core_clk 0.20 ns short of hold at the
+# fast corner and those out of core_clk 0.14 ns over. Here each tap takes the number of further
+# trim buffers that gives the most hold slack to its worse direction at its worse corner, as timed
+# in shift. The hold repair below then pads what the 1 ns bound allows.
+set tap_pins {}
+foreach pin $gray_first_stages {
+    set name [get_full_name $pin]
+    set inst [$block findInst [file dirname $name]]
+    set launch [launch_of [$inst findITerm D]]
+    if {$launch eq "" || [$launch findITerm CLK] eq "NULL"} {
+        fail "no launch register found for $name"
+    }
+    set from [tree_of [$launch findITerm CLK]]
+    set to [tree_of [$inst findITerm CLK]]
+    if {$from ne "core" && $to eq "core"} {
+        dict lappend tap_pins $from,into [string map {\\ {}} $name]
+    } elseif {$from eq "core" && $to ne "core"} {
+        dict lappend tap_pins $to,from [string map {\\ {}} $name]
+    }
+}
+set corner_slacks {}
+foreach corner [list $slow_corner $fast_corner] {
+    dict set corner_slacks $corner [hold_slacks $gray_first_stages $corner]
+}
+foreach {mux clock} $clock_muxes {
+    set tap [lindex [split $mux .] 0]
+    if {![dict exists $tap_pins $tap,into] || ![dict exists $tap_pins $tap,from]} {
+        puts "$tap: no crossings of both directions in shift, left as trimmed"
+        continue
+    }
+    # each corner's delay per trim buffer, from the tap's own trims where it has some
+    set trims [llength [lmap inst [$block getInsts] {
+        expr {[string match ${tap}_shift_trim_* [$inst getName]] ? 1 : [continue]}
+    }]]
+    set rows {}
+    foreach corner [list $slow_corner $fast_corner] {
+        if {$trims > 0} {
+            set step [expr {([rise_arrival $mux/A1 core_clk $corner] \
+                - [rise_arrival ${tap}_shift_trim_[expr {$trims - 1}]/A core_clk $corner]) / $trims}]
+        } else {
+            set step [dict get $shift_trim_step $corner]
+        }
+        set slacks [dict get $corner_slacks $corner]
+        foreach side {into from} {
+            set values [lmap pin [dict get $tap_pins $tap,$side] {
+                expr {[dict exists $slacks $pin] ? [dict get $slacks $pin] : [continue]}
+            }]
+            if {![llength $values]} {
+                fail "$tap: no hold slack reported for its crossings $side core_clk at the $corner corner"
+            }
+            set $side [tcl::mathfunc::min {*}$values]
+        }
+        lappend rows $corner $step $into $from
+    }
+    set best 0
+    set best_worst -1e9
+    for {set count 0} {$count <= $shift_tap_trim_limit - $trims} {incr count} {
+        set worst 1e9
+        foreach {corner step into from} $rows {
+            set worst [expr {min($worst, $into + $count * $step, $from - $count * $step)}]
+        }
+        if {$worst > $best_worst + 0.001} {
+            set best $count
+            set best_worst $worst
+        }
+    }
+    set inst [$block findInst $mux]
+    set pin [$inst findITerm A1]
+    lassign [$inst getLocation] x y
+    for {set added $trims} {$added < $trims + $best} {incr added} {
+        drive_loads $clock_balance_buffer ${tap}_shift_trim_$added [$pin getNet] [list $pin] [um $x] [um $y]
+        set pin [[$block findInst ${tap}_shift_trim_$added] findITerm A]
+    }
+    puts [format "%s: %d trims; into core_clk %s, out of it %s; %d more trim buffers, worst %.3f ns" $tap $trims \
+        [join [lmap {corner step into from} $rows {format "%.3f at %s" $into $corner}] ", "] \
+        [join [lmap {corner step into from} $rows {format "%.3f at %s" $from $corner}] ", "] $best $best_worst]
+}
+
 remove_fillers
 set incremental_args [expr {[info exists incremental_route_args] ? $incremental_route_args : {}}]
 global_route -start_incremental {*}$incremental_args
-repair_timing -hold -hold_margin $eco_hold_margin
+# The pad goes in without a margin, which the 1 ns bound can't spare at port C's crossings: the
+# flow's extraction reads these fast corner hold paths about 0.04 ns shorter than sign-off's (run 25).
+repair_timing -hold -hold_margin $shift_hold_margin
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
