@@ -5,8 +5,8 @@
 # slow corner and 0.160 ns at the fast one. At the fast corner the two directions of port C's
 # crossings together lacked 0.05 ns, which no setting of its tap can share out. This step repairs
 # hold under the shift constraints on the closing round's layout as extracted. The Gray first stages
-# keep the functional 1 ns bound, as at the tree (flow/top/shift_hold.tcl). The new cells' nets are
-# then routed.
+# keep the functional 1 ns bound, as at the tree (flow/top/shift_hold.tcl). Where the repair raises
+# the worst hold slack in shift, the new cells' nets are routed and the layout saved again.
 # It runs in two sessions, as the closing round does: the extraction, then the repair and routing.
 source flow/lib/common.tcl
 source $level_dir/query.tcl
@@ -51,6 +51,13 @@ foreach inst [$block getInsts] {
     dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# the incremental global route opens before any edit, as in the closing round: with the tap trims
+# put in ahead of it, repair_timing aborted in the delay calculator
+set before [sta::worst_slack_cmd min]
+remove_fillers
+set incremental_args [expr {[info exists incremental_route_args] ? $incremental_route_args : {}}]
+global_route -start_incremental {*}$incremental_args
+
 # the clock mux whose tree reaches a clock pin, or core for core_clk's own trees
 proc tree_of {iterm} {
     global clock_muxes
@@ -90,18 +97,25 @@ proc hold_slacks {pins corner} {
     return $slacks
 }
 
-# shift tap balance at both corners
+# shift tap balance at both corners, reported
 # The tree stage sets each tap, and the closing round trims it, by the slow corner's balance of its
 # crossings (flow/top/eco_edits.tcl). A trim buffer delays a tap by about 0.106 ns at the slow corner
-# and 0.046 ns at the fast one (run 25), so the balance of one corner is not the other's: port C's
-# tap, balanced at the slow corner, left its crossings into core_clk 0.20 ns short of hold at the
-# fast corner and those out of core_clk 0.14 ns over. Here each tap takes the number of further
-# trim buffers that gives the most hold slack to its worse direction at its worse corner, as timed
-# in shift. The hold repair below then pads what the 1 ns bound allows.
+# and 0.046 ns at the fast one (run 25), so the balance of one corner is not the other's. For each
+# tap this reports the worst hold slack of its crossings in each direction at each corner, as timed
+# in shift, and the number of further trim buffers that would give its worse direction at its worse
+# corner the most. Trims put in here, on nets of the running clock with no parasitics, made
+# repair_timing abort in the delay calculator (signal 6), so none goes in: the figures are for the
+# closing round's own trim.
 set tap_pins {}
 foreach pin $gray_first_stages {
     set name [get_full_name $pin]
     set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+    }
+    if {$inst eq "NULL"} {
+        fail "no cell for $name"
+    }
     set launch [launch_of [$inst findITerm D]]
     if {$launch eq "" || [$launch findITerm CLK] eq "NULL"} {
         fail "no launch register found for $name"
@@ -160,22 +174,12 @@ foreach {mux clock} $clock_muxes {
             set best_worst $worst
         }
     }
-    set inst [$block findInst $mux]
-    set pin [$inst findITerm A1]
-    lassign [$inst getLocation] x y
-    for {set added $trims} {$added < $trims + $best} {incr added} {
-        drive_loads $clock_balance_buffer ${tap}_shift_trim_$added [$pin getNet] [list $pin] [um $x] [um $y]
-        set pin [[$block findInst ${tap}_shift_trim_$added] findITerm A]
-    }
-    puts [format "%s: %d trims; into core_clk %s, out of it %s; %d more trim buffers, worst %.3f ns" $tap $trims \
+    puts [format "%s: %d trims; into core_clk %s, out of it %s; %d more trim buffers would give %.3f ns" $tap $trims \
         [join [lmap {corner step into from} $rows {format "%.3f at %s" $into $corner}] ", "] \
         [join [lmap {corner step into from} $rows {format "%.3f at %s" $from $corner}] ", "] $best $best_worst]
 }
 
-remove_fillers
-set incremental_args [expr {[info exists incremental_route_args] ? $incremental_route_args : {}}]
-global_route -start_incremental {*}$incremental_args
-# The pad goes in without a margin, which the 1 ns bound can't spare at port C's crossings: the
+# The pads go in without a margin, which the 1 ns bound can't spare at port C's crossings; the
 # flow's extraction reads these fast corner hold paths about 0.04 ns shorter than sign-off's (run 25).
 repair_timing -hold -hold_margin $shift_hold_margin
 report_worst_slack -max -digits 3
@@ -190,6 +194,16 @@ foreach inst [$block getInsts] {
     }
 }
 puts "shift hold: [llength $changed] cells new or resized"
+# The repairs stand only where they raise the worst hold slack in shift, since their routing takes
+# a pass of the detailed router over the whole layout. On run 25's layout the pads had no room under
+# the 1 ns bound at the worst endpoints: two hold buffers went in and the worst stayed at -0.203 ns.
+# The closing round's layout is then left as it was saved.
+set after [sta::worst_slack_cmd min]
+if {![llength $changed] || $after <= $before + 0.001} {
+    puts [format "shift hold: worst hold slack in shift %.3f ns before the repair and %.3f ns after; the closing round's layout stands" \
+        [sta::time_sta_ui $before] [sta::time_sta_ui $after]]
+    exit
+}
 
 # legalized with every other cell held in place; the nets of new, resized and moved cells are routed again
 set held {}
