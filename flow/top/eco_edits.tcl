@@ -7,8 +7,12 @@ set detour_buffer sg13g2_buf_8
 set lane_clock_window 0.15
 set lane_clock_trim_limit 6
 # clock nets whose slope at a register's or latch's clock pin passes clock_slope_repair at the slow
-# corner get a repeater (sign-off's limit is 150 ps at the typical corner)
+# corner get a repeater (sign-off's limit is 150 ps at the typical corner). Left off: on run 25's
+# routed layout the four repeaters' new nets ran straight across partitions A and C and shorted
+# with them (run 26), since the incremental global route of a new long net crosses a partition
+# where the tree's own route had gone round it.
 set clock_slope_repair 0.15
+set clock_slope_repair_on 0
 set clock_repeater sg13g2_buf_16
 # slope repair at the driver of a signal net that is over its limit as routed
 set slope_buffer sg13g2_buf_4
@@ -172,6 +176,12 @@ foreach net [$block getNets] {
     }
 }
 set repeated 0
+if {!$clock_slope_repair_on} {
+    foreach {net worst} $slope_nets {
+        puts [format "%s: %.3f ns of slope at the slow corner at a register's or latch's clock pin, left as routed" [$net getName] $worst]
+    }
+    set slope_nets {}
+}
 foreach {net worst} $slope_nets {
     set driver [$net getFirstOutput]
     lassign [$driver getAvgXY] - dx dy
