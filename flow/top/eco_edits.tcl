@@ -2,6 +2,11 @@
 # reads, so that a change here runs the closing round again and leaves the routed layout as built.
 # the repeaters that lead a net round a partition which it was routed across (detour_nets below)
 set detour_buffer sg13g2_buf_8
+# Each routing call of the round stops at 8 passes, over the 24 of flow/top/setup.tcl. A marker
+# where a net runs across a partition outlasts every pass and goes only in the reroute round, and
+# each call ran its whole bound on it: 24 passes took about 25 minutes in run 26, whose new routes
+# were clean from the first pass on. The round calls the router three times or more.
+set eco_route_iterations 8
 # lane clock trim: a lane flop whose clock comes earlier than lane_clock_window before its port's
 # latest takes delay buffers at its clock pin
 set lane_clock_window 0.15
