@@ -288,6 +288,15 @@ placed, so the clock tree stage sets each tap 0.5 ns ahead of that balance and t
 closing round on the routed layout's extraction trims it with delay buffers at the
 mux (runs/011).
 
+That balance is not enough on the third closing round's layout (runs/012). The taps
+are taken from ``core_clk``'s pad through trunks of their own, not from its tree, so
+the two ends of a crossing in ``shift`` share only the pad and about 4 ns of each
+clock path is its own. The 5% OCV derates set about 0.4 ns of that against each hold
+check, where the data paths take 0.33 ns. At every fclk tap the slacks of the two
+directions then add up to less than nothing at the fast corner, and no tap setting
+meets both. The next round takes each tap from ``core_clk``'s own delay chain and
+trunk, as this plan first meant, so that more of the two paths is shared.
+
 A chain holds partition k's flops, about 2,600 by estimate, and the top's flops of
 its quarter, about 700 by estimate. One load takes about 3,300 shift cycles, 132 us
 at 25 MHz.
@@ -678,6 +687,13 @@ its edges is carried in the 7 ns valid window.
    * - total
      - 0.40
      - requirement
+
+The nine lane flops hang from several leaves of their fclk tree. On the second
+closing round's layout port D's flops took fclk_d from 2.070 to 2.564 ns at the slow
+corner, and its lanes spread 0.493 ns. The closing round therefore trims each lane
+flop whose clock comes more than 0.15 ns before its port's latest with delay buffers
+at its clock pin. On the third round's layout every port's lanes spread under 0.14 ns
+at the slow corner and 0.21 ns at the fast one (runs/012).
 
 The input pad's falling delay grows by about 0.45 ns for each ns of input
 transition, so the board must keep the transitions of a port's lanes matched.
