@@ -365,6 +365,45 @@ its two SRAMs over its core.
      - 17,125
      - n/a
      - :doc:`011-top-second-round`
+   * - 26
+     - 16acaf2
+     - top
+     - closing round, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`012-top-third-round`
+   * - 27
+     - db13739
+     - top
+     - final
+     - +0.135
+     - 0.0
+     - -0.036
+     - n/a
+     - 2
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`012-top-third-round`
+   * - 27
+     - db13739
+     - top
+     - sign-off, partial
+     - -0.004
+     - -0.004
+     - -0.164 (shift)
+     - n/a
+     - not ended
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`012-top-third-round`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.

@@ -12,7 +12,7 @@ built in IHP SG13G2 for 115 MHz at the slow corner (1.08 V, 125 C).
 
 ![frb_top, final layout](doc/images/frb_top_final.png)
 
-The chip's final layout as built at 6506a38 (run 25): pads by side, the receiver strips with their event FIFO
+The chip's final layout as built at db13739 (run 27): pads by side, the receiver strips with their event FIFO
 SRAMs, partitions A over B (west) and C over D (east, mirrored), the spine of
 logic between them, the flow program and record FIFO SRAMs in a row under the
 capture link band, and the process-monitor keep-out at the south-east corner.
@@ -24,13 +24,15 @@ The partition is signed off: its full sign-off run ends SIGNOFF PASS with 29 che
 passed and nothing pending, and its figures are recorded in runs/signoff.csv. Rebuilt
 from an empty build folder in a fresh clone, it comes out the same, file for file
 ([runs/010](runs/010-top-closing.rst)), and its closing round and final stage run again
-at e1b2fa4 give the same files too. The top is not signed off. Its second closing round
-([runs/011](runs/011-top-second-round.rst)) was built from an empty top build folder in
-a fresh clone at commit 6506a38 (run 25), and the top figures below are that layout's
-unless marked. On it sign-off finds setup in both modes, function hold, the capture
-link's window and every load limit met; its misses are listed under Open. The fixes
-that its own figures asked for (commits 0e70ae4 and 941b9ea) have not been built. RTL
-is frozen (below). Partition figures are from commit 26eb6b3
+at e1b2fa4 give the same files too. The top is not signed off. Its third closing round
+([runs/012](runs/012-top-third-round.rst)) ran the closing round and the final stage again
+at commit db13739 on the routed layout of run 25, which was built from an empty top build
+folder in a fresh clone at 6506a38 and whose earlier stages' inputs are unchanged since (run
+27). The top figures below are that layout's unless marked. On it sign-off finds function
+setup short by 0.004 ns at one endpoint and function hold by 0.020 ns at one, shift hold
+short at the Gray first stages, and one clock slope miss; routing has no short, and
+antenna, slope, load, parasitics, LVS, equivalence, gate simulation, crossings and IR pass.
+The DRC verdict had not come when this landed. These are listed under Open. RTL is frozen (below). Partition figures are from commit 26eb6b3
 ([run 16](runs/008-partition-eco.rst)).
 
 | Target | Specification | Measured | Run |
@@ -39,25 +41,25 @@ is frozen (below). Partition figures are from commit 26eb6b3
 | Core cycles per retired event | at most 3.0 | 3.0 | testbench `+test=drain` |
 | Setup, `frb_partition`, slow corner | slack >= 0 at 8.695 ns | +0.028 ns at sign-off, both modes | [run 16](runs/008-partition-eco.rst) |
 | Hold, `frb_partition`, fast corner | slack >= 0 | +0.076 ns at sign-off | run 16 |
-| Setup, `frb_top`, slow corner, func | slack >= 0 | routed +0.139 ns (flow); met at sign-off in both modes | [run 25](runs/011-top-second-round.rst) |
-| Hold, `frb_top`, fast corner, func | slack >= 0 | routed +0.051 ns (flow); met at sign-off | run 25 |
-| Setup and hold, shift at 40 ns | slack >= 0 | setup +14.122 ns (flow); hold -0.203 ns (flow), at sign-off -0.073 ns slow and -0.160 ns fast at port C's and the configuration FIFO's Gray first stages, 53 endpoints (open) | run 25 |
+| Setup, `frb_top`, slow corner, func | slack >= 0 | routed +0.135 ns (flow); at sign-off -0.004 ns at one endpoint (open), met in shift | [run 27](runs/012-top-third-round.rst) |
+| Hold, `frb_top`, fast corner, func | slack >= 0 | routed -0.036 ns (flow); at sign-off -0.020 ns at one event FIFO SRAM address pin (open) | run 27 |
+| Setup and hold, shift at 40 ns | slack >= 0 | setup +14.122 ns (flow); hold -0.209 ns (flow), at sign-off -0.085 ns slow (8 endpoints), -0.164 ns fast (54) at port C's and the configuration FIFO's Gray first stages (open) | run 27 |
 | Cells per partition | about 16,000 | 15,711 synthesized (`WINDOW_DEPTH` 5), 20,113 placed with scan, tree and repairs | run 16 |
 | Top's own cells | about 14,000 | 17,125 synthesized | run 17 |
 | Partition utilization | 52% | 52.0% synthesized cells; 62.6% with scan, tree and repairs | run 16 |
-| Channels between partitions | 25 um | 25.20 um; 60 um to the event FIFO SRAMs, 161 um to the SRAM row | run 20 |
+| Channels between partitions | 25 um | 25.20 um; 60 um to the event FIFO SRAMs, 161 um to the SRAM row | run 27 |
 | Keep-out | 250 x 250 um, south-east | placed, free of cells and signal wires | run 18 |
 | Die | outline at RTL freeze | 3341.52 x 3341.52 um | run 18 |
-| Capture-link window, both corners | within 0.8 ns of `cap_clk` falling | routed (flow), slow: late side +0.117 ns, early side -0.016 ns; fast: +0.057 and +0.460 ns; met at sign-off (output delays, both corners) | run 25 |
-| Lane spread per port, both corners | 0.4 ns | routed, slow: A 0.370, B 0.240, C 0.085 and D 0.493 ns (open); fast: at most 0.367 ns | run 25 |
-| Gray pointer bit skew | within 1 ns | routed: at most 0.726 ns (port D's read pointer, slow) | run 25 |
-| `core_clk` insertion and skew over both levels | 6.0 ns, 0.8 ns | run 25, flat: not measured (the check fails on 29 partly annotated tie nets); the top's own registers alone spread 0.811 ns at the slow corner (flow, open). Run 20, flat: at most 4.083 ns, skew 0.878 ns | runs 20 and 25 |
-| `fclk_*` and `mclk` insertion | 3.5 ns | run 25 (flow): `fclk_a` up to 3.656 ns (open); run 20, flat: `fclk_b` 3.547 ns at a lock-up latch, the others at most 3.406 ns, `mclk` 2.309 ns | runs 20 and 25 |
-| Scan chains | four, through the top and each partition | run 20: 2,881 to 2,941 flops a chain, each shifting its pattern through in the final netlists; run 25: not run, Yosys stops on its netlist (a tie cell named like its net) | runs 20 and 25 |
-| Four-state reset | no control output unknown after reset | run 20: none at either level; run 25: not run, as above | runs 20 and 25 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.06% partition; top 0.52% on VDD and 0.47% on VSS at 151 mW | runs 16 and 21 |
+| Capture-link window, both corners | within 0.8 ns of `cap_clk` falling | routed (flow), slow: late side +0.113 ns, early side -0.011 ns; fast: +0.055 and +0.461 ns; at sign-off the output delay checks pass at every corner | run 27 |
+| Lane spread per port, both corners | 0.4 ns | routed, slow: A 0.120, B 0.138, C 0.085, D 0.131 ns; fast: at most 0.207 ns (D) | run 27 |
+| Gray pointer bit skew | within 1 ns | routed: at most 0.727 ns (port D's read pointer, slow) | run 27 |
+| `core_clk` insertion and skew over both levels | 6.0 ns, 0.8 ns | flat, slow: at most 4.691 ns; skew 0.811 ns over the registers of both levels (open), the partitions' own 0.182 ns | run 27 |
+| `fclk_*` and `mclk` insertion | 3.5 ns | flat, slow: `fclk_a` 3.656 ns at lock-up latch `scan_lockup_2_4` (open); `fclk_b` 3.315, `fclk_c` 2.640, `fclk_d` 2.913, `mclk` 2.272 ns | run 27 |
+| Scan chains | four, through the top and each partition | 2,881 to 2,941 flops a chain, each shifting its pattern through in the final netlist | run 27 |
+| Four-state reset | no control output unknown after reset | none unknown in the top's final netlist with its partitions (`cap_clk`, `cap_valid`, `scan_out`); run 20: none at either level | runs 20 and 27 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.06% partition; top 0.52% on VDD and 0.46% on VSS | runs 16 and 27 |
 | Sign-off, `frb_partition` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 16 |
-| Sign-off, `frb_top` | SIGNOFF PASS | second round's layout, run started at 14:21 on the final layout: design, size, bench, coverage, mutants, placement, grid, corners, constrained, exceptions, sdc and macros pass; slack (shift hold), electrical (4 slope pins), clocks (lock-up latch slope), antenna (1 net), parasitics (29 tie nets) and routing (one short, top layer) open or failing; rtl, structure, equiv, gatesim, crossings, power, IR, LVS and DRC had not ended when this landed (open). First round's layout (run 21): 21 checks passed, LVS among them (28 of 28) | runs 21 and 25 |
+| Sign-off, `frb_top` | SIGNOFF PASS | not signed off. Run 27: 26 checks ended, LVS (28 of 28), equivalence, gate simulation, crossings, rtl, IR and power among the 19 that pass; slack fails (function setup -0.004 ns, function hold -0.020 ns, shift hold), clocks open (one latch's slope); antenna, parasitics, electrical and routing failed only on stale pending rows, now dropped: run again with the rows of 8ecd2e8, antenna, parasitics and electrical pass and slack, routing (top layer) and clocks are open; DRC's density deck had not ended when this landed (open) | run 27 |
 
 The figures after the top's clock tree rest on placement parasitics, the routed
 figures on the flow's extraction of the final layout, and those marked sign-off on
@@ -88,17 +90,28 @@ the outline proposed as the goal on die area.
 - The top's flow through GDS: scan segments with lock-up latches, its clock trees
   with trunks into the receiver strips, buffered shift taps and leaf repeaters,
   repair on the global routes, global and detailed routing with antenna rounds, a
-  closing round on the routed layout's extraction, the seal ring and density fill.
+  closing round on the routed layout's extraction with its own edits (tap trims, lane
+  clock trims, slope buffers, detours round the partitions) and a shift hold step, the
+  seal ring and density fill.
 - The partition's rebuild from a clean checkout, which gives the same files as the
   signed-off build (`make LEVEL=frb_partition reproduce`).
 - Of the first full sign-off run's misses: setup at 734 endpoints, function hold,
   `test_mode`'s unbuffered net, `core_clk`'s pad fanout, clock pin slope, antenna
   ratio and the rtl check on the partitions' scan inputs (run 21).
-- Of the first closing round's misses (run 21), on the second round's layout (run 25):
-  setup in both modes (-0.100 ns before), the capture link's early side (-0.021 ns), every
-  load limit (8 pins) and 21 of the 25 slope misses, with margins at global route and a
-  lane edge trim.
-- The top built from an empty build folder in a fresh clone, through GDS (run 25).
+- Of the second closing round's misses (run 25), on the third round's layout (run 27):
+  - the routing short of `net8656` across partition C, led round it by the closing
+    round's detour (sign-off's routing check finds no short);
+  - the tie cells named like their nets, which had left 29 nets without parasitics and
+    stopped Yosys: rtl, structure, crossings, equivalence, power, IR and gate simulation
+    now run and pass, as do the flow's flat timing, the scan shift and four-state runs;
+  - the 4 slope pins (`_15554_` drives its long net through a buffer);
+  - the antenna net left by the reroute (antenna rounds follow the reroute round);
+  - port D's lane spread, 0.493 ns, now 0.131 ns at the slow corner, and every port's
+    under 0.21 ns at both corners (lane clock trims);
+  - LVS, which had stopped on the partition: the top's sign-off names the partition's
+    own sign-off report.
+- The top built from an empty build folder in a fresh clone, through GDS (run 25), and
+  its closing round run again on that routed layout (run 27).
 - The project's own checks, each seen to fail on a bad input: the floorplan check,
   the capture-link window, lane spread and Gray skew reports, flat timing and clock
   insertion over both levels, the partition and channel figures, the scan shift
@@ -106,49 +119,54 @@ the outline proposed as the goal on die area.
 
 ### Open
 
-- `frb_top` is not signed off. Every miss of sign-off on the second closing round's layout
-  (run 25) stands in signoff/pending with its figure; the main ones follow.
-- Shift hold at the Gray first stages: -0.073 ns at the slow corner and -0.160 ns at the fast
-  one (53 endpoints, port C's into `core_clk` and the configuration FIFO's). The shift taps are
-  trimmed on the routed layout by the slow corner's balance, and eight trim buffers that set
-  port C's tap at the slow corner leave it 0.44 ns early at the fast one.
-- Electrical: slope over the limit at 4 pins, `_15556_/A2` 3.032 ns against 2.507, by
-  sign-off's extraction (2.72 ns in the flow, which no repair took up).
-- Clock slope: the lock-up latches now hang on their leaf buffers, and `scan_lockup_1_1/GATE_N`
-  sees 435 ps against 150 ps at the typical corner (3 pins). Behind a leaf repeater it took
-  fclk_b 0.047 ns beyond the tree's 3.5 ns. `fclk_a` reaches 3.656 ns in the flow's report.
-- Routing: `net8656`, from a repair buffer in the spine to the east strip, stays on Metal5
-  straight across partition C through every routing pass (one short at sign-off). The closing
-  round's detour (0e70ae4) leads the net round the partition: in its trial the written database
-  has no wire across the partition, but the router's last report still names the short there;
-  the cause is not settled, and no layout with the detour has been built.
-- The lane trim's tie cells were named like their nets: sign-off's parasitics check misses 29
-  tie nets, the flow's flat timing fails on them, and Yosys stops on the netlist, so the scan
-  shift and four-state simulations did not run on run 25; sign-off's flattening of the final
-  netlist for gate simulation stopped on the same clash. They are named apart from 941b9ea on,
-  which has not been built.
-- Antenna: one net over the ratio (`net11294`, 536.6 against 200, on Metal3), left by the
-  closing round's reroute, which has no antenna round of its own.
-- Lane spread: port D 0.493 ns against 0.4 at the slow corner, from its nine lane flops'
-  fclk_d arrivals alone; the flops hang from different leaves.
-- `core_clk` skew over both levels was 0.878 ns on run 20's layout; on run 25's the flat check
-  did not run, and the top's own registers spread 0.811 ns at the slow corner.
+- `frb_top` is not signed off. Every miss of sign-off on the third closing round's layout
+  (run 27) stands in signoff/pending with its figure; the main ones follow.
+- Shift hold at the Gray first stages: -0.085 ns at the slow corner (8 endpoints), -0.122 ns
+  at the typical and -0.164 ns at the fast one (54), at port C's and the configuration FIFO's
+  crossings into `core_clk`. In shift both ends of a crossing take `core_clk` from its pad, one
+  through a tap's chain, trunk, mux and fclk tree, the other through `core_clk`'s own chain,
+  trunk and tree, about 4 ns each that they don't share, and the 5% OCV derates set about
+  0.4 ns of that against each hold check where the data paths take 0.33 ns. At every fclk tap
+  the two directions' slacks add up to less than nothing at the fast corner, so no tap setting
+  meets both, and the 1 ns Gray bound leaves no room to pad (runs/012). The cure is in the tree
+  stage: taps that branch from `core_clk`'s own chain and trunk, so that more of the two paths
+  is shared. Not started.
+- Function setup: -0.004 ns at one endpoint (`u_config_decoder.port_enable[3]` to
+  `u_sequencer.u_call_stack.entries[21]/D`) by sign-off's extraction; the flow reads +0.135 ns.
+- Function hold: -0.020 ns at `u_event_fifo_d.u_sram.u_macro/A_ADDR[8]` at the fast corner
+  (-0.036 ns in the flow). The closing round's slope buffer beside `hold10619` took out the
+  slow wire that had held the path, and the round's hold repair, which runs after the edits,
+  saw the buffer's new net without parasitics.
+- Clock slope: `scan_lockup_1_1/GATE_N` sees 435 ps against 150 ps at the typical corner
+  (3 pins): the latch sits 1055 um from its buffer on `clknet_5_29_0_fclk_b_root`. A repeater
+  put in on the routed layout ran its new net across partition A (run 26), so the clock slope
+  repair is left off, and the cure lies in the tree stage.
+- Clock insertion and skew (flat, slow): `fclk_a` reaches 3.656 ns at lock-up latch
+  `scan_lockup_2_4` against 3.5, and `core_clk` spreads 0.811 ns over the registers of both
+  levels against 0.8 (the top's own registers).
+- The flow's capture link window report misses its early side at the slow corner by 0.011 ns
+  (0.016 ns on run 25); sign-off's output delay checks pass at every corner.
 - Routing: the 71 signal ports end on their bond pads on TopMetal2, above the locked
   top layer of Metal5. The core's signal wiring stays on Metal2 to Metal5; the locked
   limit leaves no room for a pad ring's bond pads, and appears to misstate the
   requirement for a chip with pads.
-- DRC: run 25's layout has no DRC verdict yet. On the first round's layout (run 21) the kit's
-  main deck marked every layer's fill off the 5 nm grid (6,498,548 markers; snapped from
-  f4e6a3f on), TV2.a at 60 places and TV2.b at 89 (the strap cuts over pdngen's arrays, left
-  out from bd55e38 on); Pad.fR, which sign-off notes and does not count, at 1,426. The deck's
-  extra rules are left out at the top, as at a release of over 10,000 cells; on the first pass
-  they found M2.d (1,738), M3.d (156) and Slt.c on the top metals (7).
-- The top's rebuild from a clean checkout (run 25) has no second build of the same commit to
-  compare with (`make LEVEL=frb_top reproduce`). The partition's stages in both builds were
-  re-stamped (`make -t`) after the flow library's guarded edits; runs/011 names them.
-- The top's mutants pass; three survivors are listed in its report (context_unit's
-  out_valid has no reset, a soft-reset responder branch and a history coarse-pick
-  bit).
+- The router's last report in the closing round still names `net8656` across partition C
+  (2 markers), where the written database routes it round the partition and sign-off's routing
+  check finds no short; the report was not read again in a fresh session.
+- DRC: on run 27's layout the kit's main, front-end and well decks ended. The main deck marks
+  only Pad.fR (1,426 places, the kit's bond pad against its I/O cell, which sign-off notes and
+  does not count); the fill off the 5 nm grid and the TV2 cuts of run 21 are gone. The density
+  deck, which spends about 20 minutes on each metal's fill rules, had not ended when this
+  landed, so the top has no DRC verdict yet. The deck's extra rules are left out at the top, as
+  at a release of over 10,000 cells; on the first pass they found M2.d (1,738), M3.d (156) and
+  Slt.c on the top metals (7).
+- The top's rebuild from a clean checkout has no second build of the same commit to compare
+  with (`make LEVEL=frb_top reproduce`). Run 27 kept run 25's stages through detailed routing,
+  whose inputs are unchanged; the partition's stages were re-stamped (`make -t`) after the
+  flow library's guarded edits (runs/011, runs/012).
+- The top's mutants pass; three survivors of the whole set are listed in its report
+  (context_unit's out_valid has no reset, a soft-reset responder branch and a history
+  coarse-pick bit), and five of the control set (run 27).
 
 ## Building and testing
 
