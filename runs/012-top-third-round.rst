@@ -2,13 +2,13 @@ Top third closing round
 =======================
 
 The misses of the second round's sign-off (run 25) that can be mended on the routed layout, mended
-there: the closing round and the final stage ran again on run 25's routed layout (run 26). The
+there: the closing round and the final stage ran again on run 25's routed layout (runs 26 and 27). The
 stages through detailed routing were kept, since their inputs at the new commit are the same,
 byte for byte, as at 6506a38, which built them; the settings of the closing round alone moved out
 of ``flow/top/setup.tcl``, which every stage reads, into the round's own files. The stages' stamps
 were rewritten to the same hashes, and their outputs re-stamped (``make -t``). The partition's
 closing round was re-stamped after the guarded edit to ``flow/lib/eco.tcl`` below, which changes
-nothing at a level without reroute rounds. Every stage ran at THREADS=8.
+nothing at a level without reroute rounds. Run 26 ran at THREADS=8 and run 27 at THREADS=7.
 
 Changes
 -------
