@@ -233,10 +233,15 @@ at 18:19 with the pending rows as they stood at db13739, written for run 25:
    * - clocks
      - open: 435 ps of slope at ``scan_lockup_1_1/GATE_N`` at the typical corner (3 pins)
    * - drc
-     - the main, front-end and well decks ended; the main deck marks only Pad.fR (1,426,
-       noted and not counted by sign-off), so the fill off grid and the TV2 cuts of run 21 are
-       gone. The density deck spent about 20 minutes on each metal's fill rules and had not
-       ended when this was written
+     - clean, after 6,878 s: the main, density, front-end and well decks find nothing that
+       counts. The main deck marks only Pad.fR (1,426, noted and not counted by sign-off), so
+       the fill off grid and the TV2 cuts of run 21 are gone; the check failed only on its stale
+       pending row, now dropped
+
+The run ends ``SIGNOFF FAIL frb_top (not signed off): 22 passed; failed: routing, antenna, drc,
+parasitics, slack, electrical; open: clocks, record``. Of the failed checks only slack has a miss
+of its own without a row (the function setup miss); the others failed on rows that nothing fails
+under any more. Levels and goals pass, and the run gives 207.14 mW.
 
 Excerpt of the run's log:
 
@@ -254,6 +259,10 @@ Excerpt of the run's log:
     PASS  ir           2 of 2 items passed, 855 s
     PASS  lvs          28 of 28 items passed, 3619 s
             note: black boxes, not checked inside: frb_partition (passed in build/signoff-partition/report.json)
+    FAIL  drc          3 of 4 items passed, 6878 s
+            fail pending/*: nothing fails under the pending row frb_top:drc:*: remove the row
+            note: not counted: 1426 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+    PASS  levels       1 of 1 items passed, 0 s
 
 With the pending rows brought up to date (8ecd2e8), ``signoff run signoff/frb_top.toml --only
 slack,clocks,routing,antenna,parasitics,electrical -j 4 --out build/signoff-top-pending`` on the

@@ -394,12 +394,12 @@ its two SRAMs over its core.
    * - 27
      - db13739
      - top
-     - sign-off, partial
+     - sign-off
      - -0.004
      - -0.004
      - -0.164 (shift)
      - n/a
-     - not ended
+     - 0
      - n/a
      - 17,125
      - n/a

@@ -32,7 +32,8 @@ folder in a fresh clone at 6506a38 and whose earlier stages' inputs are unchange
 setup short by 0.004 ns at one endpoint and function hold by 0.020 ns at one, shift hold
 short at the Gray first stages, and one clock slope miss; routing has no short, and
 antenna, slope, load, parasitics, LVS, equivalence, gate simulation, crossings and IR pass.
-The DRC verdict had not come when this landed. These are listed under Open. RTL is frozen (below). Partition figures are from commit 26eb6b3
+The misses are listed under Open. DRC is clean: the kit's main, density, front-end and well
+decks find nothing that counts. RTL is frozen (below). Partition figures are from commit 26eb6b3
 ([run 16](runs/008-partition-eco.rst)).
 
 | Target | Specification | Measured | Run |
@@ -57,9 +58,9 @@ The DRC verdict had not come when this landed. These are listed under Open. RTL 
 | `fclk_*` and `mclk` insertion | 3.5 ns | flat, slow: `fclk_a` 3.656 ns at lock-up latch `scan_lockup_2_4` (open); `fclk_b` 3.315, `fclk_c` 2.640, `fclk_d` 2.913, `mclk` 2.272 ns | run 27 |
 | Scan chains | four, through the top and each partition | 2,881 to 2,941 flops a chain, each shifting its pattern through in the final netlist | run 27 |
 | Four-state reset | no control output unknown after reset | none unknown in the top's final netlist with its partitions (`cap_clk`, `cap_valid`, `scan_out`); run 20: none at either level | runs 20 and 27 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.06% partition; top 0.52% on VDD and 0.46% on VSS | runs 16 and 27 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.06% partition; top 0.52% on VDD and 0.46% on VSS at 207 mW | runs 16 and 27 |
 | Sign-off, `frb_partition` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 16 |
-| Sign-off, `frb_top` | SIGNOFF PASS | not signed off. Run 27: 26 checks ended, LVS (28 of 28), equivalence, gate simulation, crossings, rtl, IR and power among the 19 that pass; slack fails (function setup -0.004 ns, function hold -0.020 ns, shift hold), clocks open (one latch's slope); antenna, parasitics, electrical and routing failed only on stale pending rows, now dropped: run again with the rows of 8ecd2e8, antenna, parasitics and electrical pass and slack, routing (top layer) and clocks are open; DRC's density deck had not ended when this landed (open) | run 27 |
+| Sign-off, `frb_top` | SIGNOFF PASS | not signed off. Run 27 ends SIGNOFF FAIL with the pending rows written for run 25: 22 checks pass, LVS (28 of 28), equivalence, gate simulation, crossings, rtl, IR, power and levels among them, and every DRC item passes; slack fails (function setup -0.004 ns, function hold -0.020 ns, shift hold), clocks and record are open; antenna, parasitics, electrical, DRC and routing failed only on stale pending rows, now dropped. With the rows of this commit, antenna, parasitics and electrical pass and slack, routing (top layer) and clocks are open | run 27 |
 
 The figures after the top's clock tree rest on placement parasitics, the routed
 figures on the flow's extraction of the final layout, and those marked sign-off on
@@ -109,7 +110,11 @@ the outline proposed as the goal on die area.
   - port D's lane spread, 0.493 ns, now 0.131 ns at the slow corner, and every port's
     under 0.21 ns at both corners (lane clock trims);
   - LVS, which had stopped on the partition: the top's sign-off names the partition's
-    own sign-off report.
+    own sign-off report;
+  - DRC: the main, density, front-end and well decks find nothing that counts; the main
+    deck marks only Pad.fR (1,426 places, the kit's bond pad against its I/O cell, which
+    sign-off notes and does not count), and the fill off grid and the TV2 cuts of run 21
+    are gone.
 - The top built from an empty build folder in a fresh clone, through GDS (run 25), and
   its closing round run again on that routed layout (run 27).
 - The project's own checks, each seen to fail on a bad input: the floorplan check,
@@ -153,13 +158,8 @@ the outline proposed as the goal on die area.
 - The router's last report in the closing round still names `net8656` across partition C
   (2 markers), where the written database routes it round the partition and sign-off's routing
   check finds no short; the report was not read again in a fresh session.
-- DRC: on run 27's layout the kit's main, front-end and well decks ended. The main deck marks
-  only Pad.fR (1,426 places, the kit's bond pad against its I/O cell, which sign-off notes and
-  does not count); the fill off the 5 nm grid and the TV2 cuts of run 21 are gone. The density
-  deck, which spends about 20 minutes on each metal's fill rules, had not ended when this
-  landed, so the top has no DRC verdict yet. The deck's extra rules are left out at the top, as
-  at a release of over 10,000 cells; on the first pass they found M2.d (1,738), M3.d (156) and
-  Slt.c on the top metals (7).
+- DRC's extra rules are left out at the top, as at a release of over 10,000 cells; on the first
+  pass they found M2.d (1,738), M3.d (156) and Slt.c on the top metals (7), not judged since.
 - The top's rebuild from a clean checkout has no second build of the same commit to compare
   with (`make LEVEL=frb_top reproduce`). Run 27 kept run 25's stages through detailed routing,
   whose inputs are unchanged; the partition's stages were re-stamped (`make -t`) after the
