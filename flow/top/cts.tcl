@@ -11,6 +11,114 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set slow [lindex $corners 0]
 
+# strip registers
+# Placement left each port's dropped-notice counter, its Gray copy and its clock's reset
+# synchroniser in the spine, beside the core's synchroniser of that copy and the logic that reads
+# it: 17 registers of every fclk tree 0.9 to 1.3 mm from their strip (run 27's placement). Each
+# fclk tree then reached into the spine, where fclk_a's insertion came to 3.656 ns at a lock-up
+# latch (limit 3.5), scan_lockup_1_1 hung 967 um from its leaf buffer (435 ps of slope against
+# 150), and the deeper fclk trees asked core_clk for 1.7 ns of delay to meet them in shift. Those
+# registers move into their strip beside their tree's other registers, drawn together about their
+# own centre, and with them the core's synchroniser stages that take their Gray copy and the tie
+# cells that hold their pins, so that every fclk tree stays in its strip as planned. The logic
+# between them stays where placement put it and is buffered by the repairs below.
+set core [$block getCoreArea]
+set strip_edge(west) [expr {[um [$core xMin]] + $strip_width}]
+set strip_edge(east) [expr {[um [$core xMax]] - $strip_width}]
+proc db_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        fail "no cell $name"
+    }
+    return $inst
+}
+proc x_side {inst} {
+    global strip_edge
+    set x [um [lindex [$inst getLocation] 0]]
+    return [expr {$x < $strip_edge(west) ? "west" : $x > $strip_edge(east) ? "east" : "spine"}]
+}
+set moved_cells 0
+foreach {mux clock} $clock_muxes {
+    set side [x_side [$block findInst $mux]]
+    if {$side eq "spine"} continue
+    set inside {}
+    set strays {}
+    foreach pin [clock_sinks $clock] {
+        set inst [db_inst [get_full_name [$pin instance]]]
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+        if {[x_side $inst] eq $side} {
+            lappend inside $inst
+        } else {
+            lappend strays $inst
+        }
+    }
+    if {![llength $strays]} continue
+    # the core's synchroniser stages on a stray register's output
+    set partners {}
+    foreach inst $strays {
+        set q [$inst findITerm Q]
+        if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
+        foreach iterm [[$q getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] ne "D"} continue
+            set load [$iterm getInst]
+            set name [$load getName]
+            if {![regexp {^(.*\.stage)1(\\?\[.*)?$} $name -> prefix]} continue
+            foreach other [$block getInsts] {
+                if {[string match [string map {[ \\[ ] \\] \\ \\\\} $prefix]* [$other getName]] && $other ni $partners} {
+                    lappend partners $other
+                }
+            }
+        }
+    }
+    set cells [concat $strays $partners]
+    # tie cells on the moving cells' inputs go with them
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
+                && [$driver getInst] ni $cells} {
+                lappend cells [$driver getInst]
+            }
+        }
+    }
+    set xs 0.0
+    set ys 0.0
+    foreach inst $inside {
+        lassign [$inst getLocation] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    set to_x [expr {$xs / [llength $inside]}]
+    set to_y [expr {$ys / [llength $inside]}]
+    set xs 0.0
+    set ys 0.0
+    foreach inst $cells {
+        lassign [$inst getLocation] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    set from_x [expr {$xs / [llength $cells]}]
+    set from_y [expr {$ys / [llength $cells]}]
+    foreach inst $cells {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {int($to_x + $strip_register_spread * ($x - $from_x))}] \
+            [expr {int($to_y + $strip_register_spread * ($y - $from_y))}]
+    }
+    incr moved_cells [llength $cells]
+    puts [format "%s: %d registers outside the %s strip, %d synchroniser stages and %d tie cells with them, to %.1f %.1f um" \
+        $clock [llength $strays] $side [llength $partners] [expr {[llength $cells] - [llength $strays] - [llength $partners]}] \
+        [um $to_x] [um $to_y]]
+}
+if {$moved_cells} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # pins kept off the tool's trees
 # The partitions' clock pins are driven early by the partition's own insertion, the capture link's
 # launch cells hang on one leaf level straight from the mclk root, and the clock muxes' shift
@@ -36,37 +144,68 @@ foreach iterm [concat $partition_pins $link_pins $shift_pins] {
     $iterm disconnect
 }
 
-# strip roots
+# strip parts
 # The partitions stand between the spine and the receiver strips, and the tool's tree gathers its
 # branches in the spine, so that a strip's leaves hang off wires of up to 2 mm, 1.1 ns late at the
-# slow corner. Each strip's core_clk sinks get a root and a tree of their own, and a trunk joins
-# that root to core_clk's root once the trees stand.
-set core [$block getCoreArea]
-set strip_edge(west) [expr {[um [$core xMin]] + $strip_width}]
-set strip_edge(east) [expr {[um [$core xMax]] - $strip_width}]
+# slow corner. Each strip holds two ports, and each port's part of its strip gets a root and a tree
+# of its own for its core_clk sinks, and a trunk that joins that root to core_clk's root once the
+# trees stand. With one root a strip, the tree spanned the strip's 1.3 mm of height and its leaves
+# at the strip's ends came 0.4 ns after those near the root at the fast corner, which the shift taps
+# could not share out (the first trial of the strip taps). A sink belongs to the part of the port
+# whose fclk registers' mean height lies nearest its own in its strip.
+set strip_parts {}
+foreach {mux clock} $clock_muxes {
+    set side [x_side [$block findInst $mux]]
+    if {$side eq "spine"} continue
+    set part port_[string map {fclk_ {}} $clock]
+    set ys {}
+    foreach pin [clock_sinks $clock] {
+        lappend ys [um [lindex [[db_inst [get_full_name [$pin instance]]] getLocation] 1]]
+    }
+    set part_side($part) $side
+    set part_y($part) [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set part_clock($part) $clock
+    lappend strip_parts $part
+}
+proc part_of {inst} {
+    global strip_parts part_side part_y
+    set side [x_side $inst]
+    if {$side eq "spine"} {
+        return spine
+    }
+    set y [um [lindex [$inst getLocation] 1]]
+    set best ""
+    foreach part $strip_parts {
+        if {$part_side($part) ne $side} continue
+        if {$best eq "" || abs($y - $part_y($part)) < abs($y - $part_y($best))} {
+            set best $part
+        }
+    }
+    if {$best eq ""} {
+        fail "no strip part in the $side strip"
+    }
+    return $best
+}
 set strip_nets {}
-foreach side {west east} {
+foreach part $strip_parts {
     set loads {}
     set xs {}
     set ys {}
     foreach iterm [$core_root getITerms] {
-        if {![$iterm isInputSignal]} continue
+        if {![$iterm isInputSignal] || [part_of [$iterm getInst]] ne $part} continue
         lassign [$iterm getAvgXY] - x y
-        set x [um $x]
-        if {$side eq "west" ? $x < $strip_edge(west) : $x > $strip_edge(east)} {
-            lappend loads $iterm
-            lappend xs $x
-            lappend ys [um $y]
-        }
+        lappend loads $iterm
+        lappend xs [um $x]
+        lappend ys [um $y]
     }
     if {![llength $loads]} {
-        fail "no core_clk sinks in the $side strip"
+        fail "no core_clk sinks in the strip part $part"
     }
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    lappend strip_nets [drive_loads $clock_root_buffer core_clk_${side}_root $core_root $loads $x $y]
-    [[$block findInst core_clk_${side}_root] findITerm A] disconnect
-    puts [format "core_clk %s strip root at %.1f %.1f um for %d sinks" $side $x $y [llength $loads]]
+    lappend strip_nets [drive_loads $clock_root_buffer core_clk_${part}_root $core_root $loads $x $y]
+    [[$block findInst core_clk_${part}_root] findITerm A] disconnect
+    puts [format "core_clk %s strip root at %.1f %.1f um for %d sinks" $part $x $y [llength $loads]]
 }
 
 # trees
@@ -135,6 +274,46 @@ proc split_leaves {} {
 }
 split_leaves
 
+# strip branch repeaters
+# The tool's trees in the strips are tall and narrow, and some of their nets run a branch of 800 um
+# or more up the strip: with the port registers in their strip, clkbuf_4_9__f_core_clk_west_root_net
+# drove four loads 820 um away through 0.17 ns of wire and 0.33 ns of slope at the fast corner, so
+# that u_event_fifo_a's synchronisers took core_clk 0.38 ns after their neighbours (the first trial
+# of the strip taps). The loads of a strip tree net that lie further than branch_reach from their
+# driver are gathered in squares of that size, each square with a repeater at its loads' centre.
+proc split_branches {} {
+    global branch_reach clock_root_buffer
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu $branch_reach]
+    set count 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^clkbuf_.*core_clk_port_\w_root_net$} [[$driver getInst] getName]]} continue
+        lassign [$driver getAvgXY] - x0 y0
+        set groups [dict create]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] - x y
+            if {abs($x - $x0) + abs($y - $y0) <= $reach} continue
+            dict lappend groups "[expr {$x / $reach}] [expr {$y / $reach}]" $iterm
+        }
+        dict for {key loads} $groups {
+            set xs 0
+            set ys 0
+            foreach iterm $loads {
+                lassign [$iterm getAvgXY] - x y
+                incr xs $x
+                incr ys $y
+            }
+            set n [llength $loads]
+            drive_loads $clock_root_buffer clkbranch_$count $net $loads [um [expr {$xs / $n}]] [um [expr {$ys / $n}]]
+            incr count
+        }
+    }
+    puts "strip branch repeaters: $count"
+}
+split_branches
+
 # strip trunks
 # Each trunk runs from core_clk's pad up the spine to the channel between the partitions, through
 # the channel and along the strip to its root, with a buffer at every trunk step.
@@ -172,7 +351,7 @@ foreach iterm $partition_pins {
 set channel [lsort -unique -real $channel]
 set channel_y [expr {([lindex $channel 1] + [lindex $channel 2]) / 2.0}]
 set strip_trunks {}
-foreach side {west east} {
+foreach side $strip_parts {
     set strip_root [$block findInst core_clk_${side}_root]
     lassign [$strip_root getLocation] x y
     set x [um $x]
@@ -324,12 +503,9 @@ set tree_root [lmap iterm [$core_root getITerms] {
 # Each strip's trunk or the spine's tree root takes delay buffers, whichever is early, until the
 # strips' mean arrivals are within half a buffer of the spine's.
 proc sink_side {pin} {
-    global strip_edge
-    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_name [$pin instance]]]]
-    set x [um [lindex [$inst getLocation] 0]]
-    return [expr {$x < $strip_edge(west) ? "west" : $x > $strip_edge(east) ? "east" : "spine"}]
+    return [part_of [db_inst [get_full_name [$pin instance]]]]
 }
-foreach side {spine west east} {
+foreach side [concat spine $strip_parts] {
     set side_sinks($side) {}
 }
 foreach pin [clock_sinks core_clk $partition_cells] {
@@ -340,7 +516,7 @@ proc side_mean {side} {
     return $mean
 }
 set head(spine) $tree_root
-foreach side {west east} trunk $strip_trunks {
+foreach side $strip_parts trunk $strip_trunks {
     set head($side) [list $trunk]
 }
 set delay_stage 0
@@ -348,7 +524,7 @@ while {$delay_stage < 2 * $clock_balance_limit} {
     set spine_mean [side_mean spine]
     set late [list spine $spine_mean]
     set early {}
-    foreach side {west east} {
+    foreach side $strip_parts {
         set mean [side_mean $side]
         puts [format "core_clk %s strip mean %.3f ns, spine %.3f ns" $side $mean $spine_mean]
         if {$mean < $spine_mean - $clock_balance_step / 2} {
@@ -369,7 +545,7 @@ while {$delay_stage < 2 * $clock_balance_limit} {
     }
     estimate_parasitics -placement
 }
-set tree_root [concat $head(spine) $head(west) $head(east)]
+set tree_root [concat $head(spine) {*}[lmap side $strip_parts {set head($side)}]]
 set trunk_root [[$block findInst partition_trunk_0] findITerm A]
 set delay_stage 0
 while 1 {
@@ -402,11 +578,22 @@ while 1 {
 }
 
 # shift clock taps
-# In shift every fclk and mclk leaf must arrive with the core_clk leaves. Each clock mux's shift
-# input hangs from core_clk's root through a buffered trunk of its own, up the spine, through the
-# channel between the partitions where the mux lies in a strip, and on to the mux. Where a tap is
-# still late, every core_clk head takes a delay buffer, top and partitions alike, and the early
-# taps then take delay buffers until their leaves meet the core_clk leaves.
+# In shift every fclk and mclk leaf must arrive with the core_clk leaves, and each Gray crossing
+# becomes a path on core_clk whose two ends take the clock through different branches. Until run 27
+# every tap hung from core_clk's pad through a trunk of its own, so that the two ends of a crossing
+# shared only the pad, with about 4 ns of clock path each that the other did not share; the 5%
+# early and late derates set some 0.4 ns of that against each hold check at the slow corner, and
+# sign-off found shift hold short by up to 0.164 ns at the fast corner at the Gray first stages.
+# Each tap now branches from core_clk's tree where the core_clk ends of its crossings share their
+# clock path, as deep as the tap's own way to its mux allows, so that the common path, which the
+# pessimism removal gives back, holds most of the insertion:
+# - a tap whose mux lies in a strip branches from the end of that strip's trunk, ahead of the strip
+#   root. Its clock's tree from the mux is deeper than the strip's tree from its root, so the core
+#   leaves take the difference as delay buffers behind each strip's branch point and at the heads
+#   of the spine's tree and the partitions' trunk alike, which keeps the core's balance;
+# - a tap whose mux lies in the spine branches from the deepest node of the spine's tree that its
+#   crossings' core_clk ends share and from which its way to the mux is not late.
+# The early taps then take delay buffers at their branch point until they meet their target.
 lassign [$root_driver getLocation] root_x root_y
 set root_x [um $root_x]
 set root_y [um $root_y]
@@ -417,22 +604,6 @@ foreach {mux clock} $clock_muxes {
     lassign [spread [lmap sink [clock_sinks $clock] {rise_arrival $sink $clock $slow}]] - - clock_mean -
     set offset($name) [expr {$clock_mean - $output + $mux_delay}]
 }
-foreach {mux clock} $clock_muxes pin $shift_pins {
-    set name [lindex [split $mux .] 0]
-    lassign [$pin getAvgXY] - x y
-    set x [um $x]
-    set y [um $y]
-    if {$x > $strip_edge(west) && $x < $strip_edge(east)} {
-        set points [list [list $root_x $root_y] [list $root_x $y] [list $x $y]]
-    } else {
-        set points [list [list $root_x $root_y] [list $root_x $channel_y] [list $x $channel_y] [list $x $y]]
-    }
-    $pin connect [trunk ${name}_shift_trunk $core_root $points]
-    set first [$block findInst ${name}_shift_trunk_0]
-    set tap_head($name) [expr {$first eq "NULL" ? $pin : [$first findITerm A]}]
-    set tap_pin($name) $pin
-}
-estimate_parasitics -placement
 
 proc core_mean {} {
     global top_sinks slow
@@ -445,8 +616,8 @@ proc core_mean {} {
 # tap on the routed layout with delay buffers (flow/top/eco_edits.tcl). The fclk trees read later
 # routed than placed: on the second closing round's layout (run 22) the fclk_a and fclk_b registers'
 # mean arrivals came 0.48 and 0.24 ns after placement's estimate of the same trees, and core_clk's
-# at the event FIFOs 0.10 to 0.16 ns after. A clock without crossings of both directions keeps the
-# trees' means.
+# at the event FIFOs 0.10 to 0.16 ns after, while those trees still reached into the spine. A clock
+# without crossings of both directions keeps the trees' means.
 gray_crossings $slow
 proc tap_target {tap} {
     global offset slow shift_tap_lead
@@ -457,29 +628,168 @@ proc tap_target {tap} {
     return [expr {$wanted - $shift_tap_lead}]
 }
 
+# the cells above a clock pin in core_clk's tree, from the pad down to the pin's driver, a clock gate
+# passed by its clock input
+proc clock_path {iterm} {
+    set path {}
+    for {set hops 0} {$hops < 64} {incr hops} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} break
+        set inst [$driver getInst]
+        set path [linsert $path 0 $inst]
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm CLK]
+        }
+        if {$iterm eq "NULL"} break
+    }
+    return $path
+}
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    fail "no output on [$inst getName]"
+}
+
+# the core_clk ends of a tap's crossings on the same side as its mux, and the cells above them all
+proc tap_common_path {tap side} {
+    global crossings
+    set paths {}
+    foreach {key index} {into_core 2 from_core 0} {
+        if {![info exists crossings($tap,$key)]} continue
+        foreach crossing $crossings($tap,$key) {
+            set iterm [odb_iterm [lindex $crossing $index]]
+            if {[part_of [$iterm getInst]] eq $side} {
+                lappend paths [clock_path $iterm]
+            }
+        }
+    }
+    if {![llength $paths]} {
+        return {}
+    }
+    set common {}
+    for {set i 0} {$i < [llength [lindex $paths 0]]} {incr i} {
+        set node [lindex $paths 0 $i]
+        foreach path $paths {
+            if {[lindex $path $i] ne $node} {
+                return $common
+            }
+        }
+        lappend common $node
+    }
+    return $common
+}
+
+# a tap's trunk from a branch net at a point to its mux, and the tap's cells taken out again
+proc build_tap {name pin net points} {
+    global block tap_head
+    $pin connect [trunk ${name}_shift_trunk $net $points]
+    set first [$block findInst ${name}_shift_trunk_0]
+    set tap_head($name) [expr {$first eq "NULL" ? $pin : [$first findITerm A]}]
+}
+proc clear_tap {name pin} {
+    global block
+    $pin disconnect
+    foreach inst [$block getInsts] {
+        if {![string match ${name}_shift_trunk_* [$inst getName]] && ![string match ${name}_shift_delay_* [$inst getName]]} continue
+        set net [[output_of $inst] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+proc point_of {inst} {
+    lassign [$inst getLocation] x y
+    return [list [um $x] [um $y]]
+}
+
+# strip taps from their strip parts' trunk ends
+foreach side $strip_parts {
+    set strip_cell($side) [$block findInst core_clk_${side}_root]
+    set strip_end($side) [[$strip_cell($side) findITerm A] getNet]
+    set strip_head($side) [$strip_cell($side) findITerm A]
+}
+set spine_taps {}
+foreach {mux clock} $clock_muxes pin $shift_pins {
+    set name [lindex [split $mux .] 0]
+    set tap_pin($name) $pin
+    set side [expr {[x_side [$pin getInst]] eq "spine" ? "spine" : "port_[string map {fclk_ {}} $clock]"}]
+    set tap_side($name) $side
+    if {$side eq "spine"} {
+        lappend spine_taps $name
+        continue
+    }
+    set common [tap_common_path $name $side]
+    if {$strip_cell($side) ni $common} {
+        puts "$name: its crossings' core_clk ends in the strip part $side do not all hang from the part's root"
+    }
+    lassign [point_of $strip_cell($side)] x0 y0
+    lassign [$pin getAvgXY] - x y
+    build_tap $name $pin $strip_end($side) [list [list $x0 $y0] [list $x0 [um $y]] [list [um $x] [um $y]]]
+    set tap_branch($name) "the strip part $side's trunk end"
+}
+estimate_parasitics -placement
+
+# core delay behind the branch points while a strip tap is late
+set spine_heads [lrange $tree_root 0 end-[llength $strip_parts]]
 set delay_stage 0
-while {$delay_stage < $clock_balance_limit} {
-    set core_mean [core_mean]
-    set late [tcl::mathfunc::max {*}[lmap name [array names tap_pin] {
-        expr {[rise_arrival [$tap_pin($name) getName] core_clk $slow] - [tap_target $name]}
-    }]]
-    puts [format "core_clk leaves %.3f ns, latest shift tap %.3f ns late" $core_mean $late]
+while {$delay_stage < 2 * $clock_balance_limit} {
+    set late -1e9
+    foreach name [array names tap_pin] {
+        if {$tap_side($name) eq "spine"} continue
+        set late [expr {max($late, [rise_arrival [$tap_pin($name) getName] core_clk $slow] - [tap_target $name])}]
+    }
+    puts [format "core_clk leaves %.3f ns, latest strip tap %.3f ns late" [core_mean] $late]
     if {$late <= $clock_balance_step / 2} break
-    # one stage a step, several at once while far from the goal
     for {set stages [expr {max(1, int($late / $clock_balance_step))}]} {$stages > 0} {incr stages -1} {
         set next {}
-        foreach pin [concat $tree_root [list $trunk_root]] {
+        foreach pin [concat $spine_heads [list $trunk_root] [lmap side $strip_parts {set strip_head($side)}]] {
             lassign [[$pin getInst] getLocation] x y
             set cell core_clk_shift_delay_${delay_stage}_[llength $next]
             drive_loads $clock_balance_buffer $cell [$pin getNet] [list $pin] [um $x] [um $y]
             lappend next [[$block findInst $cell] findITerm A]
         }
-        set tree_root [lrange $next 0 end-1]
-        set trunk_root [lindex $next end]
+        set parts [llength $strip_parts]
+        set spine_heads [lrange $next 0 end-[expr {$parts + 1}]]
+        set trunk_root [lindex $next end-$parts]
+        foreach side $strip_parts pin [lrange $next end-[expr {$parts - 1}] end] {
+            set strip_head($side) $pin
+        }
         incr delay_stage
     }
     estimate_parasitics -placement
 }
+
+# spine taps from the deepest shared node that is not late
+foreach name $spine_taps {
+    set pin $tap_pin($name)
+    set common [tap_common_path $name spine]
+    if {![llength $common]} {
+        set common [list [[$core_root getFirstOutput] getInst]]
+    }
+    lassign [$pin getAvgXY] - x y
+    set x [um $x]
+    set y [um $y]
+    for {set index [expr {[llength $common] - 1}]} {$index >= 0} {incr index -1} {
+        set node [lindex $common $index]
+        set node_output [output_of $node]
+        if {$index > 0 && [rise_arrival [$node_output getName] core_clk $slow] > [tap_target $name]} continue
+        lassign [point_of $node] x0 y0
+        build_tap $name $pin [$node_output getNet] \
+            [list [list $x0 $y0] [list $root_x $y0] [list $root_x $y] [list $x $y]]
+        estimate_parasitics -placement
+        set late [expr {[rise_arrival [$pin getName] core_clk $slow] - [tap_target $name]}]
+        puts [format "%s from %s: %.3f ns late" $name [$node getName] $late]
+        if {$late <= $clock_balance_step / 2 || $index == 0} break
+        clear_tap $name $pin
+    }
+    set tap_branch($name) [$node getName]
+}
+
 set core_mean [core_mean]
 foreach name [lsort [array names tap_pin]] {
     set target [tap_target $name]
@@ -492,19 +802,18 @@ foreach name [lsort [array names tap_pin]] {
         estimate_parasitics -placement
         incr delay_stage
     }
-    puts [format "%s shift input at %.3f ns, %.3f ns wanted (the trees' means would want %.3f ns)" $name \
-        [rise_arrival [$tap_pin($name) getName] core_clk $slow] $target [expr {$core_mean - $offset($name)}]]
+    puts [format "%s shift input from %s at %.3f ns, %.3f ns wanted (the trees' means would want %.3f ns)" $name \
+        $tap_branch($name) [rise_arrival [$tap_pin($name) getName] core_clk $slow] $target [expr {$core_mean - $offset($name)}]]
 }
 
 # pad roots
-# core_clk's pad now drives the heads of the delay chains and of the shift trunks, nine pins against
-# the kit's fanout limit of 8, so two root buffers at the trunks' start take them, the shift
-# trunks on one and the rest on the other. Each delays its branches alike and leaves the balance
-# as it stands.
+# core_clk's pad drives the heads of the delay chains and any tap branched at the pad. A root buffer
+# at the trunks' start takes each group of up to eight of them, the kit's fanout limit, so that the
+# pad drives short wires only; each delays its branches alike and leaves the balance as it stands.
 set pad_loads [lmap iterm [$core_root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set groups [list [lmap iterm $pad_loads {expr {[regexp {^u_\w+_mux} [[$iterm getInst] getName]] ? $iterm : [continue]}}] \
-    [lmap iterm $pad_loads {expr {[regexp {^u_\w+_mux} [[$iterm getInst] getName]] ? [continue] : $iterm}}]]
-foreach group $groups index {0 1} {
+set groups [expr {([llength $pad_loads] + 7) / 8}]
+for {set index 0} {$index < $groups} {incr index} {
+    set group [lrange $pad_loads [expr {$index * 8}] [expr {$index * 8 + 7}]]
     drive_loads $clock_root_buffer core_clk_pad_root_$index $core_root $group $root_x [um [$core yMin]]
     puts "core_clk pad root $index drives [llength $group] pins"
 }

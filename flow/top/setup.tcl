@@ -103,11 +103,21 @@ set clock_balance_limit 20
 set gray_stage_patterns {u_event_fifo_*.u_write_gray_sync.stage1* u_event_fifo_*.u_dropped_sync.stage1*
     u_port_*.u_read_gray_sync.stage1* u_config_fifo.u_write_gray_sync.stage1* u_config_fifo.u_read_gray_sync.stage1*
     u_record_fifo.u_write_gray_sync.stage1* u_record_fifo.u_read_gray_sync.stage1*}
-set shift_tap_lead 0.5
+# The lead was 0.5 ns while the fclk trees reached into the spine for the registers that placement
+# left there, and read up to 0.48 ns later routed than placed (run 22). With those registers in
+# their strips the trees are about 1.2 to 1.7 ns deep at the slow corner (the tree stage's trial on
+# run 27's placement), and every ns of lead is delay that core_clk takes behind the taps' branch
+# points, where the two ends of a crossing do not share it.
+set shift_tap_lead 0.15
 set shift_tap_trim_limit 12
 set hold_margin 0.05
 set leaf_reach 50.0
+# how closely the registers that placement left outside their fclk strip are drawn together about
+# their own centre when they move into it (flow/top/cts.tcl, strip registers)
+set strip_register_spread 0.3
 set leaf_buffer sg13g2_buf_8
+# the furthest that a load of a core_clk strip tree net lies from its driver without a repeater
+set branch_reach 400.0
 
 # routing
 # Metal2 carries the cells' pin access and keeps most of its tracks in reserve. The top's long
