@@ -39,8 +39,9 @@ PLACE_HOOKS = flow/lib/scan_stitch.tcl $(wildcard $(addprefix $(LEVEL_DIR)/,plac
 ROUTE_HOOKS = $(wildcard $(LEVEL_DIR)/pre_route.tcl)
 FINAL_HOOKS = $(wildcard $(LEVEL_DIR)/finish.tcl $(LEVEL_DIR)/finish.py)
 ECO_HOOKS = $(wildcard $(LEVEL_DIR)/eco_edits.tcl)
-# a level's shift hold repair on the closing round's layout, in sessions of its own after the round
-ECO_SHIFT_SCRIPT = $(wildcard $(LEVEL_DIR)/eco_shift_hold.tcl)
+# a level's hold repair in function and in shift on the closing round's layout as extracted, in
+# sessions of its own after the round
+ECO_HOLD_SCRIPT = $(wildcard $(LEVEL_DIR)/eco_hold.tcl)
 SDC = $(wildcard sdc/$(LEVEL)*.sdc)
 
 # run a stage script, keep its log, show its end when it fails
@@ -132,12 +133,14 @@ $(BUILD)/5_route.odb: $(STAMPS)/5_route
 	@cat $(BUILD)/5_route.drc_count
 
 # the routed layout extracted in one session, repaired and routed again in the next
-inputs_5_3_eco = $(BUILD)/5_route.odb $(ECO_SCRIPT) $(ECO_HOOKS) $(ECO_SHIFT_SCRIPT) $(COMMON) $(SDC)
+inputs_5_3_eco = $(BUILD)/5_route.odb $(ECO_SCRIPT) $(ECO_HOOKS) $(ECO_HOLD_SCRIPT) $(COMMON) $(SDC)
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco
 	$(call stage,5_3_eco.extract,ECO_STEP=extract $(OPENROAD) $(ECO_SCRIPT))
 	$(call stage,5_3_eco,$(OPENROAD) $(ECO_SCRIPT))
-	$(if $(ECO_SHIFT_SCRIPT),$(call stage,5_3_eco.shift_extract,ECO_STEP=shift_extract $(OPENROAD) $(ECO_SHIFT_SCRIPT)))
-	$(if $(ECO_SHIFT_SCRIPT),$(call stage,5_3_eco.shift_hold,ECO_STEP=shift_hold $(OPENROAD) $(ECO_SHIFT_SCRIPT)))
+	$(if $(ECO_HOLD_SCRIPT),$(call stage,5_3_eco.func_extract,ECO_STEP=func_extract $(OPENROAD) $(ECO_HOLD_SCRIPT)))
+	$(if $(ECO_HOLD_SCRIPT),$(call stage,5_3_eco.func_hold,ECO_STEP=func_hold $(OPENROAD) $(ECO_HOLD_SCRIPT)))
+	$(if $(ECO_HOLD_SCRIPT),$(call stage,5_3_eco.shift_extract,ECO_STEP=shift_extract $(OPENROAD) $(ECO_HOLD_SCRIPT)))
+	$(if $(ECO_HOLD_SCRIPT),$(call stage,5_3_eco.shift_hold,ECO_STEP=shift_hold $(OPENROAD) $(ECO_HOLD_SCRIPT)))
 	@cat $(BUILD)/5_3_eco.drc_count
 
 # the final database with its DEF, netlist, SPEF and GDS

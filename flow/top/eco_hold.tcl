@@ -1,0 +1,288 @@
+# Hold in function and in shift on the closing round's layout, as extracted
+# The closing round (flow/lib/eco.tcl) repairs hold in function while its own edits are in hand:
+# nets whose pins the edits change keep the extraction of the wire that they had, so that on run 27
+# the slope buffer beside hold10619 left its driver's short net timed with the whole routed wire,
+# and sign-off found function hold 0.020 ns short at u_event_fifo_d.u_sram.u_macro/A_ADDR[8] at the
+# fast corner. In shift every clock mux passes core_clk, and the Gray crossings become paths on one
+# clock: on run 25's layout sign-off found 53 endpoints at the Gray pointers' first stages short of
+# hold in shift, by up to 0.073 ns at the slow corner and 0.160 ns at the fast one.
+# This step repairs hold in one mode on the closing round's layout as extracted afresh, function
+# first and then shift, each in two sessions: the extraction (ECO_STEP func_extract or
+# shift_extract), then the repair and routing (func_hold or shift_hold). The Gray first stages keep
+# their 1 ns bound, which the function constraints hold and the shift session adds, as at the tree
+# (flow/top/shift_hold.tcl). Where the repair raises the worst hold slack of the mode, the new
+# cells' nets are routed and the layout saved again; otherwise the layout stands.
+source flow/lib/common.tcl
+source $level_dir/query.tcl
+source $level_dir/clocks.tcl
+
+# settings of this step
+set slow_corner [lindex $corners 0]
+set fast_corner fast
+# delay per tap trim buffer where a tap has none to measure it by, at each corner (run 25)
+set shift_trim_step [dict create $slow_corner 0.106 $fast_corner 0.046]
+set shift_hold_margin 0.0
+
+set mode [lindex [split $::env(ECO_STEP) _] 0]
+if {$mode ni {func shift}} {
+    fail "ECO_STEP $::env(ECO_STEP) names no mode"
+}
+set spef $build/5_3_eco.before_$mode.spef
+if {[string match *_extract $::env(ECO_STEP)]} {
+    read_db $build/5_3_eco.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_rcx_rules
+    write_spef $spef
+    puts "saved $spef"
+    exit
+}
+
+load_stage $build/5_3_eco.odb $mode
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+apply_dont_use
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
+set_dont_touch [get_cells [link_cells]]
+set gray_first_stages [get_pins [lmap pattern $gray_stage_patterns {string cat $pattern /D}]]
+if {$mode eq "shift"} {
+    set_max_delay 1.0 -ignore_clock_latency -to $gray_first_stages
+    puts "shift hold: [llength $gray_first_stages] Gray first stages held to 1 ns"
+}
+# The capture link's lane and cap_clk outputs are matched by hand and judged by the link window
+# reports, one corner a session, since a session with both corners loaded mixes them in cap_clk's
+# latency and reads them some 3.6 ns short; their hold checks are left out of this session's
+# figures, which decide whether the repair stands. Its cells are held as they are (above).
+set_false_path -hold -to [get_ports $timing_excluded_ports]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+foreach corner $corners {
+    report_checks -corner $corner -path_delay min -group_path_count 20 -format end
+}
+
+set block [ord::get_db_block]
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# the incremental global route opens before any edit, as in the closing round: with the tap trims
+# put in ahead of it, repair_timing aborted in the delay calculator
+# worst and total negative hold slack, in ns
+set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set before_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+remove_fillers
+set incremental_args [expr {[info exists incremental_route_args] ? $incremental_route_args : {}}]
+global_route -start_incremental {*}$incremental_args
+
+# the clock mux whose tree reaches a clock pin, or core for core_clk's own trees
+proc tree_of {iterm} {
+    global clock_muxes
+    for {set hops 0} {$hops < 64} {incr hops} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+            return core
+        }
+        set inst [$driver getInst]
+        if {[dict exists $clock_muxes [$inst getName]]} {
+            return [lindex [split [$inst getName] .] 0]
+        }
+        set next [$inst findITerm A]
+        if {$next eq "NULL"} {
+            set next [$inst findITerm CLK]
+        }
+        if {$next eq "NULL"} {
+            return core
+        }
+        set iterm $next
+    }
+    return core
+}
+
+# worst hold slack at each of the given pins at one corner, as a dict
+proc hold_slacks {pins corner} {
+    sta::redirect_string_begin
+    report_checks -corner $corner -path_delay min -to $pins -group_path_count [expr {[llength $pins] + 10}] \
+        -endpoint_path_count 1 -format end -digits 4
+    set text [sta::redirect_string_end]
+    set slacks {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> pin slack]} {
+            dict set slacks [string map {\\ {}} $pin] $slack
+        }
+    }
+    return $slacks
+}
+
+# shift tap balance at both corners, reported
+# The tree stage sets each tap, and the closing round trims it, by the slow corner's balance of its
+# crossings (flow/top/eco_edits.tcl). A trim buffer delays a tap by about 0.106 ns at the slow corner
+# and 0.046 ns at the fast one (run 25), so the balance of one corner is not the other's. For each
+# tap this reports the worst hold slack of its crossings in each direction at each corner, as timed
+# in shift, and the number of further trim buffers that would give its worse direction at its worse
+# corner the most. Trims put in here, on nets of the running clock with no parasitics, made
+# repair_timing abort in the delay calculator (signal 6), so none goes in: the figures are for the
+# closing round's own trim.
+if {$mode eq "shift"} {
+    set tap_pins {}
+    foreach pin $gray_first_stages {
+        set name [get_full_name $pin]
+        set inst [$block findInst [file dirname $name]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+        }
+        if {$inst eq "NULL"} {
+            fail "no cell for $name"
+        }
+        set launch [launch_of [$inst findITerm D]]
+        if {$launch eq "" || [$launch findITerm CLK] eq "NULL"} {
+            fail "no launch register found for $name"
+        }
+        set from [tree_of [$launch findITerm CLK]]
+        set to [tree_of [$inst findITerm CLK]]
+        if {$from ne "core" && $to eq "core"} {
+            dict lappend tap_pins $from,into [string map {\\ {}} $name]
+        } elseif {$from eq "core" && $to ne "core"} {
+            dict lappend tap_pins $to,from [string map {\\ {}} $name]
+        }
+    }
+    set corner_slacks {}
+    foreach corner [list $slow_corner $fast_corner] {
+        dict set corner_slacks $corner [hold_slacks $gray_first_stages $corner]
+    }
+    foreach {mux clock} $clock_muxes {
+        set tap [lindex [split $mux .] 0]
+        if {![dict exists $tap_pins $tap,into] || ![dict exists $tap_pins $tap,from]} {
+            puts "$tap: no crossings of both directions in shift, left as trimmed"
+            continue
+        }
+        # each corner's delay per trim buffer, from the tap's own trims where it has some
+        set trims [llength [lmap inst [$block getInsts] {
+            expr {[string match ${tap}_shift_trim_* [$inst getName]] ? 1 : [continue]}
+        }]]
+        set rows {}
+        foreach corner [list $slow_corner $fast_corner] {
+            if {$trims > 0} {
+                set step [expr {([rise_arrival $mux/A1 core_clk $corner] \
+                    - [rise_arrival ${tap}_shift_trim_[expr {$trims - 1}]/A core_clk $corner]) / $trims}]
+            } else {
+                set step [dict get $shift_trim_step $corner]
+            }
+            set slacks [dict get $corner_slacks $corner]
+            foreach side {into from} {
+                set values [lmap pin [dict get $tap_pins $tap,$side] {
+                    expr {[dict exists $slacks $pin] ? [dict get $slacks $pin] : [continue]}
+                }]
+                if {![llength $values]} {
+                    fail "$tap: no hold slack reported for its crossings $side core_clk at the $corner corner"
+                }
+                set $side [tcl::mathfunc::min {*}$values]
+            }
+            lappend rows $corner $step $into $from
+        }
+        set best 0
+        set best_worst -1e9
+        for {set count 0} {$count <= $shift_tap_trim_limit - $trims} {incr count} {
+            set worst 1e9
+            foreach {corner step into from} $rows {
+                set worst [expr {min($worst, $into + $count * $step, $from - $count * $step)}]
+            }
+            if {$worst > $best_worst + 0.001} {
+                set best $count
+                set best_worst $worst
+            }
+        }
+        puts [format "%s: %d trims; into core_clk %s, out of it %s; %d more trim buffers would give %.3f ns" $tap $trims \
+            [join [lmap {corner step into from} $rows {format "%.3f at %s" $into $corner}] ", "] \
+            [join [lmap {corner step into from} $rows {format "%.3f at %s" $from $corner}] ", "] $best $best_worst]
+    }
+}
+
+# In shift the pads go in without a margin, which the 1 ns bound can't spare at port C's crossings;
+# the flow's extraction reads these fast corner hold paths about 0.04 ns shorter than sign-off's
+# (run 25). In function they take the closing round's margin.
+repair_timing -hold -hold_margin [expr {$mode eq "shift" ? $shift_hold_margin : $eco_hold_margin}]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+set changed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {![dict exists $routed $name] || [lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+puts "$mode hold: [llength $changed] cells new or resized"
+# The repairs stand only where they raise the worst hold slack of the mode, or its total negative
+# hold slack without lowering the worst, since their routing takes
+# a pass of the detailed router over the whole layout. On run 25's layout the pads had no room under
+# the 1 ns bound at the worst endpoints: two hold buffers went in and the worst stayed at -0.203 ns.
+# The closing round's layout is then left as it was saved.
+set after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set after_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+puts [format "%s hold: total negative hold slack %.3f ns before the repair and %.3f ns after" $mode \
+    $before_total $after_total]
+if {![llength $changed] || $after < $before - 0.0005
+    || ($after <= $before + 0.001 && $after_total <= $before_total + 0.001)} {
+    puts [format "%s hold: worst hold slack %.3f ns before the repair and %.3f ns after; the closing round's layout stands" \
+        $mode $before $after]
+    exit
+}
+
+# legalized with every other cell held in place; the nets of new, resized and moved cells are routed again
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts [format "%s hold: worst hold slack %.3f ns before the repair and %.3f ns after; %d nets to route again" \
+    $mode $before $after [dict size $touched]]
+global_route -end_incremental {*}$incremental_args -congestion_report_file $build/5_3_eco.congestion_$mode.rpt
+set route_args [expr {[info exists eco_route_iterations] ? [list -droute_end_iter $eco_route_iterations] : {}}]
+detailed_route -output_drc $build/5_3_eco.$mode.drc.rpt -verbose 1 {*}$route_args
+filler_placement $kit_fillers
+global_connect
+for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas $kit_diode {*}$antenna_args -iterations 1
+    filler_placement $kit_fillers
+    global_connect
+    detailed_route -output_drc $build/5_3_eco.$mode.drc.rpt -verbose 1 {*}$route_args
+}
+
+set markers 0
+if {[file exists $build/5_3_eco.$mode.drc.rpt]} {
+    set stream [open $build/5_3_eco.$mode.drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+}
+check_supplies
+check_placement -verbose
+set stream [open $build/5_3_eco.drc_count w]
+puts $stream [format "%-24s %10d" "router markers" $markers]
+close $stream
+check_antennas -report_file $build/5_3_eco.antenna.rpt
+save_stage 5_3_eco
