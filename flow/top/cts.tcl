@@ -167,11 +167,33 @@ foreach {mux clock} $clock_muxes {
     set part_clock($part) $clock
     lappend strip_parts $part
 }
+# The core_clk ends of a port's Gray crossings in its strip belong to its part wherever they lie:
+# u_event_fifo_a's read pointer sits at the middle of the west strip, nearer port B's registers, and
+# on port B's tree the crossing's two ends in shift shared only the pad (run 28's global route).
+gray_crossings [lindex $corners 0]
+set part_override {}
+foreach {mux clock} $clock_muxes {
+    set tap [lindex [split $mux .] 0]
+    set side [x_side [$block findInst $mux]]
+    if {$side eq "spine"} continue
+    foreach {key index} {into_core 2 from_core 0} {
+        if {![info exists crossings($tap,$key)]} continue
+        foreach crossing $crossings($tap,$key) {
+            set inst [[odb_iterm [lindex $crossing $index]] getInst]
+            if {[x_side $inst] eq $side} {
+                dict set part_override [$inst getName] port_[string map {fclk_ {}} $clock]
+            }
+        }
+    }
+}
 proc part_of {inst} {
-    global strip_parts part_side part_y
+    global strip_parts part_side part_y part_override
     set side [x_side $inst]
     if {$side eq "spine"} {
         return spine
+    }
+    if {[dict exists $part_override [$inst getName]]} {
+        return [dict get $part_override [$inst getName]]
     }
     set y [um [lindex [$inst getLocation] 1]]
     set best ""
@@ -279,8 +301,11 @@ split_leaves
 # or more up the strip: with the port registers in their strip, clkbuf_4_9__f_core_clk_west_root_net
 # drove four loads 820 um away through 0.17 ns of wire and 0.33 ns of slope at the fast corner, so
 # that u_event_fifo_a's synchronisers took core_clk 0.38 ns after their neighbours (the first trial
-# of the strip taps). The loads of a strip tree net that lie further than branch_reach from their
-# driver are gathered in squares of that size, each square with a repeater at its loads' centre.
+# of the strip taps). The fclk trees have such branches too: on run 28's global routes
+# clkbuf_4_0__f_fclk_a_root reached a leaf 600 um away, round the event FIFO's SRAM, 0.40 ns late at
+# the fast corner. The loads of a strip tree net, core_clk's or an fclk tree's, that lie further
+# than branch_reach from their driver are gathered in squares of that size, each square with a
+# repeater at its loads' centre.
 proc split_branches {} {
     global branch_reach clock_root_buffer
     set block [ord::get_db_block]
@@ -288,7 +313,7 @@ proc split_branches {} {
     set count 0
     foreach net [$block getNets] {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^clkbuf_.*core_clk_port_\w_root_net$} [[$driver getInst] getName]]} continue
+        if {$driver eq "NULL" || ![regexp {^clkbuf_.*(core_clk_port_\w_root_net|fclk_\w_root)$} [[$driver getInst] getName]]} continue
         lassign [$driver getAvgXY] - x0 y0
         set groups [dict create]
         foreach iterm [$net getITerms] {
