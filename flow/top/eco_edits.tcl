@@ -208,6 +208,45 @@ foreach {net worst} $slope_nets {
         [$net getName] $worst [um $span] $name $x $y [llength $far]]
 }
 
+# nets across partitions keep their routes
+# Every routing layer is blocked over a partition, and the full global route leads a net whose pins
+# lie on both sides of one round it through a channel. The round's incremental global route takes a
+# net that it routes again straight across instead: in run 26 the clock repeaters' new nets, and in
+# run 28 four nets of the port registers that the tree stage moves into their strip and of their
+# reset, which the round's repairs had touched, shorted with partition A on Metal3 and Metal5, and
+# the detours of the reroute round left all eight markers. Such a net keeps its route through the
+# round: no repair buffers it (dont-touch on the net), and the edits below pass it by.
+set spanning {}
+set partition_boxes [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $partition ? [$inst getBBox] : [continue]}
+}]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        if {$ok} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} continue
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    foreach box $partition_boxes {
+        if {($x0 < [$box xMin] && $x1 > [$box xMax] && $y0 < [$box yMax] && $y1 > [$box yMin])
+            || ($y0 < [$box yMin] && $y1 > [$box yMax] && $x0 < [$box xMax] && $x1 > [$box xMin])} {
+            $net setDoNotTouch 1
+            lappend spanning $net
+            break
+        }
+    }
+}
+puts "eco: [llength $spanning] nets across a partition keep their routes"
+
 # slope repair at a signal net's driver
 # The round's repair_design buffers by its own estimate of a net, and on run 25's layout it left
 # _15554_ (sg13g2_o21ai_1, no larger size in the kit) driving 0.184 pF of routed wire at 2.72 ns of
@@ -230,6 +269,10 @@ foreach line [split $text \n] {
 set buffered 0
 dict for {name driver} $slope_drivers {
     set net [$driver getNet]
+    if {[$net isDoNotTouch]} {
+        puts "$name: over its slope limit as routed, across a partition, left as routed"
+        continue
+    }
     set loads [lmap iterm [$net getITerms] {expr {$iterm ne $driver && [$iterm isInputSignal] ? $iterm : [continue]}}]
     lassign [[$driver getInst] getLocation] x y
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $slope_buffer] slope_buffer_$buffered]
