@@ -21,6 +21,9 @@ set clock_slope_repair_on 0
 set clock_repeater sg13g2_buf_16
 # slope repair at the driver of a signal net that is over its limit as routed
 set slope_buffer sg13g2_buf_4
+# a net across a partition with a load's slope over this at the slow corner is led round it by
+# repeaters in a channel (nets across partitions, below)
+set spanning_slope_limit 1.0
 
 # tie cells named apart from their nets
 # The capture link's lane trim named each tie cell like its net (link_trim_N_low and _high, run 25).
@@ -208,20 +211,78 @@ foreach {net worst} $slope_nets {
         [$net getName] $worst [um $span] $name $x $y [llength $far]]
 }
 
-# nets across partitions keep their routes
-# Every routing layer is blocked over a partition, and the full global route leads a net whose pins
-# lie on both sides of one round it through a channel. The round's incremental global route takes a
-# net that it routes again straight across instead: in run 26 the clock repeaters' new nets, and in
-# run 28 four nets of the port registers that the tree stage moves into their strip and of their
-# reset, which the round's repairs had touched, shorted with partition A on Metal3 and Metal5, and
-# the detours of the reroute round left all eight markers. Such a net keeps its route through the
-# round: no repair buffers it (dont-touch on the net), and the edits below pass it by.
-set spanning {}
-set partition_boxes [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] getName] eq $partition ? [$inst getBBox] : [continue]}
-}]
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
+# detours round the partitions
+# Every routing layer is blocked over a partition, and a net between the spine and a strip must run
+# round one through a channel. The global router can still leave such a net straight across a
+# partition as overflow, and detailed routing then shorts it with the partition: net8656, from a
+# repair buffer in the spine to loads in the east strip, crossed partition C on Metal5 in run 25.
+# For such a net, two repeaters go into the channel nearer its loads, one beyond each end of the
+# partition, and the loads beyond the partition hang from them. Loads beyond the partition's side
+# but past its ends stay on the net; the caller leads the net round again while it spans one.
+proc detour_net {part net} {
+    global detour_buffer
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set net_name [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    lassign [$driver getAvgXY] - dx dy
+    set box [$part getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    # loads on the far side of the partition from the driver, across it east to west
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] - x y
+        if {($dx <= $x0 && $x >= $x1 || $dx >= $x1 && $x <= $x0) && $y > $y0 - 50000 && $y < $y1 + 50000} {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} {
+        puts "detour: $net_name has no load across [$part getName] from its driver"
+        return {}
+    }
+    # the channel below or above the partition, whichever is nearer the driver and its loads
+    set ys [concat $dy [lmap iterm $far {lindex [$iterm getAvgXY] 2}]]
+    set mean [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set channel [expr {$mean - $y0 < $y1 - $mean ? $y0 - 12600 : $y1 + 12600}]
+    set near_x [expr {$dx <= $x0 ? $x0 - 12600 : $x1 + 12600}]
+    set far_x [expr {$dx <= $x0 ? $x1 + 12600 : $x0 - 12600}]
+    set master [$db findMaster $detour_buffer]
+    set stem detour_$net_name
+    for {set n 1} {[$block findInst ${stem}_0] ne "NULL"} {incr n} {
+        set stem detour_${net_name}_$n
+    }
+    set first [odb::dbInst_create $block $master ${stem}_0]
+    set second [odb::dbInst_create $block $master ${stem}_1]
+    set middle [odb::dbNet_create $block ${stem}_middle]
+    set out [odb::dbNet_create $block ${stem}_out]
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$first findITerm A] connect $net
+    [$first findITerm X] connect $middle
+    [$second findITerm A] connect $middle
+    [$second findITerm X] connect $out
+    $first setLocation $near_x $channel
+    $second setLocation $far_x $channel
+    foreach inst [list $first $second] {
+        $inst setPlacementStatus PLACED
+    }
+    puts [format "detour: %s round %s through the channel at y %.1f um, %d loads" $net_name [$part getName] \
+        [expr {$channel / 1000.0}] [llength $far]]
+    return [list $first $second]
+}
+
+# the partition that a net's pins lie on both sides of, or NULL
+proc spanned_partition {net} {
+    global partition_boxes
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -231,21 +292,118 @@ foreach net [$block getNets] {
             lappend ys $y
         }
     }
-    if {[llength $xs] < 2} continue
+    if {[llength $xs] < 2} {
+        return NULL
+    }
     set x0 [tcl::mathfunc::min {*}$xs]
     set x1 [tcl::mathfunc::max {*}$xs]
     set y0 [tcl::mathfunc::min {*}$ys]
     set y1 [tcl::mathfunc::max {*}$ys]
-    foreach box $partition_boxes {
+    foreach {part box} $partition_boxes {
         if {($x0 < [$box xMin] && $x1 > [$box xMax] && $y0 < [$box yMax] && $y1 > [$box yMin])
             || ($y0 < [$box yMin] && $y1 > [$box yMax] && $x0 < [$box xMax] && $x1 > [$box xMin])} {
-            $net setDoNotTouch 1
-            lappend spanning $net
-            break
+            return $part
         }
     }
+    return NULL
 }
-puts "eco: [llength $spanning] nets across a partition keep their routes"
+
+# each net that a marker of the router's report shorts with a partition, led round it
+proc detour_nets {report} {
+    global partition
+    set block [ord::get_db_block]
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set added {}
+    set done {}
+    foreach {- inst_name net_name} [regexp -all -inline {srcs: inst:(\S+) net:(\S+)} $text] {
+        set part [$block findInst $inst_name]
+        set net [$block findNet $net_name]
+        if {$part eq "NULL" || $net eq "NULL" || [[$part getMaster] getName] ne $partition || $net_name in $done} continue
+        lappend done $net_name
+        set added [concat $added [detour_net $part $net]]
+    }
+    if {[llength $added]} {
+        global_connect
+    }
+    return $added
+}
+
+# nets across partitions
+# Every routing layer is blocked over a partition, and the full global route leads a net whose pins
+# lie on both sides of one round it through a channel. The round's incremental global route takes a
+# net that it routes again straight across instead: in run 26 the clock repeaters' new nets, and in
+# run 28 four nets of the port registers that the tree stage moves into their strip and of their
+# reset, which the round's repairs had touched, shorted with partition A on Metal3 and Metal5, and
+# the detours of the reroute round left all eight markers. Such a net keeps its route through the
+# round: no repair buffers it (dont-touch on the net), and the edits below pass it by.
+# A long net round a partition is slow as routed, and sign-off's extraction reads it slower than
+# the flow's: on run 28's layout the reset into the moved synchronisers (slopes of 1.2 to 1.6 ns
+# on five buf_2 nets in turn) met recovery by +0.508 ns in the flow and missed it by 0.076 ns at
+# sign-off, and _18790_ (sg13g2_inv_1) drove 445 fF round partition A (limit 300). A net across a
+# partition with a load's slope over spanning_slope_limit at the slow corner, or with its driver's
+# load over the limit less the round's margin, is led round the partition by repeaters in the
+# channel (detour_net above), as often as it still spans one; the repeaters' nets lie clear of the
+# partitions, so the round routes them afresh.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+        lappend partition_boxes $inst [$inst getBBox]
+    }
+}
+set spanning {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [spanned_partition $net] ne "NULL"} {
+        lappend spanning $net
+    }
+}
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -digits 4
+set text [sta::redirect_string_end]
+set load_violators {}
+foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        dict set load_violators $name 1
+    }
+}
+set detoured 0
+set added {}
+foreach net $spanning {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isPad] || [[$driver getInst] getName] in $link} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    set load_over [dict exists $load_violators [string map {\\ {}} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+    if {$worst <= $spanning_slope_limit && !$load_over} continue
+    set part [spanned_partition $net]
+    for {set round 0} {$round < 3 && $part ne "NULL"} {incr round} {
+        set cells [detour_net $part $net]
+        if {![llength $cells]} break
+        set added [concat $added $cells]
+        set part [spanned_partition $net]
+    }
+    puts [format "eco: %s across a partition, %.3f ns of slope at a load%s: led round" [$net getName] $worst \
+        [expr {$load_over ? ", its driver over its load limit" : ""}]]
+    incr detoured
+}
+if {[llength $added]} {
+    global_connect
+}
+set kept 0
+foreach net $spanning {
+    if {[spanned_partition $net] ne "NULL"} {
+        $net setDoNotTouch 1
+        incr kept
+    }
+}
+puts "eco: $detoured nets across a partition led round it, $kept kept as routed"
 
 # slope repair at a signal net's driver
 # The round's repair_design buffers by its own estimate of a net, and on run 25's layout it left
@@ -289,78 +447,3 @@ dict for {name driver} $slope_drivers {
     incr buffered
 }
 
-# detours round the partitions
-# Every routing layer is blocked over a partition, and a net between the spine and a strip must run
-# round one through a channel. The global router can still leave such a net straight across a
-# partition as overflow, and detailed routing then shorts it with the partition: net8656, from a
-# repair buffer in the spine to loads in the east strip, crossed partition C on Metal5 in run 25.
-# For each net that a marker shorts with a partition, two repeaters go into the channel nearer its
-# loads, one beyond each end of the partition, and the loads beyond the partition hang from them.
-proc detour_nets {report} {
-    global detour_buffer partition
-    set block [ord::get_db_block]
-    set db [ord::get_db]
-    set stream [open $report]
-    set text [read $stream]
-    close $stream
-    set added {}
-    set done {}
-    foreach {- inst_name net_name} [regexp -all -inline {srcs: inst:(\S+) net:(\S+)} $text] {
-        set part [$block findInst $inst_name]
-        set net [$block findNet $net_name]
-        if {$part eq "NULL" || $net eq "NULL" || [[$part getMaster] getName] ne $partition || $net_name in $done} continue
-        lappend done $net_name
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        lassign [$driver getAvgXY] - dx dy
-        set box [$part getBBox]
-        set x0 [$box xMin]
-        set x1 [$box xMax]
-        set y0 [$box yMin]
-        set y1 [$box yMax]
-        # loads on the far side of the partition from the driver, across it east to west
-        set far {}
-        foreach iterm [$net getITerms] {
-            if {$iterm eq $driver || ![$iterm isInputSignal]} continue
-            lassign [$iterm getAvgXY] - x y
-            if {($dx <= $x0 && $x >= $x1 || $dx >= $x1 && $x <= $x0) && $y > $y0 - 50000 && $y < $y1 + 50000} {
-                lappend far $iterm
-            }
-        }
-        if {![llength $far]} {
-            puts "detour: $net_name has no load across $inst_name from its driver"
-            continue
-        }
-        # the channel below or above the partition, whichever is nearer the driver and its loads
-        set ys [concat $dy [lmap iterm $far {lindex [$iterm getAvgXY] 2}]]
-        set mean [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        set channel [expr {$mean - $y0 < $y1 - $mean ? $y0 - 12600 : $y1 + 12600}]
-        set near_x [expr {$dx <= $x0 ? $x0 - 12600 : $x1 + 12600}]
-        set far_x [expr {$dx <= $x0 ? $x1 + 12600 : $x0 - 12600}]
-        set master [$db findMaster $detour_buffer]
-        set first [odb::dbInst_create $block $master detour_${net_name}_0]
-        set second [odb::dbInst_create $block $master detour_${net_name}_1]
-        set middle [odb::dbNet_create $block detour_${net_name}_middle]
-        set out [odb::dbNet_create $block detour_${net_name}_out]
-        foreach iterm $far {
-            $iterm disconnect
-            $iterm connect $out
-        }
-        [$first findITerm A] connect $net
-        [$first findITerm X] connect $middle
-        [$second findITerm A] connect $middle
-        [$second findITerm X] connect $out
-        $first setLocation $near_x $channel
-        $second setLocation $far_x $channel
-        foreach inst [list $first $second] {
-            $inst setPlacementStatus PLACED
-            lappend added $inst
-        }
-        puts [format "detour: %s round %s through the channel at y %.1f um, %d loads" $net_name $inst_name \
-            [expr {$channel / 1000.0}] [llength $far]]
-    }
-    if {[llength $added]} {
-        global_connect
-    }
-    return $added
-}
