@@ -120,7 +120,16 @@ proc antenna_rounds {} {
     global antenna_rounds kit_diode antenna_args kit_fillers build route_args
     for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
         remove_fillers
+        # A level's edits may hold nets out of the repairs (dont-touch); a diode may still go on one,
+        # where the repair would otherwise stop on it (run 29).
+        set held [lmap net [[ord::get_db_block] getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+        foreach net $held {
+            $net setDoNotTouch 0
+        }
         repair_antennas $kit_diode {*}$antenna_args -iterations 1
+        foreach net $held {
+            $net setDoNotTouch 1
+        }
         filler_placement $kit_fillers
         global_connect
         detailed_route -output_drc $build/5_3_eco.drc.rpt -verbose 1 {*}$route_args

@@ -267,7 +267,15 @@ filler_placement $kit_fillers
 global_connect
 for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
     remove_fillers
+    # nets held out of the closing round's repairs (dont-touch) may still take a diode
+    set held [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
     repair_antennas $kit_diode {*}$antenna_args -iterations 1
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
     filler_placement $kit_fillers
     global_connect
     detailed_route -output_drc $build/5_3_eco.$mode.drc.rpt -verbose 1 {*}$route_args
