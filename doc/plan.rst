@@ -288,14 +288,24 @@ placed, so the clock tree stage sets each tap 0.5 ns ahead of that balance and t
 closing round on the routed layout's extraction trims it with delay buffers at the
 mux (runs/011).
 
-That balance is not enough on the third closing round's layout (runs/012). The taps
-are taken from ``core_clk``'s pad through trunks of their own, not from its tree, so
-the two ends of a crossing in ``shift`` share only the pad and about 4 ns of each
-clock path is its own. The 5% OCV derates set about 0.4 ns of that against each hold
-check, where the data paths take 0.33 ns. At every fclk tap the slacks of the two
-directions then add up to less than nothing at the fast corner, and no tap setting
-meets both. The next round takes each tap from ``core_clk``'s own delay chain and
-trunk, as this plan first meant, so that more of the two paths is shared.
+That balance was not enough on the third closing round's layout (runs/012). The taps
+were taken from ``core_clk``'s pad through trunks of their own, not from its tree, so
+the two ends of a crossing in ``shift`` shared only the pad and about 4 ns of each
+clock path was its own. The 5% OCV derates set about 0.4 ns of that against each hold
+check, where the data paths take 0.33 ns, and at every fclk tap the slacks of the two
+directions added up to less than nothing at the fast corner.
+
+From the fourth round on (runs/013) each tap branches from ``core_clk``'s own tree, so
+that the common path, which the pessimism removal gives back, holds most of the
+insertion. Each port's part of its receiver strip has a ``core_clk`` root, trunk and
+tree of its own (see Clocking), and the port's tap branches from the end of that
+trunk, ahead of the root. An fclk tree from its mux is deeper than a strip part's tree
+from its root, so ``core_clk`` takes the difference as delay buffers behind the branch
+points and at the heads of the spine's tree and the partitions' trunk alike, which
+keeps its balance. The ``mclk`` tap, whose mux lies at the north edge far from the
+pad, branches from the spine head's delay chain at the deepest point from which it is
+not late. With every fclk register in its strip the trees read closer routed to placed,
+and the lead is 0.15 ns.
 
 A chain holds partition k's flops, about 2,600 by estimate, and the top's flops of
 its quarter, about 700 by estimate. One load takes about 3,300 shift cycles, 132 us
@@ -576,6 +586,17 @@ partitions' inner edges and to the top's leaves. Each ``fclk_x`` enters at its p
 in the middle of its port's lanes, passes the shift clock mux, and drives a short
 tree in its receiver strip. ``mclk`` enters at the middle of the north pads and
 drives the launch flops in the north band and the record FIFO read side below.
+
+The top's ``core_clk`` sinks in a receiver strip belong to the port whose fclk
+registers lie nearest them in height, and each port's part of the strip has a root at
+its sinks' centre, a tree of its own, and a buffered trunk from the pad up the spine,
+through the channel between the partitions and along the strip. One root a strip left
+the leaves at a strip's ends 0.4 ns after those near the root at the fast corner. A
+strip tree net whose loads lie more than 400 um from its driver takes a repeater at
+their centre. Placement pulls each port's dropped-frame counter, its Gray copy and its
+fclk reset synchronizer into the spine, beside the core's synchronizer of that copy;
+the tree stage moves them, with that synchronizer, into the port's strip, so that each
+``fclk_x`` tree stays in its strip and its lock-up latches stay by their leaves.
 
 .. list-table:: Insertion at the slow corner
    :header-rows: 1

@@ -404,6 +404,71 @@ its two SRAMs over its core.
      - 17,125
      - n/a
      - :doc:`012-top-third-round`
+   * - 28
+     - 6a10c14
+     - top
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 290
+     - n/a
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`013-top-fourth-round`
+   * - 28
+     - 6a10c14
+     - top
+     - final
+     - +0.181
+     - 0.0
+     - +0.052 (shift -0.023)
+     - n/a
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`013-top-fourth-round`
+   * - 28
+     - 699b1b6
+     - top
+     - sign-off
+     - -0.076 (recovery)
+     - -0.076
+     - -0.006 (output hold)
+     - n/a
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`013-top-fourth-round`
+   * - 29
+     - 572415d
+     - top
+     - final
+     - +0.181
+     - 0.0
+     - +0.054 (shift -0.014)
+     - n/a
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`013-top-fourth-round`
+   * - 29
+     - 572415d
+     - top
+     - sign-off without DRC
+     - met
+     - 0.0
+     - -0.006 (output hold)
+     - n/a
+     - n/a
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`013-top-fourth-round`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.

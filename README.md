@@ -12,7 +12,7 @@ built in IHP SG13G2 for 115 MHz at the slow corner (1.08 V, 125 C).
 
 ![frb_top, final layout](doc/images/frb_top_final.png)
 
-The chip's final layout as built at db13739 (run 27): pads by side, the receiver strips with their event FIFO
+The chip's final layout as built at 6a10c14 (run 28): pads by side, the receiver strips with their event FIFO
 SRAMs, partitions A over B (west) and C over D (east, mirrored), the spine of
 logic between them, the flow program and record FIFO SRAMs in a row under the
 capture link band, and the process-monitor keep-out at the south-east corner.
@@ -24,17 +24,19 @@ The partition is signed off: its full sign-off run ends SIGNOFF PASS with 29 che
 passed and nothing pending, and its figures are recorded in runs/signoff.csv. Rebuilt
 from an empty build folder in a fresh clone, it comes out the same, file for file
 ([runs/010](runs/010-top-closing.rst)), and its closing round and final stage run again
-at e1b2fa4 give the same files too. The top is not signed off. Its third closing round
-([runs/012](runs/012-top-third-round.rst)) ran the closing round and the final stage again
-at commit db13739 on the routed layout of run 25, which was built from an empty top build
-folder in a fresh clone at 6506a38 and whose earlier stages' inputs are unchanged since (run
-27). The top figures below are that layout's unless marked. On it sign-off finds function
-setup short by 0.004 ns at one endpoint and function hold by 0.020 ns at one, shift hold
-short at the Gray first stages, and one clock slope miss; routing has no short, and
-antenna, slope, load, parasitics, LVS, equivalence, gate simulation, crossings and IR pass.
-The misses are listed under Open. DRC is clean: the kit's main, density, front-end and well
-decks find nothing that counts. RTL is frozen (below). Partition figures are from commit 26eb6b3
-([run 16](runs/008-partition-eco.rst)).
+at e1b2fa4 give the same files too. The top is not signed off. Its fourth round
+([runs/013](runs/013-top-fourth-round.rst)) rebuilt it from an empty top build folder in a
+fresh clone with the clock trees built for shift (run 28); every stage of that build has the
+inputs of commit 6a10c14, and its sign-off ran at 699b1b6. The top figures below are run 28's
+unless marked. Run 28's full sign-off ends SIGNOFF FAIL with 26 checks passed:
+DRC, LVS, clocks, IR, power, levels and goals among them. Slack fails on recovery at one
+synchronizer, on one capture link lane's output hold and on one shift hold endpoint, by 0.076,
+0.006 and 0.004 ns. Electrical fails on the slope and load of nets that run round a partition,
+and routing is open on its top layer row. Run 29 ran the closing round again on run 28's routed
+layout at 572415d. It passes every check that reads the layout but DRC, which was not run, and
+electrical and the lane's output hold, which still fail (runs/013). The misses are listed
+under Open. RTL is frozen (below). Partition figures are from commit
+26eb6b3 ([run 16](runs/008-partition-eco.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,25 +44,25 @@ decks find nothing that counts. RTL is frozen (below). Partition figures are fro
 | Core cycles per retired event | at most 3.0 | 3.0 | testbench `+test=drain` |
 | Setup, `frb_partition`, slow corner | slack >= 0 at 8.695 ns | +0.028 ns at sign-off, both modes | [run 16](runs/008-partition-eco.rst) |
 | Hold, `frb_partition`, fast corner | slack >= 0 | +0.076 ns at sign-off | run 16 |
-| Setup, `frb_top`, slow corner, func | slack >= 0 | routed +0.135 ns (flow); at sign-off -0.004 ns at one endpoint (open), met in shift | [run 27](runs/012-top-third-round.rst) |
-| Hold, `frb_top`, fast corner, func | slack >= 0 | routed -0.036 ns (flow); at sign-off -0.020 ns at one event FIFO SRAM address pin (open) | run 27 |
-| Setup and hold, shift at 40 ns | slack >= 0 | setup +14.122 ns (flow); hold -0.209 ns (flow), at sign-off -0.085 ns slow (8 endpoints), -0.164 ns fast (54) at port C's and the configuration FIFO's Gray first stages (open) | run 27 |
+| Setup, `frb_top`, slow corner, func | slack >= 0 | routed +0.181 ns (flow); at sign-off setup is met, and recovery misses by 0.076 ns at one synchronizer moved into port A's strip (open) | [run 28](runs/013-top-fourth-round.rst) |
+| Hold, `frb_top`, fast corner, func | slack >= 0 | routed +0.052 ns (flow); at sign-off hold is met, and the output hold of `cap_data[10]` misses by 0.006 ns at the slow corner (open; see capture-link window) | run 28 |
+| Setup and hold, shift at 40 ns | slack >= 0 | setup +15.323 ns (flow); hold -0.023 ns (flow), at sign-off -0.004 ns at one endpoint at the fast corner, the record FIFO's read pointer into `core_clk` (open); run 27: -0.164 ns at 54 endpoints | run 28 |
 | Cells per partition | about 16,000 | 15,711 synthesized (`WINDOW_DEPTH` 5), 20,113 placed with scan, tree and repairs | run 16 |
 | Top's own cells | about 14,000 | 17,125 synthesized | run 17 |
 | Partition utilization | 52% | 52.0% synthesized cells; 62.6% with scan, tree and repairs | run 16 |
-| Channels between partitions | 25 um | 25.20 um; 60 um to the event FIFO SRAMs, 161 um to the SRAM row | run 27 |
+| Channels between partitions | 25 um | 25.20 um; 60 um to the event FIFO SRAMs, 161 um to the SRAM row | run 28 |
 | Keep-out | 250 x 250 um, south-east | placed, free of cells and signal wires | run 18 |
 | Die | outline at RTL freeze | 3341.52 x 3341.52 um | run 18 |
-| Capture-link window, both corners | within 0.8 ns of `cap_clk` falling | routed (flow), slow: late side +0.113 ns, early side -0.011 ns; fast: +0.055 and +0.461 ns; at sign-off the output delay checks pass at every corner | run 27 |
-| Lane spread per port, both corners | 0.4 ns | routed, slow: A 0.120, B 0.138, C 0.085, D 0.131 ns; fast: at most 0.207 ns (D) | run 27 |
-| Gray pointer bit skew | within 1 ns | routed: at most 0.727 ns (port D's read pointer, slow) | run 27 |
-| `core_clk` insertion and skew over both levels | 6.0 ns, 0.8 ns | flat, slow: at most 4.691 ns; skew 0.811 ns over the registers of both levels (open), the partitions' own 0.182 ns | run 27 |
-| `fclk_*` and `mclk` insertion | 3.5 ns | flat, slow: `fclk_a` 3.656 ns at lock-up latch `scan_lockup_2_4` (open); `fclk_b` 3.315, `fclk_c` 2.640, `fclk_d` 2.913, `mclk` 2.272 ns | run 27 |
-| Scan chains | four, through the top and each partition | 2,881 to 2,941 flops a chain, each shifting its pattern through in the final netlist | run 27 |
-| Four-state reset | no control output unknown after reset | none unknown in the top's final netlist with its partitions (`cap_clk`, `cap_valid`, `scan_out`); run 20: none at either level | runs 20 and 27 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.06% partition; top 0.52% on VDD and 0.46% on VSS at 207 mW | runs 16 and 27 |
+| Capture-link window, both corners | within 0.8 ns of `cap_clk` falling | routed (flow), slow: late side +0.107 ns, early side -0.026 ns (open); fast: +0.037 and +0.449 ns; at sign-off the output hold of `cap_data[10]` misses by 0.006 ns at the slow corner | run 28 |
+| Lane spread per port, both corners | 0.4 ns | routed, slow: A 0.148, B 0.146, C 0.147, D 0.137 ns; fast: at most 0.097 ns (A) | run 28 |
+| Gray pointer bit skew | within 1 ns | routed: at most 0.519 ns (port D's read pointer, slow) | run 28 |
+| `core_clk` insertion and skew over both levels | 6.0 ns, 0.8 ns | flat, slow: at most 3.485 ns; skew 0.636 ns over the registers of both levels, the partitions' own 0.170 ns | run 28 |
+| `fclk_*` and `mclk` insertion | 3.5 ns | flat, slow: `fclk_a` 2.519, `fclk_b` 1.973, `fclk_c` 1.878, `fclk_d` 1.943, `mclk` 2.187 ns | run 28 |
+| Scan chains | four, through the top and each partition | 2,881 to 2,941 flops a chain, each shifting its pattern through in the final netlist | run 28 |
+| Four-state reset | no control output unknown after reset | none unknown in the top's final netlist with its partitions (`cap_clk`, `cap_valid`, `scan_out`); run 20: none at either level | runs 20 and 28 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.06% partition; top 0.50% on VDD and 0.45% on VSS at 201 mW | runs 16 and 28 |
 | Sign-off, `frb_partition` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 16 |
-| Sign-off, `frb_top` | SIGNOFF PASS | not signed off. Run 27 ends SIGNOFF FAIL with the pending rows written for run 25: 22 checks pass, LVS (28 of 28), equivalence, gate simulation, crossings, rtl, IR, power and levels among them, and every DRC item passes; slack fails (function setup -0.004 ns, function hold -0.020 ns, shift hold), clocks and record are open; antenna, parasitics, electrical, DRC and routing failed only on stale pending rows, now dropped. With the rows of this commit, antenna, parasitics and electrical pass and slack, routing (top layer) and clocks are open | run 27 |
+| Sign-off, `frb_top` | SIGNOFF PASS | not signed off. Run 28 ends SIGNOFF FAIL with 26 checks passed: DRC (main, density, front-end and well decks), LVS (28 of 28), clocks (22 of 22), equivalence, gate simulation, crossings, rtl, IR, power, levels and goals among them. Slack fails on recovery (-0.076 ns), one link lane's output hold (-0.006 ns) and one shift hold endpoint (-0.004 ns); electrical fails on nets round a partition (6 pins over their slope limit, 7 drivers over their load limit at the slow corner); routing is open on the top layer row. Run 29 (572415d, DRC not run): slack fails only on the link lane (-0.006 ns), electrical on one slope pin (`u_pad_scan_in_2/p2c`, 1.45 ns against 1.2) and three to four loads (at most 320 fF against 300), and the other checks run pass RUN29_LVS | run 28 |
 
 The figures after the top's clock tree rest on placement parasitics, the routed
 figures on the flow's extraction of the final layout, and those marked sign-off on
@@ -89,11 +91,12 @@ the outline proposed as the goal on die area.
   round on the routed layout, fill, extraction, GDS and its timing views, one
   corner a session.
 - The top's flow through GDS: scan segments with lock-up latches, its clock trees
-  with trunks into the receiver strips, buffered shift taps and leaf repeaters,
+  with a root and trunk for each port's part of the receiver strips, shift taps branched
+  from `core_clk`'s own trunks, leaf and branch repeaters,
   repair on the global routes, global and detailed routing with antenna rounds, a
   closing round on the routed layout's extraction with its own edits (tap trims, lane
-  clock trims, slope buffers, detours round the partitions) and a shift hold step, the
-  seal ring and density fill.
+  clock trims, slope buffers, detours round the partitions) and a hold step in function
+  and in shift on a fresh extraction, the seal ring and density fill.
 - The partition's rebuild from a clean checkout, which gives the same files as the
   signed-off build (`make LEVEL=frb_partition reproduce`).
 - Of the first full sign-off run's misses: setup at 734 endpoints, function hold,
@@ -115,8 +118,21 @@ the outline proposed as the goal on die area.
     deck marks only Pad.fR (1,426 places, the kit's bond pad against its I/O cell, which
     sign-off notes and does not count), and the fill off grid and the TV2 cuts of run 21
     are gone.
-- The top built from an empty build folder in a fresh clone, through GDS (run 25), and
-  its closing round run again on that routed layout (run 27).
+- Of the third closing round's misses (run 27), on the fourth round's layout (run 28), whose
+  top was built again from an empty build folder in a fresh clone:
+  - shift hold at the Gray first stages, -0.164 ns at 54 endpoints at the fast corner: each
+    fclk tap now branches from the trunk of its port's part of the strip and the mclk tap
+    from the spine head's chain, so the two ends of a crossing share most of their clock
+    path. At sign-off one endpoint misses, by 0.004 ns (open, below);
+  - function setup (-0.004 ns) and function hold (-0.020 ns): both met at sign-off. The hold
+    step after the closing round now repairs function hold on a fresh extraction too;
+  - clock slope at `scan_lockup_1_1` (435 ps): sign-off's clocks check passes, 22 of 22. The
+    registers that placement left in the spine move into their strips at the tree stage, and
+    each lock-up latch now lies within 190 um of its leaf buffer;
+  - flat clock figures: `fclk_a` insertion 3.656 ns, now at most 2.519 ns for any fclk tree
+    (limit 3.5), and `core_clk` skew over both levels 0.811 ns, now 0.636 ns (limit 0.8);
+  - the router's stale `net8656` markers: the round's router reports no marker.
+- The top built from an empty build folder in a fresh clone, through GDS (runs 25 and 28).
 - The project's own checks, each seen to fail on a bad input: the floorplan check,
   the capture-link window, lane spread and Gray skew reports, flat timing and clock
   insertion over both levels, the partition and channel figures, the scan shift
@@ -124,46 +140,41 @@ the outline proposed as the goal on die area.
 
 ### Open
 
-- `frb_top` is not signed off. Every miss of sign-off on the third closing round's layout
-  (run 27) stands in signoff/pending with its figure; the main ones follow.
-- Shift hold at the Gray first stages: -0.085 ns at the slow corner (8 endpoints), -0.122 ns
-  at the typical and -0.164 ns at the fast one (54), at port C's and the configuration FIFO's
-  crossings into `core_clk`. In shift both ends of a crossing take `core_clk` from its pad, one
-  through a tap's chain, trunk, mux and fclk tree, the other through `core_clk`'s own chain,
-  trunk and tree, about 4 ns each that they don't share, and the 5% OCV derates set about
-  0.4 ns of that against each hold check where the data paths take 0.33 ns. At every fclk tap
-  the two directions' slacks add up to less than nothing at the fast corner, so no tap setting
-  meets both, and the 1 ns Gray bound leaves no room to pad (runs/012). The cure is in the tree
-  stage: taps that branch from `core_clk`'s own chain and trunk, so that more of the two paths
-  is shared. Not started.
-- Function setup: -0.004 ns at one endpoint (`u_config_decoder.port_enable[3]` to
-  `u_sequencer.u_call_stack.entries[21]/D`) by sign-off's extraction; the flow reads +0.135 ns.
-- Function hold: -0.020 ns at `u_event_fifo_d.u_sram.u_macro/A_ADDR[8]` at the fast corner
-  (-0.036 ns in the flow). The closing round's slope buffer beside `hold10619` took out the
-  slow wire that had held the path, and the round's hold repair, which runs after the edits,
-  saw the buffer's new net without parasitics.
-- Clock slope: `scan_lockup_1_1/GATE_N` sees 435 ps against 150 ps at the typical corner
-  (3 pins): the latch sits 1055 um from its buffer on `clknet_5_29_0_fclk_b_root`. A repeater
-  put in on the routed layout ran its new net across partition A (run 26), so the clock slope
-  repair is left off, and the cure lies in the tree stage.
-- Clock insertion and skew (flat, slow): `fclk_a` reaches 3.656 ns at lock-up latch
-  `scan_lockup_2_4` against 3.5, and `core_clk` spreads 0.811 ns over the registers of both
-  levels against 0.8 (the top's own registers).
-- The flow's capture link window report misses its early side at the slow corner by 0.011 ns
-  (0.016 ns on run 25); sign-off's output delay checks pass at every corner.
+- `frb_top` is not signed off. Every miss of the latest layout's sign-off (run 29, with run 28's
+  figures beside it) stands in signoff/pending with its figure; they follow.
+- Nets across partitions. Moving the port registers into their strips left their logic in
+  the spine, so about 180 nets now run round a partition. The closing round holds them as
+  routed, since its incremental global route would take them straight across one. Sign-off
+  reads the long ones slower than the flow does. On run 28's layout:
+  - recovery misses by 0.076 ns at `u_event_fifo_a.u_dropped_sync.stage1[1]/RESET_B`, at the
+    end of five `buf_2` reset nets of 1.2 to 1.6 ns slope (the flow reads +0.508 ns);
+  - electrical: `_18790_` (`sg13g2_inv_1`) drives 445 fF round partition A and
+    `scan_lockup_3_8` drives 338 fF round partition C (limit 300); `place9191/A` sees 2.808 ns
+    of slope (limit 2.507).
+  At 572415d the closing round leads such a net round its partition by repeaters in a channel
+  where a load sees over 1.0 ns of slope or its driver is over its load limit. On run 28's
+  routed layout (run 29) that clears the recovery and the shift hold misses and those loads,
+  and leaves `u_pad_scan_in_2/p2c` at 1.45 ns of slope (limit 1.2), `rebuffer10599/X` at
+  320 fF and `place9227/X` at 311 fF (limit 300). Run 29 has no DRC verdict: its DRC was
+  stopped before its decks ran, as the density deck alone takes over an hour. RUN29_SENTENCE
+- Shift hold on run 28: -0.004 ns at the fast corner at `u_record_fifo.u_read_gray_sync.stage1[6]`
+  (-0.023 ns in the flow). The mclk tap branches near the pad, so the record FIFO's crossings
+  share less of their clock paths than the ports' do. Met at sign-off on run 29 (-0.014 ns in
+  the flow).
+- Capture link: the output hold of `cap_data[10]` misses by 0.006 ns at the slow corner at
+  sign-off. The flow's window report misses its early side by 0.026 ns, with 0.107 ns to
+  spare on the late side.
 - Routing: the 71 signal ports end on their bond pads on TopMetal2, above the locked
   top layer of Metal5. The core's signal wiring stays on Metal2 to Metal5; the locked
   limit leaves no room for a pad ring's bond pads, and appears to misstate the
   requirement for a chip with pads.
-- The router's last report in the closing round still names `net8656` across partition C
-  (2 markers), where the written database routes it round the partition and sign-off's routing
-  check finds no short; the report was not read again in a fresh session.
 - DRC's extra rules are left out at the top, as at a release of over 10,000 cells; on the first
   pass they found M2.d (1,738), M3.d (156) and Slt.c on the top metals (7), not judged since.
 - The top's rebuild from a clean checkout has no second build of the same commit to compare
-  with (`make LEVEL=frb_top reproduce`). Run 27 kept run 25's stages through detailed routing,
-  whose inputs are unchanged; the partition's stages were re-stamped (`make -t`) after the
-  flow library's guarded edits (runs/011, runs/012).
+  with (`make LEVEL=frb_top reproduce`). Run 28's make was stopped and started again three
+  times at stage boundaries after commits that changed later stages only (runs/013). The
+  partition's stages were re-stamped (`make -t`) after the flow library's guarded edits
+  (runs/011, runs/012, and 572415d for run 29).
 - The top's mutants pass; three survivors of the whole set are listed in its report
   (context_unit's out_valid has no reset, a soft-reset responder branch and a history
   coarse-pick bit), and five of the control set (run 27).
