@@ -280,8 +280,15 @@ goals), with the pending rows of 699b1b6:
        function and 4 in shift. The loads of run 28 (``_18790_``, ``scan_lockup_3_8``) are met
    * - routing
      - open on its pending row alone (top layer)
-   * - lvs, levels, goals
-     - RUN29_LVS_ROW
+   * - lvs
+     - pass, 28 of 28
+   * - levels
+     - pass
+   * - goals
+     - error: the goal reads the bench's link figure, and bench was not in this run
+
+The run ends ``SIGNOFF FAIL frb_top (not signed off): 19 passed; failed: slack, electrical, goals;
+open: routing``, with setup slack +0.043 ns and power 201 mW.
 
 DRC was started on run 29's GDS and stopped before its decks ran: the density deck alone took
 4,891 s on run 28's, and it could not end before the session's close. Run 29 has no DRC

@@ -62,7 +62,7 @@ under Open. RTL is frozen (below). Partition figures are from commit
 | Four-state reset | no control output unknown after reset | none unknown in the top's final netlist with its partitions (`cap_clk`, `cap_valid`, `scan_out`); run 20: none at either level | runs 20 and 28 |
 | Static IR drop | 1.0% partition, 2.0% top | 0.06% partition; top 0.50% on VDD and 0.45% on VSS at 201 mW | runs 16 and 28 |
 | Sign-off, `frb_partition` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 16 |
-| Sign-off, `frb_top` | SIGNOFF PASS | not signed off. Run 28 ends SIGNOFF FAIL with 26 checks passed: DRC (main, density, front-end and well decks), LVS (28 of 28), clocks (22 of 22), equivalence, gate simulation, crossings, rtl, IR, power, levels and goals among them. Slack fails on recovery (-0.076 ns), one link lane's output hold (-0.006 ns) and one shift hold endpoint (-0.004 ns); electrical fails on nets round a partition (6 pins over their slope limit, 7 drivers over their load limit at the slow corner); routing is open on the top layer row. Run 29 (572415d, DRC not run): slack fails only on the link lane (-0.006 ns), electrical on one slope pin (`u_pad_scan_in_2/p2c`, 1.45 ns against 1.2) and three to four loads (at most 320 fF against 300), and the other checks run pass RUN29_LVS | run 28 |
+| Sign-off, `frb_top` | SIGNOFF PASS | not signed off. Run 28 ends SIGNOFF FAIL with 26 checks passed: DRC (main, density, front-end and well decks), LVS (28 of 28), clocks (22 of 22), equivalence, gate simulation, crossings, rtl, IR, power, levels and goals among them. Slack fails on recovery (-0.076 ns), one link lane's output hold (-0.006 ns) and one shift hold endpoint (-0.004 ns); electrical fails on nets round a partition (6 pins over their slope limit, 7 drivers over their load limit at the slow corner); routing is open on the top layer row. Run 29 (572415d, DRC not run): slack fails only on the link lane (-0.006 ns), electrical on one slope pin (`u_pad_scan_in_2/p2c`, 1.45 ns against 1.2) and three to four loads (at most 320 fF against 300),, and LVS (28 of 28) and the other checks run pass but goals, which had no bench figure since bench was left out of that run; setup slack +0.043 ns | run 28 |
 
 The figures after the top's clock tree rest on placement parasitics, the routed
 figures on the flow's extraction of the final layout, and those marked sign-off on
@@ -156,7 +156,7 @@ the outline proposed as the goal on die area.
   routed layout (run 29) that clears the recovery and the shift hold misses and those loads,
   and leaves `u_pad_scan_in_2/p2c` at 1.45 ns of slope (limit 1.2), `rebuffer10599/X` at
   320 fF and `place9227/X` at 311 fF (limit 300). Run 29 has no DRC verdict: its DRC was
-  stopped before its decks ran, as the density deck alone takes over an hour. RUN29_SENTENCE
+  stopped before its decks ran, as the density deck alone takes over an hour.
 - Shift hold on run 28: -0.004 ns at the fast corner at `u_record_fifo.u_read_gray_sync.stage1[6]`
   (-0.023 ns in the flow). The mclk tap branches near the pad, so the record FIFO's crossings
   share less of their clock paths than the ports' do. Met at sign-off on run 29 (-0.014 ns in
