@@ -54,6 +54,7 @@ puts "eco: $renamed cells renamed apart from their nets"
 # ahead of the edits, since a net whose pins change loses its extracted wire.
 source $level_dir/query.tcl
 source $level_dir/clocks.tcl
+source $level_dir/eco_checks.tcl
 set slow [lindex $corners 0]
 gray_crossings $slow
 foreach {mux clock} $clock_muxes {
@@ -126,6 +127,27 @@ foreach {inst count arrival latest} $lane_trims {
     }
     puts [format "%s clock at %.3f ns, its port's latest at %.3f ns: %d trim buffers" [$inst getName] $arrival $latest $count]
 }
+
+# capture link's falling lanes
+# The tree stage drives each lane's pad through a NOR and a NAND (link_lane_trim in
+# flow/top/setup.tcl), which slow a falling lane against a rising one. On run 29's routed layout the
+# falling lanes still met the window's early side by only -0.026 ns at the slow corner (cap_data[10];
+# sign-off -0.006 ns), with 0.146 ns to spare on their late side, while the rising lanes' late side
+# had 0.037 ns at the fast corner. The NOR's pull-ups act on a falling lane alone, so the round
+# gives it the smaller size of link_trim_nor: on that layout's extraction the falling lanes then
+# read +0.024 / +0.076 ns (early / late) at the slow corner and +0.471 / +0.297 ns at the fast one,
+# and the rising lanes +0.011 / +0.108 and +0.717 / +0.035 ns. The cells keep their dont-touch.
+set link_trim_nor sg13g2_nor3_1
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![regexp {^link_trim_\d+_nor$} [$inst getName]] || [[$inst getMaster] getName] eq $link_trim_nor} continue
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells [$inst getName]] $link_trim_nor
+    $inst setDoNotTouch $held
+    incr swapped
+}
+puts "eco: $swapped lane NORs of the capture link to $link_trim_nor"
 
 # a point on the way from one point to another, clear of the macros and partitions, in um
 proc clear_point {x0 y0 x1 y1} {
@@ -250,7 +272,12 @@ proc detour_net {part net} {
     # the channel below or above the partition, whichever is nearer the driver and its loads
     set ys [concat $dy [lmap iterm $far {lindex [$iterm getAvgXY] 2}]]
     set mean [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    # A partition on the core's edge has no channel on that side: its detours take the other.
+    set core [$block getCoreArea]
     set channel [expr {$mean - $y0 < $y1 - $mean ? $y0 - 12600 : $y1 + 12600}]
+    if {$channel < [$core yMin] || $channel > [$core yMax]} {
+        set channel [expr {$channel < $y0 ? $y1 + 12600 : $y0 - 12600}]
+    }
     set near_x [expr {$dx <= $x0 ? $x0 - 12600 : $x1 + 12600}]
     set far_x [expr {$dx <= $x0 ? $x1 + 12600 : $x0 - 12600}]
     set master [$db findMaster $detour_buffer]
@@ -308,6 +335,157 @@ proc spanned_partition {net} {
     return NULL
 }
 
+# a repeater beside a pad's core pin that takes the loads of the pad's net, the new net returned
+# through the repeater's output
+proc pad_buffer {driver count} {
+    global detour_buffer
+    set block [ord::get_db_block]
+    set net [$driver getNet]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $detour_buffer] pad_buffer_$count]
+    set out [odb::dbNet_create $block pad_buffer_${count}_net]
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+            $iterm disconnect
+            $iterm connect $out
+        }
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $out
+    # inside the core, and beside a partition rather than over it, on the side nearer the pad
+    global partition_boxes
+    lassign [$driver getAvgXY] - x y
+    set core [$block getCoreArea]
+    set master [$inst getMaster]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    foreach {part box} $partition_boxes {
+        if {$x > [$box xMin] - 12600 && $x < [$box xMax] + 12600 && $y > [$box yMin] - 12600 && $y < [$box yMax] + 12600} {
+            set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 12600 - [$master getWidth] : [$box xMax] + 12600}]
+        }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "eco: pad_buffer_$count beside [[$driver getInst] getName] drives its net's [llength [$out getITerms]] other pins"
+    return $inst
+}
+
+# whether the segment from (x0, y0) to (x1, y1), level or upright, keeps 5 um clear of every partition
+proc clear_segment {x0 y0 x1 y1} {
+    global partition_boxes
+    set gap 5000
+    foreach {part box} $partition_boxes {
+        if {min($x0, $x1) < [$box xMax] + $gap && max($x0, $x1) > [$box xMin] - $gap
+            && min($y0, $y1) < [$box yMax] + $gap && max($y0, $y1) > [$box yMin] - $gap} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# the channel lines beside the partitions inside the core, 12.6 um off each edge, as a list of
+# two lists: the levels (y) and the uprights (x), in database units
+proc channel_lines {} {
+    global partition_boxes
+    set core [[ord::get_db_block] getCoreArea]
+    set levels {}
+    set uprights {}
+    foreach {part box} $partition_boxes {
+        foreach y [list [expr {[$box yMin] - 12600}] [expr {[$box yMax] + 12600}]] {
+            if {$y > [$core yMin] && $y < [$core yMax]} {
+                lappend levels $y
+            }
+        }
+        foreach x [list [expr {[$box xMin] - 12600}] [expr {[$box xMax] + 12600}]] {
+            if {$x > [$core xMin] && $x < [$core xMax]} {
+                lappend uprights $x
+            }
+        }
+    }
+    return [list [lsort -unique -integer $levels] [lsort -unique -integer $uprights]]
+}
+
+# A net whose loads lie past a partition's ends, so that no channel below or above it leads from
+# the driver's side to theirs (detour_net finds no load across it), is led along the channels by
+# repeaters at the corners of the shortest path of one or two corners from its driver to its
+# loads' centre whose legs all keep clear of the partitions: an L, or a leg to a channel line, one
+# along it and one from it. The last repeater drives every load. It returns the repeaters, or
+# nothing where no such path is clear.
+proc corner_detour {net} {
+    global detour_buffer
+    set block [ord::get_db_block]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    lassign [$driver getAvgXY] - dx dy
+    set loads [lmap iterm [$net getITerms] {expr {$iterm ne $driver && [$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads]} {
+        return {}
+    }
+    set lx [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [$iterm getAvgXY] 1}]] / [llength $loads]}]
+    set ly [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [$iterm getAvgXY] 2}]] / [llength $loads]}]
+    set paths [list [list $lx $dy] [list $dx $ly]]
+    lassign [channel_lines] levels uprights
+    foreach y $levels {
+        lappend paths [list $dx $y $lx $y]
+    }
+    foreach x $uprights {
+        lappend paths [list $x $dy $x $ly]
+    }
+    set best {}
+    set best_length {}
+    foreach corners $paths {
+        set points [concat $dx $dy $corners $lx $ly]
+        set clear 1
+        set length 0
+        for {set i 0} {$i + 3 < [llength $points]} {incr i 2} {
+            lassign [lrange $points $i [expr {$i + 3}]] x0 y0 x1 y1
+            if {![clear_segment $x0 $y0 $x1 $y1]} {
+                set clear 0
+                break
+            }
+            set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+        if {$clear && ($best_length eq "" || $length < $best_length)} {
+            set best $corners
+            set best_length $length
+        }
+    }
+    if {$best eq ""} {
+        puts "detour: [$net getName] has no path of one or two corners clear of the partitions"
+        return {}
+    }
+    set stem corner_[$net getName]
+    for {set n 1} {[$block findInst ${stem}_0] ne "NULL"} {incr n} {
+        set stem corner_[$net getName]_$n
+    }
+    set core [$block getCoreArea]
+    set master [[ord::get_db] findMaster $detour_buffer]
+    set cells {}
+    set in $net
+    set index 0
+    foreach {cx cy} $best {
+        set inst [odb::dbInst_create $block $master ${stem}_$index]
+        set out [odb::dbNet_create $block ${stem}_${index}_out]
+        [$inst findITerm A] connect $in
+        [$inst findITerm X] connect $out
+        $inst setLocation [expr {int(min(max($cx, [$core xMin]), [$core xMax] - [$master getWidth]))}] \
+            [expr {int(min(max($cy, [$core yMin]), [$core yMax] - [$master getHeight]))}]
+        $inst setPlacementStatus PLACED
+        lappend cells $inst
+        set in $out
+        incr index
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in
+    }
+    puts [format "detour: %s along %d corners (%s um), %.0f um, %d loads" [$net getName] [llength $cells] \
+        [join [lmap {cx cy} $best {format "%.1f %.1f" [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]}] ", "] \
+        [expr {$best_length / 1000.0}] [llength $loads]]
+    return $cells
+}
+
 # each net that a marker of the router's report shorts with a partition, led round it
 proc detour_nets {report} {
     global partition
@@ -358,20 +536,15 @@ foreach net [$block getNets] {
         lappend spanning $net
     }
 }
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators -digits 4
-set text [sta::redirect_string_end]
-set load_violators {}
-foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-        dict set load_violators $name 1
-    }
-}
+# Sign-off's slow corner reads wire capacitance about 12% above the kit's extraction, so a driver
+# counts as over its load limit here from (100 - eco_cap_margin)% of it on.
+set load_violators [near_limit_pins -max_capacitance $eco_cap_margin]
 set detoured 0
 set added {}
+set pad_buffers 0
 foreach net $spanning {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] isPad] || [[$driver getInst] getName] in $link} continue
+    if {$driver eq "NULL" || [$net isDoNotTouch] || [[$driver getInst] getName] in $link} continue
     set worst 0.0
     foreach iterm [$net getITerms] {
         if {$iterm eq $driver || ![$iterm isInputSignal]} continue
@@ -382,9 +555,22 @@ foreach net $spanning {
     }
     set load_over [dict exists $load_violators [string map {\\ {}} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
     if {$worst <= $spanning_slope_limit && !$load_over} continue
+    # A pad drives the buffer beside it, which takes the net's loads; on run 29's layout
+    # u_pad_scan_in_2 drove scan chain 2's input round partition B itself, at 1.45 ns of slope at
+    # sign-off (limit 1.2 at the pad's p2c pin).
+    if {[[$driver getInst] isPad]} {
+        set inst [pad_buffer $driver $pad_buffers]
+        incr pad_buffers
+        lappend added $inst
+        set net [[$inst findITerm X] getNet]
+    }
     set part [spanned_partition $net]
     for {set round 0} {$round < 3 && $part ne "NULL"} {incr round} {
         set cells [detour_net $part $net]
+        if {![llength $cells]} {
+            # loads past the partition's ends: repeaters at one or two corners of a path clear of every partition
+            set cells [corner_detour $net]
+        }
         if {![llength $cells]} break
         set added [concat $added $cells]
         set part [spanned_partition $net]

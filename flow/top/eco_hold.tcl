@@ -15,6 +15,7 @@
 source flow/lib/common.tcl
 source $level_dir/query.tcl
 source $level_dir/clocks.tcl
+source $level_dir/eco_checks.tcl
 
 # settings of this step
 set slow_corner [lindex $corners 0]
@@ -22,6 +23,8 @@ set fast_corner fast
 # delay per tap trim buffer where a tap has none to measure it by, at each corner (run 25)
 set shift_trim_step [dict create $slow_corner 0.106 $fast_corner 0.046]
 set shift_hold_margin 0.0
+# the buffer that takes a net's loads from a driver near its load or slope limit with no larger size
+set electrical_buffer sg13g2_buf_4
 
 set mode [lindex [split $::env(ECO_STEP) _] 0]
 if {$mode ni {func shift}} {
@@ -198,6 +201,64 @@ if {$mode eq "shift"} {
     }
 }
 
+# loads and slopes near their limits, as extracted afresh
+# The closing round repairs loads and slopes by its own estimate of each net that it routes again,
+# and sign-off's slow corner reads wire capacitance about 12% above the kit's extraction: on run
+# 29's layout rebuffer10599 (sg13g2_buf_1, made by the round's setup repair) drove 288 fF as
+# extracted here and 320 fF at sign-off, and place9227 282 fF and 311 fF (limit 300). In the
+# function step, a net whose driver's load or a pin's slope passes (100 - eco_cap_margin)% of its
+# limit as extracted afresh takes a larger size of its buffer or inverter, or, where its driver
+# has no larger size, electrical_buffer beside the driver, which then drives the net's loads. Nets held
+# out of the repairs (dont-touch), pads, macros, partitions, clock nets and the capture link's
+# cells are passed by.
+set electrical 0
+if {$mode eq "func"} {
+    set link [link_cells]
+    set near [dict merge [near_limit_pins -max_capacitance $eco_cap_margin] [near_limit_pins -max_slew $eco_cap_margin]]
+    set drivers {}
+    dict for {name figures} $near {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[$inst isPad] || [[$inst getMaster] isBlock] || [$inst getName] in $link || [$inst isDoNotTouch]} continue
+        dict set drivers [$inst getName] [list $driver $name {*}$figures]
+    }
+    dict for {inst_name entry} $drivers {
+        lassign $entry driver pin limit value
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size] && $size < 16} {
+            set larger ${family}_[expr {$size * 2}]
+            set cell [get_cells -quiet $inst_name]
+            if {[llength $cell] != 1} {
+                fail "electrical: no single cell named $inst_name"
+            }
+            replace_cell $cell $larger
+            puts [format "electrical: %s %.4f against %.4f; %s from %s to %s" $pin $value $limit $inst_name $master $larger]
+        } else {
+            set net [$driver getNet]
+            set loads [lmap iterm [$net getITerms] {expr {$iterm ne $driver && [$iterm isInputSignal] ? $iterm : [continue]}}]
+            lassign [$inst getLocation] x y
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $electrical_buffer] electrical_buffer_$electrical]
+            set out [odb::dbNet_create $block electrical_buffer_${electrical}_net]
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $out
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $out
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            puts [format "electrical: %s %.4f against %.4f; electrical_buffer_%d beside %s (%s) drives its %d loads" \
+                $pin $value $limit $electrical $inst_name $master [llength $loads]]
+        }
+        incr electrical
+    }
+    puts "electrical: $electrical drivers near their limits resized or buffered"
+}
+
 # In shift the pads go in without a margin, which the 1 ns bound can't spare at port C's crossings;
 # the flow's extraction reads these fast corner hold paths about 0.04 ns shorter than sign-off's
 # (run 25). In function they take the closing round's margin.
@@ -223,8 +284,8 @@ set after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set after_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 puts [format "%s hold: total negative hold slack %.3f ns before the repair and %.3f ns after" $mode \
     $before_total $after_total]
-if {![llength $changed] || $after < $before - 0.0005
-    || ($after <= $before + 0.001 && $after_total <= $before_total + 0.001)} {
+if {!$electrical && (![llength $changed] || $after < $before - 0.0005
+    || ($after <= $before + 0.001 && $after_total <= $before_total + 0.001))} {
     puts [format "%s hold: worst hold slack %.3f ns before the repair and %.3f ns after; the closing round's layout stands" \
         $mode $before $after]
     exit

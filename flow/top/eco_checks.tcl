@@ -1,0 +1,24 @@
+# Checks shared by the closing round's edits (flow/top/eco_edits.tcl) and its hold step
+# (flow/top/eco_hold.tcl).
+
+# the pins of the design whose load (-max_capacitance) or slope (-max_slew) passes (100 - margin)%
+# of its limit at the worst corner, as a dict of pin names, from the timer's full list of checks
+proc near_limit_pins {check margin} {
+    sta::redirect_string_begin
+    report_check_types $check -max_count 5000 -digits 4
+    set text [sta::redirect_string_end]
+    set pins {}
+    set lines 0
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $line -> name limit value]} {
+            incr lines
+            if {$value > $limit * (100.0 - $margin) / 100.0} {
+                dict set pins [string map {\\ {}} $name] [list $limit $value]
+            }
+        }
+    }
+    if {!$lines} {
+        fail "no $check checks read from the timer"
+    }
+    return $pins
+}
