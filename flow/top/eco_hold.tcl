@@ -208,9 +208,11 @@ if {$mode eq "shift"} {
 # extracted here and 320 fF at sign-off, and place9227 282 fF and 311 fF (limit 300). In the
 # function step, a net whose driver's load or a pin's slope passes (100 - eco_cap_margin)% of its
 # limit as extracted afresh takes a larger size of its buffer or inverter, or, where its driver
-# has no larger size, electrical_buffer beside the driver, which then drives the net's loads. Nets held
-# out of the repairs (dont-touch), pads, macros, partitions, clock nets and the capture link's
-# cells are passed by.
+# has no larger size or is a macro's or partition's pin, electrical_buffer at the driver's pin,
+# which then drives the net's loads. On run 30's layout the record FIFO's SRAM drove
+# u_record_fifo.read_data[39] from B_DOUT[7] at 59.5 fF as extracted and 66.0 fF at sign-off
+# (limit 64), its route longer than run 29's. Nets held out of the repairs (dont-touch), pads,
+# clock nets and the capture link's cells are passed by.
 set electrical 0
 if {$mode eq "func"} {
     set link [link_cells]
@@ -222,14 +224,14 @@ if {$mode eq "func"} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
-        if {[$inst isPad] || [[$inst getMaster] isBlock] || [$inst getName] in $link || [$inst isDoNotTouch]} continue
+        if {[$inst isPad] || [$inst getName] in $link || [$inst isDoNotTouch]} continue
         dict set drivers [$inst getName] [list $driver $name {*}$figures]
     }
     dict for {inst_name entry} $drivers {
         lassign $entry driver pin limit value
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size] && $size < 16} {
+        if {![[$inst getMaster] isBlock] && [regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size] && $size < 16} {
             set larger ${family}_[expr {$size * 2}]
             set cell [get_cells -quiet $inst_name]
             if {[llength $cell] != 1} {
@@ -240,7 +242,8 @@ if {$mode eq "func"} {
         } else {
             set net [$driver getNet]
             set loads [lmap iterm [$net getITerms] {expr {$iterm ne $driver && [$iterm isInputSignal] ? $iterm : [continue]}}]
-            lassign [$inst getLocation] x y
+            # at the driver's pin, which for a macro lies on its edge, and legalization moves it clear
+            lassign [$driver getAvgXY] - x y
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $electrical_buffer] electrical_buffer_$electrical]
             set out [odb::dbNet_create $block electrical_buffer_${electrical}_net]
             foreach iterm $loads {
