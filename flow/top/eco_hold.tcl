@@ -205,16 +205,17 @@ if {$mode eq "shift"} {
 # The closing round repairs loads and slopes by its own estimate of each net that it routes again,
 # and sign-off's slow corner reads wire capacitance about 12% above the kit's extraction: on run
 # 29's layout rebuffer10599 (sg13g2_buf_1, made by the round's setup repair) drove 288 fF as
-# extracted here and 320 fF at sign-off, and place9227 282 fF and 311 fF (limit 300). In the
-# function step, a net whose driver's load or a pin's slope passes (100 - eco_cap_margin)% of its
+# extracted here and 320 fF at sign-off, and place9227 282 fF and 311 fF (limit 300). In each
+# step, a net whose driver's load or a pin's slope passes (100 - eco_cap_margin)% of its
 # limit as extracted afresh takes a larger size of its buffer or inverter, or, where its driver
 # has no larger size or is a macro's or partition's pin, electrical_buffer at the driver's pin,
 # which then drives the net's loads. On run 30's layout the record FIFO's SRAM drove
 # u_record_fifo.read_data[39] from B_DOUT[7] at 59.5 fF as extracted and 66.0 fF at sign-off
-# (limit 64), its route longer than run 29's. Nets held out of the repairs (dont-touch), pads,
-# clock nets and the capture link's cells are passed by.
+# (limit 64): the function step's routing had taken its wire from 40 to 57 fF, so the shift step,
+# on the extraction after that routing, looks again. Nets held out of the repairs (dont-touch),
+# pads, clock nets and the capture link's cells are passed by.
 set electrical 0
-if {$mode eq "func"} {
+if {$mode in {func shift}} {
     set link [link_cells]
     set near [dict merge [near_limit_pins -max_capacitance $eco_cap_margin] [near_limit_pins -max_slew $eco_cap_margin]]
     set drivers {}
