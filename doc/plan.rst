@@ -835,7 +835,11 @@ inputs tied low and ``sg13g2_nand2_2`` with its other input tied high. Both act 
 falling lane through stacked transistors, so that it reaches its pad later against
 a rising one (0.04 ns apart in the window at the slow corner in place of 0.20 ns, and
 0.28 in place of 0.36 ns at the fast one), and the ``cap_clk`` lead grows to eight
-stages to centre both edges (runs/011).
+stages to centre both edges (runs/011). On the routed layout the falling lanes still
+came early (-0.026 ns at the slow corner, run 29), so the closing round gives each
+NOR the smaller size, ``sg13g2_nor3_1``, whose weaker pull-ups act on a falling lane
+alone: +0.005 / +0.095 ns (early / late side) at the slow corner and +0.466 / +0.045
+ns at the fast one (run 30, runs/014).
 
 The kit's Liberty gives both pads a ``max_capacitance`` below the 10 pF board load
 (2.1 pF and 2.6 pF at the slow corner), while their delay tables reach 15 pF. The

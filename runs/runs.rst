@@ -469,6 +469,71 @@ its two SRAMs over its core.
      - 17,125
      - n/a
      - :doc:`013-top-fourth-round`
+   * - 29
+     - 572415d
+     - top
+     - sign-off, DRC alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`014-top-fifth-round`
+   * - 30
+     - e63e725
+     - top
+     - final
+     - +0.181
+     - 0.0
+     - +0.055 (shift -0.010)
+     - n/a
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`014-top-fifth-round`
+   * - 30
+     - e63e725
+     - top
+     - sign-off
+     - +0.055
+     - 0.0
+     - +0.008
+     - n/a
+     - 0
+     - 512,274
+     - 17,125
+     - n/a
+     - :doc:`014-top-fifth-round`
+   * - 31
+     - 4495346
+     - top
+     - final
+     - +0.181
+     - 0.0
+     - +0.055 (shift -0.010)
+     - n/a
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`014-top-fifth-round`
+   * - 31
+     - e16a469
+     - top
+     - sign-off
+     - +0.055
+     - 0.0
+     - +0.008
+     - n/a
+     - 0
+     - 512,296
+     - 17,125
+     - n/a
+     - :doc:`014-top-fifth-round`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.

@@ -12,7 +12,7 @@ built in IHP SG13G2 for 115 MHz at the slow corner (1.08 V, 125 C).
 
 ![frb_top, final layout](doc/images/frb_top_final.png)
 
-The chip's final layout as built at 6a10c14 (run 28): pads by side, the receiver strips with their event FIFO
+The chip's final layout as built at 4495346 (run 31): pads by side, the receiver strips with their event FIFO
 SRAMs, partitions A over B (west) and C over D (east, mirrored), the spine of
 logic between them, the flow program and record FIFO SRAMs in a row under the
 capture link band, and the process-monitor keep-out at the south-east corner.
@@ -24,19 +24,16 @@ The partition is signed off: its full sign-off run ends SIGNOFF PASS with 29 che
 passed and nothing pending, and its figures are recorded in runs/signoff.csv. Rebuilt
 from an empty build folder in a fresh clone, it comes out the same, file for file
 ([runs/010](runs/010-top-closing.rst)), and its closing round and final stage run again
-at e1b2fa4 give the same files too. The top is not signed off. Its fourth round
-([runs/013](runs/013-top-fourth-round.rst)) rebuilt it from an empty top build folder in a
-fresh clone with the clock trees built for shift (run 28); every stage of that build has the
-inputs of commit 6a10c14, and its sign-off ran at 699b1b6. The top figures below are run 28's
-unless marked. Run 28's full sign-off ends SIGNOFF FAIL with 26 checks passed:
-DRC, LVS, clocks, IR, power, levels and goals among them. Slack fails on recovery at one
-synchronizer, on one capture link lane's output hold and on one shift hold endpoint, by 0.076,
-0.006 and 0.004 ns. Electrical fails on the slope and load of nets that run round a partition,
-and routing is open on its top layer row. Run 29 ran the closing round again on run 28's routed
-layout at 572415d. It passes every check that reads the layout but DRC, which was not run, and
-electrical and the lane's output hold, which still fail (runs/013). The misses are listed
-under Open. RTL is frozen (below). Partition figures are from commit
-26eb6b3 ([run 16](runs/008-partition-eco.rst)).
+at e1b2fa4 give the same files too. Partition figures are from commit 26eb6b3
+([run 16](runs/008-partition-eco.rst)).
+
+The top's latest layout is run 31 ([runs/014](runs/014-top-fifth-round.rst)): its closing
+round, hold step and final stage ran at 4495346 on the routed layout of run 28, which was
+built from an empty top build folder in a fresh clone with every stage's inputs as at
+6a10c14, which are unchanged for the stages through detailed routing ([runs/013](runs/013-top-fourth-round.rst)). Its full sign-off
+ran at e16a469. It ends SIGNOFF OPEN with 28 checks passed: every check passes, DRC (main, density, front-end and well decks), LVS (28 of 28), slack, electrical, clocks, IR and power among them, but routing, which is open on its one pending row, the locked top layer (below). SIGNOFF OPEN is not SIGNOFF PASS, so the top is not signed off. The top figures below are run 31's unless marked, and those of
+its sign-off come from that run. The misses and open items are listed under Open. RTL is
+frozen (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,25 +41,25 @@ under Open. RTL is frozen (below). Partition figures are from commit
 | Core cycles per retired event | at most 3.0 | 3.0 | testbench `+test=drain` |
 | Setup, `frb_partition`, slow corner | slack >= 0 at 8.695 ns | +0.028 ns at sign-off, both modes | [run 16](runs/008-partition-eco.rst) |
 | Hold, `frb_partition`, fast corner | slack >= 0 | +0.076 ns at sign-off | run 16 |
-| Setup, `frb_top`, slow corner, func | slack >= 0 | routed +0.181 ns (flow); at sign-off setup is met, and recovery misses by 0.076 ns at one synchronizer moved into port A's strip (open) | [run 28](runs/013-top-fourth-round.rst) |
-| Hold, `frb_top`, fast corner, func | slack >= 0 | routed +0.052 ns (flow); at sign-off hold is met, and the output hold of `cap_data[10]` misses by 0.006 ns at the slow corner (open; see capture-link window) | run 28 |
-| Setup and hold, shift at 40 ns | slack >= 0 | setup +15.323 ns (flow); hold -0.023 ns (flow), at sign-off -0.004 ns at one endpoint at the fast corner, the record FIFO's read pointer into `core_clk` (open); run 27: -0.164 ns at 54 endpoints | run 28 |
+| Setup, `frb_top`, slow corner, func | slack >= 0 | routed +0.181 ns (flow); sign-off +0.055 ns, every setup and recovery item met | [run 31](runs/014-top-fifth-round.rst) |
+| Hold, `frb_top`, fast corner, func | slack >= 0 | routed +0.055 ns (flow); sign-off +0.008 ns, every hold and removal item met, the capture link's output hold among them | run 31 |
+| Setup and hold, shift at 40 ns | slack >= 0 | setup +15.327 ns (flow); hold met at sign-off at every corner; the flow's own extraction reads -0.010 ns at the fast corner at mclk's crossings into `core_clk` (open) | run 31 |
 | Cells per partition | about 16,000 | 15,711 synthesized (`WINDOW_DEPTH` 5), 20,113 placed with scan, tree and repairs | run 16 |
 | Top's own cells | about 14,000 | 17,125 synthesized | run 17 |
 | Partition utilization | 52% | 52.0% synthesized cells; 62.6% with scan, tree and repairs | run 16 |
 | Channels between partitions | 25 um | 25.20 um; 60 um to the event FIFO SRAMs, 161 um to the SRAM row | run 28 |
 | Keep-out | 250 x 250 um, south-east | placed, free of cells and signal wires | run 18 |
 | Die | outline at RTL freeze | 3341.52 x 3341.52 um | run 18 |
-| Capture-link window, both corners | within 0.8 ns of `cap_clk` falling | routed (flow), slow: late side +0.107 ns, early side -0.026 ns (open); fast: +0.037 and +0.449 ns; at sign-off the output hold of `cap_data[10]` misses by 0.006 ns at the slow corner | run 28 |
-| Lane spread per port, both corners | 0.4 ns | routed, slow: A 0.148, B 0.146, C 0.147, D 0.137 ns; fast: at most 0.097 ns (A) | run 28 |
-| Gray pointer bit skew | within 1 ns | routed: at most 0.519 ns (port D's read pointer, slow) | run 28 |
-| `core_clk` insertion and skew over both levels | 6.0 ns, 0.8 ns | flat, slow: at most 3.485 ns; skew 0.636 ns over the registers of both levels, the partitions' own 0.170 ns | run 28 |
-| `fclk_*` and `mclk` insertion | 3.5 ns | flat, slow: `fclk_a` 2.519, `fclk_b` 1.973, `fclk_c` 1.878, `fclk_d` 1.943, `mclk` 2.187 ns | run 28 |
-| Scan chains | four, through the top and each partition | 2,881 to 2,941 flops a chain, each shifting its pattern through in the final netlist | run 28 |
-| Four-state reset | no control output unknown after reset | none unknown in the top's final netlist with its partitions (`cap_clk`, `cap_valid`, `scan_out`); run 20: none at either level | runs 20 and 28 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.06% partition; top 0.50% on VDD and 0.45% on VSS at 201 mW | runs 16 and 28 |
+| Capture-link window, both corners | within 0.8 ns of `cap_clk` falling | routed (flow), slow: late side +0.095 ns, early side +0.005 ns; fast: +0.045 and +0.466 ns; at sign-off every lane's output setup and hold is met | run 31 |
+| Lane spread per port, both corners | 0.4 ns | routed, slow: A 0.148, B 0.146, C 0.148, D 0.137 ns; fast: at most 0.097 ns (A) | run 31 |
+| Gray pointer bit skew | within 1 ns | routed: at most 0.590 ns (the configuration FIFO's read pointer, slow) | run 31 |
+| `core_clk` insertion and skew over both levels | 6.0 ns, 0.8 ns | flat, slow: at most 3.509 ns; skew 0.658 ns over the registers of both levels | run 31 |
+| `fclk_*` and `mclk` insertion | 3.5 ns | flat, slow: `fclk_a` 2.517, `fclk_b` 1.973, `fclk_c` 1.889, `fclk_d` 1.943, `mclk` 2.188 ns | run 31 |
+| Scan chains | four, through the top and each partition | 2,881 to 2,941 flops a chain, each shifting its pattern through in the final netlist | run 31 |
+| Four-state reset | no control output unknown after reset | none unknown in the top's final netlist with its partitions (`cap_clk`, `cap_valid`, `scan_out`); run 20: none at either level | runs 20 and 31 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.06% partition; top 0.50% on VDD and 0.45% on VSS at 201 mW | runs 16 and 31 |
 | Sign-off, `frb_partition` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 16 |
-| Sign-off, `frb_top` | SIGNOFF PASS | not signed off. Run 28 ends SIGNOFF FAIL with 26 checks passed: DRC (main, density, front-end and well decks), LVS (28 of 28), clocks (22 of 22), equivalence, gate simulation, crossings, rtl, IR, power, levels and goals among them. Slack fails on recovery (-0.076 ns), one link lane's output hold (-0.006 ns) and one shift hold endpoint (-0.004 ns); electrical fails on nets round a partition (6 pins over their slope limit, 7 drivers over their load limit at the slow corner); routing is open on the top layer row. Run 29 (572415d, DRC not run): slack fails only on the link lane (-0.006 ns), electrical on one slope pin (`u_pad_scan_in_2/p2c`, 1.45 ns against 1.2) and three to four loads (at most 320 fF against 300),, and LVS (28 of 28) and the other checks run pass but goals, which had no bench figure since bench was left out of that run; setup slack +0.043 ns | run 28 |
+| Sign-off, `frb_top` | SIGNOFF PASS | not signed off: SIGNOFF OPEN with 28 checks passed and one open, routing's top layer row (pending). Run 30 (e63e725): SIGNOFF FAIL, 25 passed, on one SRAM output's load (66.04 fF against 64) and three pending rows with nothing under them; run 28: SIGNOFF FAIL, 26 passed | run 31 |
 
 The figures after the top's clock tree rest on placement parasitics, the routed
 figures on the flow's extraction of the final layout, and those marked sign-off on
@@ -132,6 +129,18 @@ the outline proposed as the goal on die area.
   - flat clock figures: `fclk_a` insertion 3.656 ns, now at most 2.519 ns for any fclk tree
     (limit 3.5), and `core_clk` skew over both levels 0.811 ns, now 0.636 ns (limit 0.8);
   - the router's stale `net8656` markers: the round's router reports no marker.
+- Of the fourth round's misses (runs 28 and 29), on the fifth round's layouts (runs 30 and 31):
+  - the capture link's early side: the lane NORs take the smaller size in the closing round,
+    and the window reads +0.005 / +0.095 ns (early / late) at the slow corner and +0.466 /
+    +0.045 ns at the fast one; every lane's output hold and setup are met at sign-off;
+  - `u_pad_scan_in_2/p2c`'s slope (1.45 ns against 1.2): the pad drives a repeater beside it,
+    whose net is led round partition A through the channel;
+  - the loads of `rebuffer10599` and `place9227` (320 and 311 fF against 300), and the record
+    FIFO SRAM's `B_DOUT[7]` of run 30 (66 fF against 64): the hold step now resizes or buffers,
+    in both of its sessions, each driver over 85% of a load or slope limit as extracted;
+    electrical passes, 19 of 19, on run 31;
+  - run 28's recovery miss (-0.076 ns): met at sign-off on runs 29 to 31;
+  - DRC of run 29 and of run 30: every deck passes (5,366 and 6,157 s).
 - The top built from an empty build folder in a fresh clone, through GDS (runs 25 and 28).
 - The project's own checks, each seen to fail on a bad input: the floorplan check,
   the capture-link window, lane spread and Gray skew reports, flat timing and clock
@@ -140,44 +149,37 @@ the outline proposed as the goal on die area.
 
 ### Open
 
-- `frb_top` is not signed off. Every miss of the latest layout's sign-off (run 29, with run 28's
-  figures beside it) stands in signoff/pending with its figure; they follow.
-- Nets across partitions. Moving the port registers into their strips left their logic in
-  the spine, so about 180 nets now run round a partition. The closing round holds them as
-  routed, since its incremental global route would take them straight across one. Sign-off
-  reads the long ones slower than the flow does. On run 28's layout:
-  - recovery misses by 0.076 ns at `u_event_fifo_a.u_dropped_sync.stage1[1]/RESET_B`, at the
-    end of five `buf_2` reset nets of 1.2 to 1.6 ns slope (the flow reads +0.508 ns);
-  - electrical: `_18790_` (`sg13g2_inv_1`) drives 445 fF round partition A and
-    `scan_lockup_3_8` drives 338 fF round partition C (limit 300); `place9191/A` sees 2.808 ns
-    of slope (limit 2.507).
-  At 572415d the closing round leads such a net round its partition by repeaters in a channel
-  where a load sees over 1.0 ns of slope or its driver is over its load limit. On run 28's
-  routed layout (run 29) that clears the recovery and the shift hold misses and those loads,
-  and leaves `u_pad_scan_in_2/p2c` at 1.45 ns of slope (limit 1.2), `rebuffer10599/X` at
-  320 fF and `place9227/X` at 311 fF (limit 300). Run 29 has no DRC verdict: its DRC was
-  stopped before its decks ran, as the density deck alone takes over an hour.
-- Shift hold on run 28: -0.004 ns at the fast corner at `u_record_fifo.u_read_gray_sync.stage1[6]`
-  (-0.023 ns in the flow). The mclk tap branches near the pad, so the record FIFO's crossings
-  share less of their clock paths than the ports' do. Met at sign-off on run 29 (-0.014 ns in
-  the flow).
-- Capture link: the output hold of `cap_data[10]` misses by 0.006 ns at the slow corner at
-  sign-off. The flow's window report misses its early side by 0.026 ns, with 0.107 ns to
-  spare on the late side.
+- `frb_top` is not signed off: run 31's full sign-off ends SIGNOFF OPEN, with the top layer row below as its only open item.
 - Routing: the 71 signal ports end on their bond pads on TopMetal2, above the locked
   top layer of Metal5. The core's signal wiring stays on Metal2 to Metal5; the locked
   limit leaves no room for a pad ring's bond pads, and appears to misstate the
-  requirement for a chip with pads.
+  requirement for a chip with pads. This is the one pending row (signoff/pending).
+- Shift hold in the flow's own timing: -0.010 ns at the fast corner at mclk's crossings into
+  `core_clk` (runs 30 and 31; -0.014 ns on run 29), so the project's flat timing check fails in
+  shift at the fast corner while sign-off passes shift hold at every corner. The closing round
+  trims each shift tap by the slow corner's balance; the hold step's report says one more trim
+  buffer on the mclk tap would give +0.027 ns at the worse corner. Not yet put in.
+- Nets across partitions. Moving the port registers into their strips left their logic in the
+  spine, and about 180 nets run round a partition. The closing round leads those over its
+  bounds round by repeaters in the channels (59 in run 31, one along two corners, one from a
+  pad), and holds the rest as routed (125 below the bounds, and 4 for which no path of one or
+  two corners is clear). Electrical passes at sign-off, but the cure stays late: the logic
+  could move with its registers, or the nets be led round before routing. The nearest
+  held net is `u_event_fifo_a.event_cycle[29]`, 267 fF as extracted against 300 (it passes at
+  sign-off).
 - DRC's extra rules are left out at the top, as at a release of over 10,000 cells; on the first
   pass they found M2.d (1,738), M3.d (156) and Slt.c on the top metals (7), not judged since.
 - The top's rebuild from a clean checkout has no second build of the same commit to compare
   with (`make LEVEL=frb_top reproduce`). Run 28's make was stopped and started again three
-  times at stage boundaries after commits that changed later stages only (runs/013). The
-  partition's stages were re-stamped (`make -t`) after the flow library's guarded edits
-  (runs/011, runs/012, and 572415d for run 29).
+  times at stage boundaries after commits that changed later stages only (runs/013), and runs
+  29 to 31 ran the closing round, hold step and final stage again on run 28's routed layout.
+  Run 31's first attempt stopped when its hold step's script was edited while a session read
+  it; its second attempt ran from the closing round (runs/014). The partition's stages were
+  re-stamped (`make -t`) after the flow library's guarded edits (runs/011, runs/012, and
+  572415d for run 29).
 - The top's mutants pass; three survivors of the whole set are listed in its report
   (context_unit's out_valid has no reset, a soft-reset responder branch and a history
-  coarse-pick bit), and five of the control set (run 27).
+  coarse-pick bit), and five of the control set (runs 27 to 31).
 
 ## Building and testing
 
