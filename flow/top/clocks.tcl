@@ -158,10 +158,12 @@ proc data_delay {launch data clock corner} {
     return [expr {$early - [rise_arrival $launch $clock $corner]}]
 }
 
-# the core_clk arrival wanted at a tap's mux input, or nothing for a tap without crossings of both
-# directions. A register of the tap's clock arrives in shift at the tap's arrival plus its tree's
-# delay from the mux; each side is the earliest data at a capture less that capture's clock.
-proc tap_wanted {tap corner} {
+# a tap's crossings in shift as {into from}, or nothing for a tap without crossings of both
+# directions. A register of the tap's clock arrives in shift at the tap's arrival at its mux input
+# plus its tree's delay from the mux; each side is the earliest data at a capture less that
+# capture's clock, so that into core_clk the margin is the tap's arrival plus into, and out of it
+# from less the tap's arrival.
+proc tap_sides {tap corner} {
     global crossings clock_muxes
     if {![info exists crossings($tap,into_core)] || ![info exists crossings($tap,from_core)]} {
         return ""
@@ -180,5 +182,16 @@ proc tap_wanted {tap corner} {
         expr {[rise_arrival $launch core_clk $corner] + [data_delay $launch $data core_clk $corner] \
             - [rise_arrival $capture $clock $corner] + $base}
     }]]
+    return [list $into $from]
+}
+
+# the core_clk arrival wanted at a tap's mux input, where both sides' margins are equal, or nothing
+# for a tap without crossings of both directions
+proc tap_wanted {tap corner} {
+    set sides [tap_sides $tap $corner]
+    if {$sides eq ""} {
+        return ""
+    }
+    lassign $sides into from
     return [expr {($from - $into) / 2.0}]
 }

@@ -1,6 +1,9 @@
 # Checks shared by the closing round's edits (flow/top/eco_edits.tcl) and its hold step
 # (flow/top/eco_hold.tcl).
 
+# delay of one shift tap trim buffer at a clock mux's shift input, at each corner (run 25)
+set shift_trim_step [dict create slow 0.106 fast 0.046]
+
 # the pins of the design whose load (-max_capacitance) or slope (-max_slew) passes (100 - margin)%
 # of its limit at the worst corner, as a dict of pin names, from the timer's full list of checks
 proc near_limit_pins {check margin} {

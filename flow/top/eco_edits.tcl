@@ -49,9 +49,14 @@ puts "eco: $renamed cells renamed apart from their nets"
 # shift tap trim
 # The tree stage sets each clock mux's shift tap ahead of the balance that its Gray crossings want,
 # by shift_tap_lead (flow/top/cts.tcl), since the fclk trees read later routed than placed. On the
-# routed layout's extraction each tap then takes delay buffers at its mux, one for every step of
-# clock_balance_step that it is still early by. The count is read off the arrivals as extracted,
-# ahead of the edits, since a net whose pins change loses its extracted wire.
+# routed layout's extraction each tap then takes delay buffers at its mux. The count is the one that
+# gives the tap's worse direction at its worse corner the most margin, each trim buffer delaying the
+# tap by shift_trim_step at each corner (flow/top/eco_checks.tcl): a trim buffer delays a tap by
+# less than half as much at the fast corner as at the slow one, so that the slow corner's balance
+# alone left mclk's crossings into core_clk 0.010 ns short of hold at the fast corner in the flow's
+# timing of runs 30 and 31, while the hold step's report gave one more trim buffer +0.027 ns at the
+# worse corner. The counts are read off the arrivals as extracted, ahead of the edits, since a net
+# whose pins change loses its extracted wire.
 source $level_dir/query.tcl
 source $level_dir/clocks.tcl
 source $level_dir/eco_checks.tcl
@@ -59,23 +64,51 @@ set slow [lindex $corners 0]
 gray_crossings $slow
 foreach {mux clock} $clock_muxes {
     set tap [lindex [split $mux .] 0]
-    set wanted [tap_wanted $tap $slow]
-    if {$wanted eq ""} {
+    if {[tap_sides $tap $slow] eq ""} {
         puts "$tap shift tap: no crossings of both directions, left as built"
         continue
+    }
+    # each corner's trim step and margins into core_clk and out of it, untrimmed
+    set rows {}
+    foreach corner $corners {
+        set sides [tap_sides $tap $corner]
+        if {$sides eq ""} {
+            fail "$tap shift tap: no crossings of both directions at the $corner corner"
+        }
+        lassign $sides into from
+        set arrival [rise_arrival $mux/A1 core_clk $corner]
+        if {$arrival eq ""} {
+            fail "$tap shift tap: no core_clk arrival at $mux/A1 at the $corner corner"
+        }
+        lappend rows $corner [dict get $shift_trim_step $corner] [expr {$arrival + $into}] [expr {$from - $arrival}]
+    }
+    set count 0
+    set count_worst -1e9
+    for {set trial 0} {$trial <= $shift_tap_trim_limit} {incr trial} {
+        set worst 1e9
+        foreach {corner step into from} $rows {
+            set worst [expr {min($worst, $into + $trial * $step, $from - $trial * $step)}]
+        }
+        if {$worst > $count_worst + 0.001} {
+            set count $trial
+            set count_worst $worst
+        }
     }
     set inst [$block findInst $mux]
     set pin [$inst findITerm A1]
     lassign [$inst getLocation] x y
-    set arrival [rise_arrival $mux/A1 core_clk $slow]
-    set count [expr {min($shift_tap_trim_limit, max(0, int(($wanted - $arrival) / $clock_balance_step + 0.5)))}]
     for {set added 0} {$added < $count} {incr added} {
         drive_loads $clock_balance_buffer ${tap}_shift_trim_$added [$pin getNet] [list $pin] [um $x] [um $y]
         set pin [[$block findInst ${tap}_shift_trim_$added] findITerm A]
     }
-    puts [format "%s shift tap at %.3f ns, %.3f ns wanted: %d trim buffers" $tap $arrival $wanted $count]
-    if {$wanted - $arrival < -$clock_balance_step / 2} {
-        puts [format "%s shift tap late by %.3f ns, which no trim buffer can take back" $tap [expr {$arrival - $wanted}]]
+    puts [format "%s shift tap: %d trim buffers; margins untrimmed into core_clk %s, out of it %s; worse of them trimmed %.3f ns" \
+        $tap $count [join [lmap {corner step into from} $rows {format "%.3f at %s" $into $corner}] ", "] \
+        [join [lmap {corner step into from} $rows {format "%.3f at %s" $from $corner}] ", "] $count_worst]
+    foreach {corner step into from} $rows {
+        if {$count == 0 && $into < $from - $step} {
+            puts [format "%s shift tap late by %.3f ns at the %s corner, which no trim buffer can take back" \
+                $tap [expr {($from - $into) / 2.0}] $corner]
+        }
     }
 }
 

@@ -20,8 +20,6 @@ source $level_dir/eco_checks.tcl
 # settings of this step
 set slow_corner [lindex $corners 0]
 set fast_corner fast
-# delay per tap trim buffer where a tap has none to measure it by, at each corner (run 25)
-set shift_trim_step [dict create $slow_corner 0.106 $fast_corner 0.046]
 set shift_hold_margin 0.0
 # the buffer that takes a net's loads from a driver near its load or slope limit with no larger size
 set electrical_buffer sg13g2_buf_4
