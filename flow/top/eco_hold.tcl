@@ -115,16 +115,23 @@ proc hold_slacks {pins corner} {
     return $slacks
 }
 
-# shift tap balance at both corners, reported
-# The tree stage sets each tap, and the closing round trims it, by the slow corner's balance of its
-# crossings (flow/top/eco_edits.tcl). A trim buffer delays a tap by about 0.106 ns at the slow corner
-# and 0.046 ns at the fast one (run 25), so the balance of one corner is not the other's. For each
-# tap this reports the worst hold slack of its crossings in each direction at each corner, as timed
-# in shift, and the number of further trim buffers that would give its worse direction at its worse
-# corner the most. Trims put in here, on nets of the running clock with no parasitics, made
-# repair_timing abort in the delay calculator (signal 6), so none goes in: the figures are for the
-# closing round's own trim.
-if {$mode eq "shift"} {
+# shift tap balance at both corners
+# The tree stage sets each tap, and the closing round trims it, by its model of the balance of its
+# crossings (flow/top/eco_edits.tcl): the arrivals alone, without the captures' hold requirements
+# or the clock paths' common part, at both corners. For each tap this reads the worst hold slack of
+# its crossings in each direction at each corner, as timed in shift, and the number of further trim
+# buffers that would give its worse direction at its worse corner the most, each trim delaying the
+# tap by its measured step at that corner. On runs 30 to 32 the round's model chose 3 trims for mclk's
+# tap, and the hold slacks here gave mclk's crossings into core_clk -0.010 ns at the fast corner and
+# one more trim buffer +0.027 ns. Trims put in ahead of the hold repair, on nets of the running clock
+# with no parasitics, made repair_timing abort in the delay calculator (signal 6): the balance is
+# reported before the repair, and after it the further trims go in (apply 1), on the slacks that the
+# repair leaves.
+proc tap_balance {apply} {
+    global gray_first_stages clock_muxes slow_corner fast_corner shift_trim_step shift_tap_trim_limit \
+        clock_balance_buffer
+    set block [ord::get_db_block]
+    set added_trims 0
     set tap_pins {}
     foreach pin $gray_first_stages {
         set name [get_full_name $pin]
@@ -196,7 +203,26 @@ if {$mode eq "shift"} {
         puts [format "%s: %d trims; into core_clk %s, out of it %s; %d more trim buffers would give %.3f ns" $tap $trims \
             [join [lmap {corner step into from} $rows {format "%.3f at %s" $into $corner}] ", "] \
             [join [lmap {corner step into from} $rows {format "%.3f at %s" $from $corner}] ", "] $best $best_worst]
+        if {$apply && $best > 0} {
+            # each further trim buffer drives the tap's last trim buffer, or the mux's shift input
+            set pin [[$block findInst $mux] findITerm A1]
+            if {$trims > 0} {
+                set pin [[$block findInst ${tap}_shift_trim_[expr {$trims - 1}]] findITerm A]
+            }
+            lassign [[$pin getInst] getLocation] x y
+            for {set added $trims} {$added < $trims + $best} {incr added} {
+                drive_loads $clock_balance_buffer ${tap}_shift_trim_$added [$pin getNet] [list $pin] [um $x] [um $y]
+                set pin [[$block findInst ${tap}_shift_trim_$added] findITerm A]
+            }
+            puts "$tap: $best trim buffers added, ${tap}_shift_trim_$trims to ${tap}_shift_trim_[expr {$trims + $best - 1}]"
+            incr added_trims $best
+        }
     }
+    return $added_trims
+}
+set added_trims 0
+if {$mode eq "shift"} {
+    tap_balance 0
 }
 
 # loads and slopes near their limits, as extracted afresh
@@ -265,6 +291,10 @@ if {$mode in {func shift}} {
 # the flow's extraction reads these fast corner hold paths about 0.04 ns shorter than sign-off's
 # (run 25). In function they take the closing round's margin.
 repair_timing -hold -hold_margin [expr {$mode eq "shift" ? $shift_hold_margin : $eco_hold_margin}]
+if {$mode eq "shift"} {
+    set added_trims [tap_balance 1]
+    puts "shift hold: $added_trims trim buffers added at the shift taps"
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -286,7 +316,7 @@ set after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set after_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 puts [format "%s hold: total negative hold slack %.3f ns before the repair and %.3f ns after" $mode \
     $before_total $after_total]
-if {!$electrical && (![llength $changed] || $after < $before - 0.0005
+if {!$electrical && !$added_trims && (![llength $changed] || $after < $before - 0.0005
     || ($after <= $before + 0.001 && $after_total <= $before_total + 0.001))} {
     puts [format "%s hold: worst hold slack %.3f ns before the repair and %.3f ns after; the closing round's layout stands" \
         $mode $before $after]
