@@ -534,6 +534,45 @@ its two SRAMs over its core.
      - 17,125
      - n/a
      - :doc:`014-top-fifth-round`
+   * - 32
+     - a8628e9
+     - partition
+     - final and sign-off
+     - +0.028
+     - 0.0
+     - +0.076
+     - n/a
+     - 0
+     - 294,806
+     - 15,713
+     - 52.0%
+     - :doc:`015-clean-rebuild`
+   * - 32
+     - 638f079
+     - top
+     - final
+     - +0.181
+     - 0.0
+     - +0.055 (shift -0.010)
+     - n/a
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`015-clean-rebuild`
+   * - 33
+     - a69178b
+     - top
+     - final
+     - +0.181
+     - 0.0
+     - +0.055 (shift +0.027)
+     - n/a
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`015-clean-rebuild`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.
