@@ -160,4 +160,11 @@ figures and the clock trees (run 32's insertion and skew figures) pass.
 Sign-off of run 32
 ------------------
 
-Not ended at this commit.
+``signoff run signoff/frb_top.toml -j 12 --out build/signoff-top`` on run 32's layout at 638f079,
+with the partition's sign-off of run 32 beside it. It ends ``SIGNOFF OPEN frb_top (not signed
+off): 29 passed; open: routing``: every check passes, LVS (28 of 28, 2,289 s) and DRC (3 of 3,
+4,165 s: the main, density, front-end and well decks find nothing that counts) among them, but
+routing, which is open on its one pending row, the locked top layer (71 signal ports on their
+bond pads on TopMetal2). Setup slack +0.055 ns, hold slack +0.008 ns (0.007558), 200.97 mW,
+IR drop 0.50% on VDD: run 31's figures. The record check, not applicable on run 31, passes here
+(18 of 18); the run was made without ``--record``, so ``runs/signoff.csv`` is not from it.

@@ -560,6 +560,19 @@ its two SRAMs over its core.
      - 17,125
      - n/a
      - :doc:`015-clean-rebuild`
+   * - 32
+     - 638f079
+     - top
+     - sign-off
+     - +0.055
+     - 0.0
+     - +0.008
+     - n/a
+     - 0
+     - 512,296
+     - 17,125
+     - n/a
+     - :doc:`015-clean-rebuild`
    * - 33
      - a69178b
      - top
