@@ -168,3 +168,19 @@ routing, which is open on its one pending row, the locked top layer (71 signal p
 bond pads on TopMetal2). Setup slack +0.055 ns, hold slack +0.008 ns (0.007558), 200.97 mW,
 IR drop 0.50% on VDD: run 31's figures. The record check, not applicable on run 31, passes here
 (18 of 18); the run was made without ``--record``, so ``runs/signoff.csv`` is not from it.
+
+Sign-off of run 33
+------------------
+
+``signoff run signoff/frb_top.toml -j 8 --record --out build/signoff-top`` on run 33's layout at
+a69178b, beside the end of run 32's sign-off, with run 32's partition sign-off report. It ends
+``SIGNOFF OPEN frb_top (not signed off): 28 passed; open: routing``: every check passes, LVS (28
+of 28, 1,991 s), DRC (3 of 3, 4,035 s), slack (42 of 42), electrical (19 of 19), clocks, IR (0.50%
+on VDD) and mutants among them, but routing, open on its one pending row, the locked top layer.
+The record check is not applicable where the run writes its figures (``--record``), and its 16
+figures are the top's rows of ``runs/signoff.csv``. Setup slack +0.055 ns (0.055229), hold slack
++0.018 ns (0.018216, the capture link's ``cap_data[10]`` output hold; run 32: +0.008 ns),
+200.98 mW. The first two attempts of this run were stopped at their start: one to add
+``--record``, and one that ended in an error in the IR check, for want of the partition's sign-off
+report in the run's build folder, which was then copied from run 32's.
+

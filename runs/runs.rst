@@ -586,6 +586,19 @@ its two SRAMs over its core.
      - 17,125
      - n/a
      - :doc:`015-clean-rebuild`
+   * - 33
+     - a69178b
+     - top
+     - sign-off
+     - +0.055
+     - 0.0
+     - +0.018
+     - n/a
+     - 0
+     - 512,341
+     - 17,125
+     - n/a
+     - :doc:`015-clean-rebuild`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.

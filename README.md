@@ -37,7 +37,7 @@ The top's latest layout is run 33 ([runs/015](runs/015-clean-rebuild.rst)): its 
 round, hold step and final stage ran at a69178b on run 32's routed layout, and its hold
 step's shift session put in one further shift tap trim buffer at each of the five taps, so
 that shift hold at the fast corner now reads +0.027 ns in the flow's own timing and the
-project's flat timing check passes in both modes at both corners. Run 33's full sign-off had not ended at this commit; the latest verdict is run 32's (638f079), SIGNOFF OPEN with 29 checks passed and routing open on its one pending row, the locked top layer (below). SIGNOFF OPEN
+project's flat timing check passes in both modes at both corners. Run 33's full sign-off ran at a69178b and ends SIGNOFF OPEN with 28 checks passed: every check passes, DRC (main, density, front-end and well decks), LVS (28 of 28), slack, electrical, clocks, IR and power among them, but routing, which is open on its one pending row, the locked top layer (below); its figures are the top's rows of runs/signoff.csv. SIGNOFF OPEN
 is not SIGNOFF PASS, so the top is not signed off. The top figures below are run 33's unless
 marked. The misses and open items are listed under Open. RTL is frozen (below).
 
@@ -48,24 +48,24 @@ marked. The misses and open items are listed under Open. RTL is frozen (below).
 | Setup, `frb_partition`, slow corner | slack >= 0 at 8.695 ns | +0.028 ns at sign-off, both modes | [run 16](runs/008-partition-eco.rst) |
 | Hold, `frb_partition`, fast corner | slack >= 0 | +0.076 ns at sign-off | run 16 |
 | Setup, `frb_top`, slow corner, func | slack >= 0 | routed +0.181 ns (flow); sign-off +0.055 ns, every setup and recovery item met | [run 33](runs/015-clean-rebuild.rst) |
-| Hold, `frb_top`, fast corner, func | slack >= 0 | routed +0.055 ns (flow); sign-off +0.008 ns, every hold and removal item met, the capture link's output hold among them | run 33 |
-| Setup and hold, shift at 40 ns | slack >= 0 | setup +15.327 ns (flow); hold +0.027 ns at the fast corner (flow, and flat over both levels); hold met at sign-off at every corner on runs 31 and 32 | run 33 |
+| Hold, `frb_top`, fast corner, func | slack >= 0 | routed +0.055 ns (flow); sign-off +0.018 ns (the capture link's `cap_data[10]` output hold; +0.008 ns on runs 31 and 32), every hold and removal item met | run 33 |
+| Setup and hold, shift at 40 ns | slack >= 0 | setup +15.327 ns (flow); hold +0.027 ns at the fast corner (flow, and flat over both levels); hold met at sign-off at every corner | run 33 |
 | Cells per partition | about 16,000 | 15,711 synthesized (`WINDOW_DEPTH` 5), 20,113 placed with scan, tree and repairs | run 16 |
 | Top's own cells | about 14,000 | 17,125 synthesized | run 17 |
 | Partition utilization | 52% | 52.0% synthesized cells; 62.6% with scan, tree and repairs | run 16 |
 | Channels between partitions | 25 um | 25.20 um; 60 um to the event FIFO SRAMs, 161 um to the SRAM row | run 28 |
 | Keep-out | 250 x 250 um, south-east | placed, free of cells and signal wires | run 18 |
 | Die | outline at RTL freeze | 3341.52 x 3341.52 um | run 18 |
-| Capture-link window, both corners | within 0.8 ns of `cap_clk` falling | routed (flow), slow: late side +0.094 ns, early side +0.005 ns; fast: +0.045 and +0.466 ns; at sign-off every lane's output setup and hold is met on runs 31 and 32 | run 33 |
+| Capture-link window, both corners | within 0.8 ns of `cap_clk` falling | routed (flow), slow: late side +0.094 ns, early side +0.005 ns; fast: +0.045 and +0.466 ns; at sign-off every lane's output setup and hold is met | run 33 |
 | Lane spread per port, both corners | 0.4 ns | routed, slow: A 0.148, B 0.146, C 0.148, D 0.137 ns; fast: at most 0.097 ns (A) | run 33 |
 | Gray pointer bit skew | within 1 ns | routed: at most 0.590 ns (the configuration FIFO's read pointer, slow) | run 33 |
 | `core_clk` insertion and skew over both levels | 6.0 ns, 0.8 ns | flat, slow: at most 3.509 ns; skew 0.658 ns over the registers of both levels | run 33 |
 | `fclk_*` and `mclk` insertion | 3.5 ns | flat, slow: `fclk_a` 2.517, `fclk_b` 1.973, `fclk_c` 1.889, `fclk_d` 1.943, `mclk` 2.188 ns | run 33 |
 | Scan chains | four, through the top and each partition | 2,881 to 2,941 flops a chain, each shifting its pattern through in the final netlist | run 33 |
 | Four-state reset | no control output unknown after reset | none unknown in the top's final netlist with its partitions (`cap_clk`, `cap_valid`, `scan_out`); run 20: none at either level | runs 20 and 31 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.06% partition; top 0.50% on VDD and 0.45% on VSS at 201 mW | runs 16 and 31 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.06% partition; top 0.50% on VDD and 0.45% on VSS at 201 mW | runs 16 and 33 |
 | Sign-off, `frb_partition` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 16 |
-| Sign-off, `frb_top` | SIGNOFF PASS | not signed off: SIGNOFF OPEN with 28 checks passed and one open, routing's top layer row (pending). Run 30 (e63e725): SIGNOFF FAIL, 25 passed, on one SRAM output's load (66.04 fF against 64) and three pending rows with nothing under them; run 28: SIGNOFF FAIL, 26 passed | run 31 |
+| Sign-off, `frb_top` | SIGNOFF PASS | not signed off: SIGNOFF OPEN with 28 checks passed and one open, routing's top layer row (pending). Run 32 (638f079): SIGNOFF OPEN, 29 passed (the record check among them); run 31: SIGNOFF OPEN, 28 passed; run 30 (e63e725): SIGNOFF FAIL, 25 passed, on one SRAM output's load (66.04 fF against 64) and three pending rows with nothing under them; run 28: SIGNOFF FAIL, 26 passed | run 33 |
 
 The figures after the top's clock tree rest on placement parasitics, the routed
 figures on the flow's extraction of the final layout, and those marked sign-off on
@@ -161,7 +161,7 @@ the outline proposed as the goal on die area.
 
 ### Open
 
-- `frb_top` is not signed off: run 32's full sign-off ends SIGNOFF OPEN, as run 31's did, with the top layer row below as its only open item; run 33's had not ended at this commit.
+- `frb_top` is not signed off: run 33's full sign-off ends SIGNOFF OPEN, as runs 31 and 32 did, with the top layer row below as its only open item.
 - Routing: the 71 signal ports end on their bond pads on TopMetal2, above the locked
   top layer of Metal5. The core's signal wiring stays on Metal2 to Metal5; the locked
   limit leaves no room for a pad ring's bond pads, and appears to misstate the
