@@ -248,6 +248,10 @@ signoff-early: early-partition early-top
 # It runs outside CI. Every step runs even when one before it fails, and the failed steps listed
 # at the end are the next work.
 SIGNOFF_FULL_CORES ?= 8
+# each level's flow at the thread count of its recorded runs (run 16 and run 32 for the partition,
+# runs 31 to 33 for the top), since the flow repeats exactly only at a fixed count
+PARTITION_THREADS ?= 8
+TOP_THREADS ?= 12
 OWN_CHECKS ?= scan-shift-partition scan-shift-top four-state-partition four-state-top flat-timing \
 	clock-trees floorplan-figures
 SIGNOFF_STEPS = layout-partition layout-top signoff-partition signoff-top $(OWN_CHECKS)
@@ -260,10 +264,10 @@ signoff:
 	echo "make signoff: every step passed"
 
 layout-partition:
-	$(MAKE) LEVEL=frb_partition THREADS=$(SIGNOFF_FULL_CORES) final views timing-6_final
+	$(MAKE) LEVEL=frb_partition THREADS=$(PARTITION_THREADS) final views timing-6_final
 
 layout-top:
-	$(MAKE) -k LEVEL=frb_top THREADS=$(SIGNOFF_FULL_CORES) final timing-6_final interface-reports
+	$(MAKE) -k LEVEL=frb_top THREADS=$(TOP_THREADS) final timing-6_final interface-reports
 
 signoff-partition:
 	$(SIGNOFF) run $(SIGNOFF_PARTITION) -j $(SIGNOFF_FULL_CORES) --out build/signoff-partition
