@@ -1351,10 +1351,8 @@ module frb_tb;
 
   // retirement rate of one port draining a backlog of window hits
   task automatic test_drain();
-    real    cycles;
-    int     count;
-    int     first;
-    longint cycle;
+    real cycles;
+    int  count;
     bench.short_program();
     fclk_period[2] = 2.5;
     mclk_period = 1.0;
@@ -1375,12 +1373,21 @@ module frb_tb;
     end
     check_counters("after the drain");
 
-    // a backlog of history hits, each sixteen spans past the last and ten spans into its coarse segment, within a
-    // full ring, where each must still be retired within 12 core cycles
+    history_backlog(10);
+    history_backlog(15);
+  endtask
+
+  // a backlog of history hits, each sixteen spans past the last and the given number of spans into its coarse
+  // segment, within a full ring, where each must still be retired within 12 core cycles
+  task automatic history_backlog(int into_segment);
+    real    cycles;
+    int     count;
+    int     first;
+    longint cycle;
     bench.short_program();
     fresh_run(32'd64);
     bench.align_cycles(0);
-    cycle = bench.cycle_in_span(0, 10);
+    cycle = bench.cycle_in_span(0, into_segment);
     bench.send_event(2, cycle, bench.random_mask(), 0);
     wait_all_sent();
     wait_records();
@@ -1397,7 +1404,8 @@ module frb_tb;
       bench.error($sformatf("%0d records of port C from its history backlog", count));
     end else begin
       cycles = (bench.port_record_times[2][first + 14] - bench.port_record_times[2][first + 1]) / 13.0 / core_period;
-      bench.note($sformatf("port C retired one history hit per %0.3f core cycles", cycles));
+      bench.note($sformatf("port C retired one history hit per %0.3f core cycles, %0d spans into each segment", cycles,
+                           into_segment));
       if (cycles > 12.05)
         bench.error($sformatf("port C retired one history hit per %0.3f core cycles from its backlog", cycles));
     end
