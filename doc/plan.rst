@@ -148,8 +148,13 @@ cycle 4 forms the context and cycle 5 packs and registers the record. An event
 beyond the window but within the ring takes the history path. A coarse index in
 flops (the start cycle of every 16th ring entry) narrows the search to 16 entries,
 four binary-search steps read the start-cycle SRAM, one step per cycle, and the
-other SRAM is read at the result, which also restarts the window there. An event
-older than the ring gives a no-context record at once.
+other SRAM is read at the result, which also restarts the window there. The
+search starts at once when the coarse pick lies beyond the loaded window, and
+otherwise from the window's last entry once the window is full. While an event
+waits past the last loaded entry the window keeps its base, because a window that
+frees one span and refills one per cycle walks towards the event and never fills;
+an event 16 spans ahead then took 17 cycles instead of 11. An event older than
+the ring gives a no-context record at once.
 
 Cycle numbers are compared as serial numbers, by the sign of one 32-bit
 difference. The held spans of a partition always cover less than 2^30 cycles, so

@@ -182,7 +182,12 @@ module span_window #(
 
   assign horizon_earlier = cycle_earlier(horizon, second_start);
 
-  assign free_one = !restart && loaded >= 5'd2 && !horizon_earlier;
+  // an event past the last loaded span holds the base until the window is full, since a window that walks a
+  // span per cycle towards a far event never fills and never starts the search
+  logic walk_held;
+
+  assign walk_held = decide && last_after && !newest_loaded && loaded != 5'(DEPTH);
+  assign free_one = !restart && !walk_held && loaded >= 5'd2 && !horizon_earlier;
 
   always_comb begin
     advance = 5'd0;
