@@ -347,8 +347,9 @@ def fill(name, spec, fillable):
         passes.append((shape, footprint, pitch_x, pitch_y, areas))
     edge = max(max(pitch_x - footprint.width(), pitch_y - footprint.height()) for _, footprint, pitch_x, pitch_y, _ in passes)
 
+    # tiles in order, since the tiling threads hand them over in any order and the GDS would follow it
     remaining = {}
-    for (ix, iy), region in fillable.items():
+    for (ix, iy), region in sorted(fillable.items()):
         inner = pya.Box(die_box.left + ix * step, die_box.bottom + iy * step,
                         die_box.left + (ix + 1) * step, die_box.bottom + (iy + 1) * step).enlarged(-(edge // 2 + 1), -(edge // 2 + 1))
         remaining[ix, iy] = region.merged() & pya.Region(inner)

@@ -3,6 +3,8 @@ REBUILT ?= /var/cache/frb/clean/main/build
 REPRODUCE_FILES_frb_partition = 1_synth.v 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 5_3_eco.odb \
 	6_final.odb 6_final.v 6_final.spef 6_final.gds views/frb_partition.lef \
 	views/frb_partition_slow.lib views/frb_partition_fast.lib views/frb_partition_typ.lib
+REPRODUCE_FILES_frb_top = 1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 5_3_eco.odb \
+	6_final.odb 6_final.v 6_final.def 6_final.spef 6_final.gds
 REPRODUCE = python3 scripts/reproduce/compare.py
 
 .PHONY: reproduce reproduce-bad
