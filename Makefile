@@ -269,13 +269,25 @@ layout-partition:
 layout-top:
 	$(MAKE) -k LEVEL=frb_top THREADS=$(TOP_THREADS) final timing-6_final interface-reports
 
+# A level's step passes only on SIGNOFF PASS. SIGNOFF OPEN exits 0 but signs nothing off, and run 34
+# ended 'every step passed' with the top OPEN on its pending row.
 signoff-partition:
-	$(SIGNOFF) run $(SIGNOFF_PARTITION) -j $(SIGNOFF_FULL_CORES) --out build/signoff-partition
+	$(SIGNOFF) run $(SIGNOFF_PARTITION) -j $(SIGNOFF_FULL_CORES) --out build/signoff-partition \
+	    > build/signoff-partition.log 2>&1; status=$$?; cat build/signoff-partition.log; \
+	    [ $$status -eq 0 ] && tail -n 1 build/signoff-partition.log | grep -q '^SIGNOFF PASS '
 
 signoff-top:
-	$(SIGNOFF) run $(SIGNOFF_TOP) -j $(SIGNOFF_FULL_CORES) --out build/signoff-top
+	$(SIGNOFF) run $(SIGNOFF_TOP) -j $(SIGNOFF_FULL_CORES) --out build/signoff-top \
+	    > build/signoff-top.log 2>&1; status=$$?; cat build/signoff-top.log; \
+	    [ $$status -eq 0 ] && tail -n 1 build/signoff-top.log | grep -q '^SIGNOFF PASS '
 
 own-checks: $(OWN_CHECKS)
+
+# a level's step seen to fail on a run that ends SIGNOFF OPEN
+.PHONY: signoff-open-bad
+signoff-open-bad:
+	@mkdir -p build
+	scripts/expect_failure "signoff-top] Error" $(MAKE) --no-print-directory signoff-top SIGNOFF=tests/cases/signoff_verdict/open_signoff
 
 # another level's files come from a make of that level, which decides whether they are current
 ifneq ($(LEVEL),frb_partition)
