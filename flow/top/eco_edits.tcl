@@ -533,6 +533,12 @@ proc detour_nets {report} {
         set net [$block findNet $net_name]
         if {$part eq "NULL" || $net eq "NULL" || [[$part getMaster] getName] ne $partition || $net_name in $done} continue
         lappend done $net_name
+        # A net that the round has led round already is held (dont-touch) and is routed again as it is.
+        # Run 36's reroute moved such a net's loads, its antenna diode among them, and stopped on ODB-0372.
+        if {[$net isDoNotTouch]} {
+            puts "detour: $net_name is held as led round, and is routed again as it is"
+            continue
+        }
         set added [concat $added [detour_net $part $net]]
     }
     if {[llength $added]} {
