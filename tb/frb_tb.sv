@@ -465,6 +465,7 @@ module frb_tb;
 
     coarse_segments();
     coarse_boundaries();
+    end_at_segment();
   endtask
 
   // port A jumps into every coarse segment of its full, wrapped ring in three sweeps of five, one and eleven
@@ -543,6 +544,24 @@ module frb_tb;
     wait_all_sent();
     wait_records();
     check_counters("after the coarse boundaries");
+  endtask
+
+  // Each port's event waits past the newest span until the end span is written at ring entry 240, the first of a
+  // coarse segment. The coarse pick taken a cycle earlier still ends at the segment before, whose last span must not
+  // be taken for the event's. The events arrive 15, 30 and 45 spans ahead of the end span, at four core cycles a span,
+  // so the window's base still lies far behind.
+  task automatic end_at_segment();
+    for (int ahead = 15; ahead <= 45; ahead += 15) begin
+      bench.define_program(240, 1);
+      bench.add_span(I_VEC, 'h3C000, 16);
+      fresh_run(32'h0100_0000);
+      wait_ns((233 - ahead) * 4 * core_period);
+      for (int p = 0; p < 4; p++)
+        bench.send_event(p, 240 * 16 + 5 + p, bench.random_mask(), 0, CONTEXT_NONE);
+      wait_all_sent();
+      wait_records();
+    end
+    check_counters("after an end span at a coarse segment");
   endtask
 
   task automatic long_spans(logic [31:0] lag = 32'h0100_0000);
