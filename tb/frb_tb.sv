@@ -10,6 +10,7 @@ module frb_tb;
   real fclk_phase [4] = '{1.1, 3.7, 6.2, 8.9};
   real mclk_period = 10.0;
   bit  mclk_paused = 0;
+  bit  core_paused = 0;
 
   logic       core_clk = 0;
   logic       fclk [4] = '{0, 0, 0, 0};
@@ -50,9 +51,12 @@ module frb_tb;
     .scan_out   (scan_out)
   );
 
+  // core_clk also pauses only in its low phase
   initial begin
     #0.37;
     forever begin
+      while (core_paused)
+        #1.0;
       core_clk = 1;
       #(core_period / 2.0);
       core_clk = 0;
@@ -102,8 +106,9 @@ module frb_tb;
   int barrier_generation = 0;
   int finished_ports = 0;
 
+  // in test mode every port samples on core_clk, so its driver follows that clock
   for (genvar p = 0; p < 4; p++) begin : g_driver
-    wire port_clock = fclk[p];
+    wire port_clock = test_mode ? core_clk : fclk[p];
 
     initial begin
       frame_t frame;
@@ -1083,6 +1088,57 @@ module frb_tb;
     wait_all_sent();
     wait_records();
     check_counters("after the chip resets");
+
+    for (int edge_count = 0; edge_count < 6; edge_count++)
+      reset_with_clock_stopped(edge_count);
+    bench.flush_frames();
+    wait_all_sent();
+    rst_n = 0;
+    test_mode = 0;
+    chip_reset();
+  endtask
+
+  // In test mode every internal reset follows rst_n alone, so a reset while core_clk stands must clear every register
+  // at once. The clock stops at one of six successive edges while port B retires an event every six cycles and the
+  // spans arrive every two or four. After the reset no record may leave, and an event at cycle 0 on port D must wait,
+  // since its ring holds no span.
+  task automatic reset_with_clock_stopped(int edge_count);
+    logic [63:0] status;
+    bench.flush_frames();
+    wait_all_sent();
+    rst_n = 0;
+    test_mode = 1;
+    wait_ns(60.0);
+    rst_n = 1;
+    bench.chip_reset_seen();
+    repeat (4)
+      @(posedge core_clk);
+    bench.short_program();
+    begin_run(32'd64);
+    bench.align_cycles(0);
+    bench.traffic(1, 300, 1, 3, 0, 0);
+    repeat (150 + edge_count)
+      @(posedge core_clk);
+
+    core_paused = 1;
+    wait_ns(2.0 * core_period);
+    bench.flush_frames();
+    rst_n = 0;
+    bench.chip_reset_seen();
+    wait_ns(20.0);
+    rst_n = 1;
+    wait_ns(20.0);
+    core_paused = 0;
+
+    repeat (20)
+      @(posedge core_clk);
+    bench.push_frame(3, FRAME_EVENT, {32'd0, 16'h0001}, 0);
+    wait_all_sent();
+    wait_ns(2000.0);
+    read_status(status);
+    if (status[57])
+      bench.error($sformatf("port D idle after an event with no run, reset %0d edges into the stream: status %016h",
+                            edge_count, status));
   endtask
 
   // soft reset of each port in mid-traffic
