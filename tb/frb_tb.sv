@@ -1099,9 +1099,9 @@ module frb_tb;
   endtask
 
   // In test mode every internal reset follows rst_n alone, so a reset while core_clk stands must clear every register
-  // at once. The clock stops at one of six successive edges while port B retires an event every six cycles and the
-  // spans arrive every two or four. After the reset no record may leave, and an event at cycle 0 on port D must wait,
-  // since its ring holds no span.
+  // at once. The clock stops at one of six successive edges while every port retires an event every six cycles and
+  // the spans arrive every two or four. After the reset no record may leave, and an event at cycle 0 on each port
+  // must wait, since no ring holds a span.
   task automatic reset_with_clock_stopped(int edge_count);
     logic [63:0] status;
     bench.flush_frames();
@@ -1116,7 +1116,8 @@ module frb_tb;
     bench.short_program();
     begin_run(32'd64);
     bench.align_cycles(0);
-    bench.traffic(1, 300, 1, 3, 0, 0);
+    for (int p = 0; p < 4; p++)
+      bench.traffic(p, 300, 1, 3, 0, 0);
     repeat (150 + edge_count)
       @(posedge core_clk);
 
@@ -1132,13 +1133,14 @@ module frb_tb;
 
     repeat (20)
       @(posedge core_clk);
-    bench.push_frame(3, FRAME_EVENT, {32'd0, 16'h0001}, 0);
+    for (int p = 0; p < 4; p++)
+      bench.push_frame(p, FRAME_EVENT, {32'd0, 16'h0001}, 0);
     wait_all_sent();
     wait_ns(2000.0);
     read_status(status);
-    if (status[57])
-      bench.error($sformatf("port D idle after an event with no run, reset %0d edges into the stream: status %016h",
-                            edge_count, status));
+    if (status[57:54] != 4'b0000)
+      bench.error($sformatf("stream idle bits %04b after an event on every port with no run, reset %0d edges in",
+                            status[57:54], edge_count));
   endtask
 
   // soft reset of each port in mid-traffic
