@@ -533,13 +533,14 @@ proc detour_nets {report} {
         set net [$block findNet $net_name]
         if {$part eq "NULL" || $net eq "NULL" || [[$part getMaster] getName] ne $partition || $net_name in $done} continue
         lappend done $net_name
-        # A net that the round has led round already is held (dont-touch) and is routed again as it is.
-        # Run 36's reroute moved such a net's loads, its antenna diode among them, and stopped on ODB-0372.
-        if {[$net isDoNotTouch]} {
-            puts "detour: $net_name is held as led round, and is routed again as it is"
-            continue
-        }
+        # The round holds every net across a partition (dont-touch), and its edits pass them by, but a
+        # marker's net is led round all the same. Run 36's reroute stopped on ODB-0372 when it moved
+        # such a net's loads, and run 37, which routed those nets again as they were, went from 18
+        # markers to 114, all four nets straight across their partitions.
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         set added [concat $added [detour_net $part $net]]
+        $net setDoNotTouch $held
     }
     if {[llength $added]} {
         global_connect
