@@ -599,6 +599,136 @@ its two SRAMs over its core.
      - 17,125
      - n/a
      - :doc:`015-clean-rebuild`
+   * - 34
+     - 57cfa81
+     - partition
+     - final and sign-off
+     - +0.028
+     - 0.0
+     - +0.076
+     - n/a
+     - 0
+     - 294,806
+     - 15,713
+     - 52.0%
+     - :doc:`016-one-command`
+   * - 34
+     - 57cfa81
+     - top
+     - final
+     - +0.181
+     - 0.0
+     - +0.055 (shift +0.027)
+     - n/a
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`016-one-command`
+   * - 34
+     - 57cfa81
+     - top
+     - sign-off
+     - +0.055
+     - 0.0
+     - +0.018
+     - n/a
+     - 0
+     - 512,341
+     - 17,125
+     - n/a
+     - :doc:`016-one-command`
+   * - 35
+     - 57cfa81
+     - both
+     - final (second build)
+     - +0.181
+     - 0.0
+     - +0.055
+     - n/a
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`016-one-command`
+   * - 36
+     - 0408da4
+     - partition
+     - final and sign-off (fail)
+     - +0.201
+     - 0.0
+     - +0.069
+     - n/a
+     - 0
+     - 297,650
+     - 15,827
+     - 52.3%
+     - :doc:`016-one-command`
+   * - 36
+     - 0408da4
+     - top
+     - detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - 336
+     - 17
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`016-one-command`
+   * - 37
+     - 1da6f2b
+     - top
+     - closing round
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 114
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`016-one-command`
+   * - 38
+     - 34f84d6
+     - top
+     - closing round
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`016-one-command`
+   * - 39
+     - 77cc803
+     - partition
+     - final and sign-off (fail)
+     - +0.246
+     - 0.0
+     - +0.091
+     - n/a
+     - 0
+     - 297,450
+     - 15,827
+     - 52.1%
+     - :doc:`016-one-command`
+   * - 40
+     - 6037e60
+     - partition
+     - closing round and sign-off (fail)
+     - +0.209
+     - 0.0
+     - +0.092
+     - n/a
+     - 0
+     - 297,496
+     - 15,827
+     - 52.1%
+     - :doc:`016-one-command`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.

@@ -20,39 +20,38 @@ The placed picture is doc/images/frb_top_placed.png.
 
 ## Status
 
-The partition is signed off: its full sign-off run ends SIGNOFF PASS with 29 checks
-passed and nothing pending, and its figures are recorded in runs/signoff.csv. Rebuilt
-from an empty build folder in a fresh clone on a new machine (run 32, at a8628e9,
-[runs/015](runs/015-clean-rebuild.rst)), its sign-off ends SIGNOFF PASS again with the
-figures of run 16 to the digit. Earlier rebuilds gave the same files
-([runs/010](runs/010-top-closing.rst)). Partition figures are from commit 26eb6b3
-([run 16](runs/008-partition-eco.rst)) and run 32.
+Neither level is signed off at the head of main. A bench case written for a surviving mutant
+(the history backlog at the last span of each coarse segment) found the history path over its
+latency bound: 17.004 core cycles per event against the 12 of the Interface specification,
+Partition interface. The RTL changed at 0408da4 to fix it (11.005 cycles), with the failing test
+named as its reason, and the partition's layout then missed electrical at sign-off on three
+SRAM output (run 40, below). The top was not rebuilt clean on the changed partition in this
+session: its routing and closing round left shorts on four test nets straight across partitions
+(runs 36 to 38). The record of these runs is [runs/016](runs/016-one-command.rst).
 
-Run 32 rebuilt both levels from an empty build folder in a fresh clone, through the
-steps of `make signoff` run one by one (the top at 638f079). Its top's flow figures,
-own checks and final layout picture are run 31's, to the ps and byte for byte, and its
-full sign-off ends as run 31's did, SIGNOFF OPEN with run 31's figures (29 checks passed,
-the record check now among them).
-The top's latest layout is run 33 ([runs/015](runs/015-clean-rebuild.rst)): its closing
-round, hold step and final stage ran at a69178b on run 32's routed layout, and its hold
-step's shift session put in one further shift tap trim buffer at each of the five taps, so
-that shift hold at the fast corner now reads +0.027 ns in the flow's own timing and the
-project's flat timing check passes in both modes at both corners. Run 33's full sign-off ran at a69178b and ends SIGNOFF OPEN with 28 checks passed: every check passes, DRC (main, density, front-end and well decks), LVS (28 of 28), slack, electrical, clocks, IR and power among them, but routing, which is open on its one pending row, the locked top layer (below); its figures are the top's rows of runs/signoff.csv. SIGNOFF OPEN
-is not SIGNOFF PASS, so the top is not signed off. The top figures below are run 33's unless
-marked. The misses and open items are listed under Open. RTL is frozen (below).
+The last complete build of both levels is run 34, `make signoff` run as one command from a
+fresh clone at 57cfa81, before the RTL change: the partition's sign-off ended SIGNOFF PASS
+(29 checks, the figures of run 16), the top's SIGNOFF OPEN with 29 checks passed and the
+locked top layer row as its one open item, and the project's own checks all passed. Its top
+layout, figures and picture are run 33's, to the ps and byte for byte. A second build of the
+same commit (run 35) gave the same files at both levels, but the order of the fill's shapes in
+the top's GDS, which is fixed at d5464fe. The top figures in the table are run 34's (equal to
+run 33's); the partition's are run 40's at 6037e60 where marked. RTL froze at 4d3e15d and has
+changed once since (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Capture link throughput | at least 24.9 M records/s | 25.0 | testbench `+test=workload` |
 | Core cycles per retired event | at most 3.0 | 3.0 | testbench `+test=drain` |
-| Setup, `frb_partition`, slow corner | slack >= 0 at 8.695 ns | +0.028 ns at sign-off, both modes | [run 16](runs/008-partition-eco.rst) |
-| Hold, `frb_partition`, fast corner | slack >= 0 | +0.076 ns at sign-off | run 16 |
-| Setup, `frb_top`, slow corner, func | slack >= 0 | routed +0.181 ns (flow); sign-off +0.055 ns, every setup and recovery item met | [run 33](runs/015-clean-rebuild.rst) |
-| Hold, `frb_top`, fast corner, func | slack >= 0 | routed +0.055 ns (flow); sign-off +0.018 ns (the capture link's `cap_data[10]` output hold; +0.008 ns on runs 31 and 32), every hold and removal item met | run 33 |
+| History path, event to record | at most 12 core cycles | 11.005 core cycles per event in the drain backlog at 15 spans into each coarse segment, 7.998 at 10 (17.004 before 0408da4) | testbench `+test=drain` |
+| Setup, `frb_partition`, slow corner | slack >= 0 at 8.695 ns | +0.209 ns at sign-off, both modes (6037e60); +0.028 ns before the RTL change (runs 16 and 34) | [run 40](runs/016-one-command.rst) |
+| Hold, `frb_partition`, fast corner | slack >= 0 | +0.092 ns at sign-off (6037e60); +0.076 ns before | run 40 |
+| Setup, `frb_top`, slow corner, func | slack >= 0 | routed +0.181 ns (flow); sign-off +0.055 ns, every setup and recovery item met (57cfa81, the partition before the RTL change) | [run 34](runs/016-one-command.rst), as run 33 |
+| Hold, `frb_top`, fast corner, func | slack >= 0 | routed +0.055 ns (flow); sign-off +0.018 ns (the capture link's `cap_data[10]` output hold), every hold and removal item met | runs 33 and 34 |
 | Setup and hold, shift at 40 ns | slack >= 0 | setup +15.327 ns (flow); hold +0.027 ns at the fast corner (flow, and flat over both levels); hold met at sign-off at every corner | run 33 |
-| Cells per partition | about 16,000 | 15,711 synthesized (`WINDOW_DEPTH` 5), 20,113 placed with scan, tree and repairs | run 16 |
+| Cells per partition | about 16,000 | 15,825 synthesized (`WINDOW_DEPTH` 5; 15,711 before the RTL change) | run 40 |
 | Top's own cells | about 14,000 | 17,125 synthesized | run 17 |
-| Partition utilization | 52% | 52.0% synthesized cells; 62.6% with scan, tree and repairs | run 16 |
+| Partition utilization | 52% | 52.1% synthesized cells in the RTL-freeze outline (52.0% before the RTL change); 62.9% with scan, tree and repairs | run 40 |
 | Channels between partitions | 25 um | 25.20 um; 60 um to the event FIFO SRAMs, 161 um to the SRAM row | run 28 |
 | Keep-out | 250 x 250 um, south-east | placed, free of cells and signal wires | run 18 |
 | Die | outline at RTL freeze | 3341.52 x 3341.52 um | run 18 |
@@ -64,8 +63,8 @@ marked. The misses and open items are listed under Open. RTL is frozen (below).
 | Scan chains | four, through the top and each partition | 2,881 to 2,941 flops a chain, each shifting its pattern through in the final netlist | run 33 |
 | Four-state reset | no control output unknown after reset | none unknown in the top's final netlist with its partitions (`cap_clk`, `cap_valid`, `scan_out`); run 20: none at either level | runs 20 and 31 |
 | Static IR drop | 1.0% partition, 2.0% top | 0.06% partition; top 0.50% on VDD and 0.45% on VSS at 201 mW | runs 16 and 33 |
-| Sign-off, `frb_partition` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 16 |
-| Sign-off, `frb_top` | SIGNOFF PASS | not signed off: SIGNOFF OPEN with 28 checks passed and one open, routing's top layer row (pending). Run 32 (638f079): SIGNOFF OPEN, 29 passed (the record check among them); run 31: SIGNOFF OPEN, 28 passed; run 30 (e63e725): SIGNOFF FAIL, 25 passed, on one SRAM output's load (66.04 fF against 64) and three pending rows with nothing under them; run 28: SIGNOFF FAIL, 26 passed | run 33 |
+| Sign-off, `frb_partition` | SIGNOFF PASS | not signed off at 6037e60: SIGNOFF FAIL, 27 passed, electrical failed on one SRAM output's load (`u_history.u_body_ram.u_macro/B_DOUT[1]`, 67.84 fF against 64), now a pending row. Run 39 (77cc803) failed electrical on three SRAM pins. SIGNOFF PASS, 29 checks, before the RTL change (runs 16 and 34) | [run 40](runs/016-one-command.rst) |
+| Sign-off, `frb_top` | SIGNOFF PASS | not signed off. At the head of main not run, since the top has not been rebuilt clean on the changed partition (runs 36 to 39). At 57cfa81 (run 34), before the RTL change: SIGNOFF OPEN with 29 checks passed and one open, routing's top layer row (pending), as runs 31 to 33 | [run 34](runs/016-one-command.rst) |
 
 The figures after the top's clock tree rest on placement parasitics, the routed
 figures on the flow's extraction of the final layout, and those marked sign-off on
@@ -82,6 +81,15 @@ receiver strips, the 490 um spine, the 25 um channel, the 45 um link band, the
 ring, 355.32 um a side) the die is 3341.52 x 3341.52 um (11.17 mm2). The derivation
 is in the plan (doc/plan.rst, Floorplan, Die outline at RTL freeze), and this is
 the outline proposed as the goal on die area.
+
+Changes since the freeze:
+
+| Commit | Change | Reason |
+|---|---|---|
+| 0408da4 | `span_window`: an event past the last loaded span holds the window's base until the window is full, so that the history search starts | failing test: the drain run's history backlog at 15 spans into each coarse segment, 17.004 core cycles per event against 12 |
+
+The partition keeps its RTL-freeze outline since 77cc803, and its utilization follows the
+cells (52.1% at 0408da4).
 
 ### Closed
 
@@ -158,10 +166,33 @@ the outline proposed as the goal on die area.
   the capture-link window, lane spread and Gray skew reports, flat timing and clock
   insertion over both levels, the partition and channel figures, the scan shift
   simulation through every chain and the four-state reset simulation.
+- `make signoff` as one command from a fresh clone, at 57cfa81 (run 34, 2 hours 2 minutes):
+  both levels to GDS, both sign-off runs and the own checks. Since 076b167 a level's step
+  passes only on SIGNOFF PASS (`make signoff-open-bad`).
+- Reproduction of both levels (runs 34 and 35): every file of the partition the same, and every
+  file of the top but the GDS, whose fill shapes came in another order; from d5464fe the fill
+  goes in tile order, and `make LEVEL=frb_top reproduce` compares the top's 12 files.
+- The history path's latency (0408da4): 11.005 core cycles per event where it took 17.004.
+- Mutant survivors answered by tests: a reset with `core_clk` stopped in test mode catches
+  the lost resets of `context_unit`'s `out_valid` and the partition's `span_valid_q`, and an
+  end span at the first entry of a coarse segment catches a coarse-pick bit.
 
 ### Open
 
-- `frb_top` is not signed off: run 33's full sign-off ends SIGNOFF OPEN, as runs 31 and 32 did, with the top layer row below as its only open item.
+- Neither level is signed off at the head of main. The partition's layout on the changed RTL
+  misses electrical at sign-off on one SRAM output's load, `u_history.u_body_ram.u_macro/B_DOUT[1]`,
+  67.84 fF against 64 (run 40, signoff/pending). Since 6037e60 its closing round buffers or
+  resizes the drivers that its extraction reads within 15% of a limit (seven on run 40), but
+  its own routing round the new buffers lengthened this net, and the round does not look again
+  on a second extraction as the top's hold step does. Runs 36 and 39 missed on other SRAM pins.
+- The top on the changed partition: its routing left 17 shorts on two test nets straight
+  across partitions A and B (run 36), and the closing round 18 on four such nets, 20 after its
+  reroute round led three of them round through the channel (run 38). These nets are buffered
+  from the spine at placement, with loads on the far side of a partition. Run 39 builds the top
+  again on the partition with its RTL-freeze outline. The top's latest complete layout and
+  sign-off are run 34's, on the partition before the RTL change.
+- `frb_top` at 57cfa81 (run 34): SIGNOFF OPEN, as runs 31 to 33, with the top layer row below
+  as its only open item.
 - Routing: the 71 signal ports end on their bond pads on TopMetal2, above the locked
   top layer of Metal5. The core's signal wiring stays on Metal2 to Metal5; the locked
   limit leaves no room for a pad ring's bond pads, and appears to misstate the
@@ -183,16 +214,17 @@ the outline proposed as the goal on die area.
   sign-off).
 - DRC's extra rules are left out at the top, as at a release of over 10,000 cells; on the first
   pass they found M2.d (1,738), M3.d (156) and Slt.c on the top metals (7), not judged since.
-- Reproduction of the top: run 32 rebuilt both levels from an empty build folder on a new
-  machine, and its top's flow figures, own checks and layout picture equal run 31's, but the
-  file comparison (`make LEVEL=frb_top reproduce`) could not be run, since run 31's build
-  folder went with the old machine, and run 32 is at 638f079, whose closing round counts the
-  shift trims by a new rule (it gave the same counts). `make signoff` has not run as one
-  command: run 32 ran its steps one by one, the partition's sign-off beside the top's layout.
-  Run 33 ran the closing round, hold step and final stage again on run 32's routed layout.
-- The top's mutants pass; three survivors of the whole set are listed in its report
-  (context_unit's out_valid has no reset, a soft-reset responder branch and a history
-  coarse-pick bit), and five of the control set (runs 27 to 31).
+- Mutant survivors: at the top one of the whole set (a soft-reset responder branch, which moves
+  the handshake by a clock) and three of the control set (a coarse-pick bit held at 0, which
+  only delays a history hit; the coarse pick's guard after a retirement, which no search meets
+  because the retired event's span becomes the window's base; the selected record's dropped
+  flag loaded in every cycle, which no record reads), 29 of 30 and 17 of 20 caught. At the
+  partition one (a bit of the far-behind compare's lead), 29 of 30 and 20 of 20. The test
+  for the coarse-pick bit catches it only while its events arrive 6.3 to 8.0 us after the
+  run starts, so a change to the sequencer's rate or the start latency needs its delays
+  measured again.
+- `make signoff` at the head has not run end to end: run 36 ran it at 0408da4 and stopped
+  in the top's closing round (ODB-0372, fixed at 34f84d6).
 
 ## Building and testing
 
@@ -214,8 +246,11 @@ as a clean checkout's (GDS and SPEF apart from their dates), and `make
 reproduce-bad` sees it fail on a GDS with one shape moved.
 
 `make signoff` rebuilds both levels from the sources to GDS, runs `signoff run`
-on each and then the project's own checks, and lists the steps that failed. It
-runs outside CI and takes about two hours on 8 threads. The own checks are also
+on each and then the project's own checks, and lists the steps that failed; a
+level's sign-off step passes only on SIGNOFF PASS (`make signoff-open-bad` sees it
+fail on SIGNOFF OPEN). It runs outside CI and took 2 hours 2 minutes in run 34
+(each level's flow at the thread count of its recorded runs, 8 and 12, and
+sign-off on 8). The own checks are also
 targets of their own: `flat-timing`, `clock-trees`, `floorplan-figures`,
 `scan-shift-partition`, `scan-shift-top`, `four-state-partition` and
 `four-state-top`, each with a target that sees it fail on a bad input
