@@ -190,7 +190,8 @@ extraction before the edits had read under 85% of the limit. The top's hold step
 a second extraction for the same reason; the partition's round does not yet, and the pin stands
 in signoff/pending with its figure. Every other check passed: setup slack +0.209 ns, hold slack
 +0.092 ns, 20.80 mW, DRC and LVS, bench, coverage and mutants. Its figures are the partition's
-rows of ``runs/signoff.csv``.
+rows of ``runs/signoff.csv``. The partition's own checks pass on run 40's final netlist: the scan shift
+through its chain of 1,907 flops and the four-state reset (20,569 cells).
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +214,24 @@ rows of ``runs/signoff.csv``.
    * - electrical at sign-off
      - 19 of 19
      - 17 of 19 (``B_DOUT[1]``, 67.84 fF, both modes)
+
+Run 40: the top on the changed partition
+----------------------------------------
+
+Run 40 built the top from synthesis on run 40's partition at 6037e60. The global route ended with
+overflow 250 (229 on Metal5; run 34: 290, 262 on Metal5), and the detailed router with 40 markers
+after 964 s, all shorts of one net straight across partition D:
+
+::
+
+    25 violation type: Short  srcs: inst:u_part_d net:net9683  on Layer Metal5
+     9 violation type: Short  srcs: inst:u_part_d net:net9683  on Layer Metal4
+     6 violation type: Short  srcs: inst:u_part_d net:net9683  on Layer Metal3
+
+``net9683`` is the test mode select of the fclk C and D clock muxes. ``max_cap9684``, a buffer
+that the repairs at placement put in the spine just west of partition D (x 1,911 um), drives
+the two mux selects and their diodes in the receiver strip east of partitions C and D
+(x 2,981 um), and the route runs at y 1,205 um through partition D. Runs 36 to 38 show the same
+kind of net: a test or scan enable buffered from the spine, with loads on the far side of a
+partition. The closing round's reroute leads a marker's net round its partition (run 38), but
+left the wires across. These nets need leading round before routing.

@@ -729,6 +729,19 @@ its two SRAMs over its core.
      - 15,827
      - 52.1%
      - :doc:`016-one-command`
+   * - 40
+     - 6037e60
+     - top
+     - detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - 250
+     - 40
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`016-one-command`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.

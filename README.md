@@ -24,10 +24,11 @@ Neither level is signed off at the head of main. A bench case written for a surv
 (the history backlog at the last span of each coarse segment) found the history path over its
 latency bound: 17.004 core cycles per event against the 12 of the Interface specification,
 Partition interface. The RTL changed at 0408da4 to fix it (11.005 cycles), with the failing test
-named as its reason, and the partition's layout then missed electrical at sign-off on three
-SRAM output (run 40, below). The top was not rebuilt clean on the changed partition in this
-session: its routing and closing round left shorts on four test nets straight across partitions
-(runs 36 to 38). The record of these runs is [runs/016](runs/016-one-command.rst).
+named as its reason, and the partition's layout then missed electrical at sign-off on one
+SRAM output's load (run 40, below). The top's first build on the changed partition, a row taller
+(run 36), left shorts on four test nets straight across partitions in its routing and closing
+round (runs 36 to 38); on the partition of run 40 its routing left 40 shorts, all on one such
+net across partition D (run 40). The record of these runs is [runs/016](runs/016-one-command.rst).
 
 The last complete build of both levels is run 34, `make signoff` run as one command from a
 fresh clone at 57cfa81, before the RTL change: the partition's sign-off ended SIGNOFF PASS
@@ -188,9 +189,15 @@ cells (52.1% at 0408da4).
 - The top on the changed partition: its routing left 17 shorts on two test nets straight
   across partitions A and B (run 36), and the closing round 18 on four such nets, 20 after its
   reroute round led three of them round through the channel (run 38). These nets are buffered
-  from the spine at placement, with loads on the far side of a partition. Run 39 builds the top
-  again on the partition with its RTL-freeze outline. The top's latest complete layout and
-  sign-off are run 34's, on the partition before the RTL change.
+  from the spine at placement, with loads on the far side of a partition. The top's latest complete
+  layout and sign-off are run 34's, on the partition before the RTL change. On run 40's
+  partition (6037e60) the routing ended with 40 shorts on `net9683`, the test mode select of
+  the fclk C and D clock muxes, which `max_cap9684` drives from the spine west of partition D to
+  the receiver strip east of it, straight across the partition on Metal3 to Metal5. Run 34's
+  routing, on the partition before the change, ended with none. Both global routes end
+  with overflow on Metal5 (229 on run 40, 262 on run 34), whose places have not been read.
+  Leading the spine's test nets round the partitions before routing, rather than in the
+  closing round, stays open.
 - `frb_top` at 57cfa81 (run 34): SIGNOFF OPEN, as runs 31 to 33, with the top layer row below
   as its only open item.
 - Routing: the 71 signal ports end on their bond pads on TopMetal2, above the locked
