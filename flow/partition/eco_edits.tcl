@@ -7,6 +7,10 @@
 # limit takes a larger size of its buffer or inverter, or, where the driver has no larger size or is
 # an SRAM's pin, electrical_buffer at the driver, which then drives the net's loads.
 set electrical_buffer sg13g2_buf_4
+# each session names its buffers apart from those of the sessions before it
+if {![info exists electrical_stem]} {
+    set electrical_stem electrical_buffer
+}
 
 proc near_limit_pins {check margin} {
     sta::redirect_string_begin
@@ -54,8 +58,8 @@ dict for {driver_name entry} $drivers {
         set loads [lmap iterm [$net getITerms] {expr {$iterm ne $driver && [$iterm isInputSignal] ? $iterm : [continue]}}]
         # at the driver's pin, which for an SRAM lies on its edge, and legalization moves it clear
         lassign [$driver getAvgXY] - x y
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $electrical_buffer] electrical_buffer_$electrical]
-        set out [odb::dbNet_create $block electrical_buffer_${electrical}_net]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $electrical_buffer] ${electrical_stem}_$electrical]
+        set out [odb::dbNet_create $block ${electrical_stem}_${electrical}_net]
         foreach iterm $loads {
             $iterm disconnect
             $iterm connect $out
@@ -64,8 +68,8 @@ dict for {driver_name entry} $drivers {
         [$buffer findITerm X] connect $out
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        puts [format "electrical: %s %.4f against %.4f; electrical_buffer_%d beside %s (%s) drives its %d loads" \
-            $pin $value $limit $electrical $inst_name $master [llength $loads]]
+        puts [format "electrical: %s %.4f against %.4f; %s_%d beside %s (%s) drives its %d loads" \
+            $pin $value $limit $electrical_stem $electrical $inst_name $master [llength $loads]]
     }
     incr electrical
 }
