@@ -235,3 +235,62 @@ the two mux selects and their diodes in the receiver strip east of partitions C 
 kind of net: a test or scan enable buffered from the spine, with loads on the far side of a
 partition. The closing round's reroute leads a marker's net round its partition (run 38), but
 left the wires across. These nets need leading round before routing.
+
+Run 41: the partition's second look
+-----------------------------------
+
+From 9bbd651 the partition has a hold step of its own (``flow/partition/eco_hold.tcl``): after
+the closing round, a function session and then a shift session each extract the layout afresh,
+run the round's electrical pass on that extraction, and route what they change. Run 41 ran it on
+run 40's routed layout:
+
+::
+
+    electrical: u_history.u_body_ram.u_macro/B_DOUT[1] 0.0617 against 0.0640; electrical_func_buffer_0 beside u_history.u_body_ram.u_macro (RM_IHPSG13_2P_256x32_c2_bm_bist) drives its 1 loads
+    func hold: 2 nets to route again
+    shift hold: nothing near its limit; the closing round's layout stands
+
+It routed with no marker, setup +0.213 ns and hold +0.090 ns in the flow. ``signoff run
+signoff/frb_partition.toml -j 8 --record`` at 4206373 ended ``SIGNOFF PASS frb_partition: 28
+passed``, electrical 19 of 19, with setup slack +0.175 ns (0.175115), hold slack +0.092 ns,
+20.80 mW, IR drop 0.07%, mutants 28 of 30 and 19 of 20 (survivors: a bit of the far-behind
+compare's lead, bit 4 of the window's loaded count, which never exceeds 5, and the history
+search's ``decided_before`` without reset). Its figures are the partition's rows of
+``runs/signoff.csv``. The record check is not applicable in a run that writes the figures.
+
+Run 40: the top's closing round and hold step
+---------------------------------------------
+
+The closing round's reroute led ``net9683`` round partition D through the channel at
+y 1,452.8 um (three loads onto the detour's repeaters) and still ended with 17 markers on it.
+The hold step's function session, whose router starts from the whole layout, cleared them (12
+violations after its first pass, none after the next), and the shift session routed with none.
+Flow figures on the final layout, on run 40's partition (6037e60):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 34 (57cfa81)
+     - Run 40 (6037e60)
+   * - function setup, slow / hold, fast
+     - +0.181 / +0.055 ns
+     - +0.133 / +0.054 ns
+   * - shift setup / hold
+     - +15.327 / +0.027 ns
+     - +15.131 / -0.028 ns (TNS -0.102 ns)
+   * - capture link window, slow (late / early side)
+     - +0.094 / +0.005 ns
+     - +0.076 / +0.019 ns
+   * - capture link window, fast
+     - +0.045 / +0.466 ns
+     - +0.041 / +0.476 ns
+   * - router markers
+     - 0
+     - 0
+
+The shift hold miss is at mclk's crossings into ``core_clk`` at the fast corner
+(``u_record_fifo.read_gray[6]`` to ``u_record_fifo.u_read_gray_sync.stage1[6]``, -0.028 ns); the
+shift session put in 7 tap trims and ended at -0.076 ns in its own figure. The top's layout
+was built on run 40's partition, before run 41's second look, so it is not the layout of the head
+of main.

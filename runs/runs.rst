@@ -742,6 +742,32 @@ its two SRAMs over its core.
      - 17,125
      - n/a
      - :doc:`016-one-command`
+   * - 40
+     - 6037e60
+     - top
+     - final
+     - +0.133
+     - 0.0
+     - +0.054 (shift -0.028)
+     - n/a
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`016-one-command`
+   * - 41
+     - 4206373
+     - partition
+     - hold step and sign-off
+     - +0.175
+     - 0.0
+     - +0.092
+     - n/a
+     - 0
+     - 297,511
+     - 15,827
+     - 52.1%
+     - :doc:`016-one-command`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.

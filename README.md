@@ -20,39 +20,43 @@ The placed picture is doc/images/frb_top_placed.png.
 
 ## Status
 
-Neither level is signed off at the head of main. A bench case written for a surviving mutant
-(the history backlog at the last span of each coarse segment) found the history path over its
-latency bound: 17.004 core cycles per event against the 12 of the Interface specification,
-Partition interface. The RTL changed at 0408da4 to fix it (11.005 cycles), with the failing test
-named as its reason, and the partition's layout then missed electrical at sign-off on one
-SRAM output's load (run 40, below). The top's first build on the changed partition, a row taller
-(run 36), left shorts on four test nets straight across partitions in its routing and closing
-round (runs 36 to 38); on the partition of run 40 its routing left 40 shorts, all on one such
-net across partition D (run 40). The record of these runs is [runs/016](runs/016-one-command.rst).
+The partition is signed off at the head of main: its full sign-off run ends SIGNOFF PASS with
+28 checks passed and nothing pending (run 41, at 4206373, on the RTL changed at 0408da4), and its
+figures are the partition's rows of runs/signoff.csv. The top is not signed off.
 
-The last complete build of both levels is run 34, `make signoff` run as one command from a
-fresh clone at 57cfa81, before the RTL change: the partition's sign-off ended SIGNOFF PASS
-(29 checks, the figures of run 16), the top's SIGNOFF OPEN with 29 checks passed and the
-locked top layer row as its one open item, and the project's own checks all passed. Its top
-layout, figures and picture are run 33's, to the ps and byte for byte. A second build of the
-same commit (run 35) gave the same files at both levels, but the order of the fill's shapes in
-the top's GDS, which is fixed at d5464fe. The top figures in the table are run 34's (equal to
-run 33's); the partition's are run 40's at 6037e60 where marked. RTL froze at 4d3e15d and has
-changed once since (below).
+A bench case written for a surviving mutant (the history backlog at the last span of each
+coarse segment) found the history path over its latency bound: 17.004 core cycles per event
+against the 12 of the Interface specification, Partition interface. The RTL changed at 0408da4
+to fix it (11.005 cycles), with the failing test named as its reason. The partition keeps its
+RTL-freeze outline (77cc803), and its closing round and a hold step of its own now buffer the
+SRAM pins near their electrical limits (6037e60, 9bbd651), which its first layouts on the
+changed RTL had missed at sign-off (runs 36, 39 and 40).
+
+The top's latest layout is run 40's, on the partition of 6037e60 (one step before the head's):
+routed with no marker, function setup +0.133 ns and hold +0.054 ns, shift hold -0.028 ns at the
+fast corner in the flow. Its first builds on the changed partition had left shorts on test nets
+straight across partitions (runs 36 to 38). The last complete build and sign-off of the top is
+run 34, `make signoff` as one command from a fresh clone at 57cfa81, before the RTL change: the
+top's sign-off ended SIGNOFF OPEN with 29 checks passed and the locked top layer row as its one
+open item, the partition's SIGNOFF PASS, and the project's own checks all passed. A second build
+of that commit (run 35) gave the same files at both levels, but the order of the fill's shapes
+in the top's GDS, which is fixed at d5464fe. The records are
+[runs/016](runs/016-one-command.rst). The top figures in the table are run 34's unless marked;
+RTL froze at 4d3e15d and has changed once since (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Capture link throughput | at least 24.9 M records/s | 25.0 | testbench `+test=workload` |
 | Core cycles per retired event | at most 3.0 | 3.0 | testbench `+test=drain` |
 | History path, event to record | at most 12 core cycles | 11.005 core cycles per event in the drain backlog at 15 spans into each coarse segment, 7.998 at 10 (17.004 before 0408da4) | testbench `+test=drain` |
-| Setup, `frb_partition`, slow corner | slack >= 0 at 8.695 ns | +0.209 ns at sign-off, both modes (6037e60); +0.028 ns before the RTL change (runs 16 and 34) | [run 40](runs/016-one-command.rst) |
-| Hold, `frb_partition`, fast corner | slack >= 0 | +0.092 ns at sign-off (6037e60); +0.076 ns before | run 40 |
+| Setup, `frb_partition`, slow corner | slack >= 0 at 8.695 ns | +0.175 ns at sign-off, both modes (4206373); +0.028 ns before the RTL change (runs 16 and 34) | [run 41](runs/016-one-command.rst) |
+| Hold, `frb_partition`, fast corner | slack >= 0 | +0.092 ns at sign-off (4206373); +0.076 ns before | run 41 |
 | Setup, `frb_top`, slow corner, func | slack >= 0 | routed +0.181 ns (flow); sign-off +0.055 ns, every setup and recovery item met (57cfa81, the partition before the RTL change) | [run 34](runs/016-one-command.rst), as run 33 |
 | Hold, `frb_top`, fast corner, func | slack >= 0 | routed +0.055 ns (flow); sign-off +0.018 ns (the capture link's `cap_data[10]` output hold), every hold and removal item met | runs 33 and 34 |
 | Setup and hold, shift at 40 ns | slack >= 0 | setup +15.327 ns (flow); hold +0.027 ns at the fast corner (flow, and flat over both levels); hold met at sign-off at every corner | run 33 |
-| Cells per partition | about 16,000 | 15,825 synthesized (`WINDOW_DEPTH` 5; 15,711 before the RTL change) | run 40 |
+| Cells per partition | about 16,000 | 15,825 synthesized (`WINDOW_DEPTH` 5; 15,711 before the RTL change), 20,568 placed with scan, tree and repairs | run 41 |
 | Top's own cells | about 14,000 | 17,125 synthesized | run 17 |
-| Partition utilization | 52% | 52.1% synthesized cells in the RTL-freeze outline (52.0% before the RTL change); 62.9% with scan, tree and repairs | run 40 |
+| Partition utilization | 52% | 52.1% synthesized cells in the RTL-freeze outline (52.0% before the RTL change); 62.9% with scan, tree and repairs | run 41 |
 | Channels between partitions | 25 um | 25.20 um; 60 um to the event FIFO SRAMs, 161 um to the SRAM row | run 28 |
 | Keep-out | 250 x 250 um, south-east | placed, free of cells and signal wires | run 18 |
 | Die | outline at RTL freeze | 3341.52 x 3341.52 um | run 18 |
@@ -63,9 +67,9 @@ changed once since (below).
 | `fclk_*` and `mclk` insertion | 3.5 ns | flat, slow: `fclk_a` 2.517, `fclk_b` 1.973, `fclk_c` 1.889, `fclk_d` 1.943, `mclk` 2.188 ns | run 33 |
 | Scan chains | four, through the top and each partition | 2,881 to 2,941 flops a chain, each shifting its pattern through in the final netlist | run 33 |
 | Four-state reset | no control output unknown after reset | none unknown in the top's final netlist with its partitions (`cap_clk`, `cap_valid`, `scan_out`); run 20: none at either level | runs 20 and 31 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.06% partition; top 0.50% on VDD and 0.45% on VSS at 201 mW | runs 16 and 33 |
-| Sign-off, `frb_partition` | SIGNOFF PASS | not signed off at 6037e60: SIGNOFF FAIL, 27 passed, electrical failed on one SRAM output's load (`u_history.u_body_ram.u_macro/B_DOUT[1]`, 67.84 fF against 64), now a pending row. Run 39 (77cc803) failed electrical on three SRAM pins. SIGNOFF PASS, 29 checks, before the RTL change (runs 16 and 34) | [run 40](runs/016-one-command.rst) |
-| Sign-off, `frb_top` | SIGNOFF PASS | not signed off. At the head of main not run, since the top has not been rebuilt clean on the changed partition (runs 36 to 39). At 57cfa81 (run 34), before the RTL change: SIGNOFF OPEN with 29 checks passed and one open, routing's top layer row (pending), as runs 31 to 33 | [run 34](runs/016-one-command.rst) |
+| Static IR drop | 1.0% partition, 2.0% top | 0.07% partition; top 0.50% on VDD and 0.45% on VSS at 201 mW | runs 41 and 34 |
+| Sign-off, `frb_partition` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, at 4206373 on the changed RTL. Runs 36, 39 and 40 on the changed RTL failed electrical on SRAM pins; runs 16 and 34, before the change, passed with 29 | [run 41](runs/016-one-command.rst) |
+| Sign-off, `frb_top` | SIGNOFF PASS | not signed off. At 57cfa81 (run 34), before the RTL change: SIGNOFF OPEN with 29 checks passed and one open, routing's top layer row (pending), as runs 31 to 33. | [run 34](runs/016-one-command.rst) |
 
 The figures after the top's clock tree rest on placement parasitics, the routed
 figures on the flow's extraction of the final layout, and those marked sign-off on
@@ -174,32 +178,26 @@ cells (52.1% at 0408da4).
   file of the top but the GDS, whose fill shapes came in another order; from d5464fe the fill
   goes in tile order, and `make LEVEL=frb_top reproduce` compares the top's 12 files.
 - The history path's latency (0408da4): 11.005 core cycles per event where it took 17.004.
+- The partition on the changed RTL signed off (run 41): its RTL-freeze outline is kept, and
+  its closing round and its own hold step buffer or resize the drivers of SRAM pins near their
+  load or slope limits, on the routed extraction and again after the round's routing.
 - Mutant survivors answered by tests: a reset with `core_clk` stopped in test mode catches
   the lost resets of `context_unit`'s `out_valid` and the partition's `span_valid_q`, and an
   end span at the first entry of a coarse segment catches a coarse-pick bit.
 
 ### Open
 
-- Neither level is signed off at the head of main. The partition's layout on the changed RTL
-  misses electrical at sign-off on one SRAM output's load, `u_history.u_body_ram.u_macro/B_DOUT[1]`,
-  67.84 fF against 64 (run 40, signoff/pending). Since 6037e60 its closing round buffers or
-  resizes the drivers that its extraction reads within 15% of a limit (seven on run 40), but
-  its own routing round the new buffers lengthened this net, and the round does not look again
-  on a second extraction as the top's hold step does. Runs 36 and 39 missed on other SRAM pins.
-- The top on the changed partition: its routing left 17 shorts on two test nets straight
-  across partitions A and B (run 36), and the closing round 18 on four such nets, 20 after its
-  reroute round led three of them round through the channel (run 38). These nets are buffered
-  from the spine at placement, with loads on the far side of a partition. The top's latest complete
-  layout and sign-off are run 34's, on the partition before the RTL change. On run 40's
-  partition (6037e60) the routing ended with 40 shorts on `net9683`, the test mode select of
-  the fclk C and D clock muxes, which `max_cap9684` drives from the spine west of partition D to
-  the receiver strip east of it, straight across the partition on Metal3 to Metal5. Run 34's
-  routing, on the partition before the change, ended with none. Both global routes end
-  with overflow on Metal5 (229 on run 40, 262 on run 34), whose places have not been read.
-  Leading the spine's test nets round the partitions before routing, rather than in the
-  closing round, stays open.
-- `frb_top` at 57cfa81 (run 34): SIGNOFF OPEN, as runs 31 to 33, with the top layer row below
-  as its only open item.
+- `frb_top` is not signed off. Its last full sign-off (run 34, 57cfa81, before the RTL
+  change) ends SIGNOFF OPEN with the top layer row below as its only open item.
+- The top on the changed partition. Run 40 (on the partition of 6037e60) routes with no
+  marker, but shift hold misses by 0.028 ns at the fast corner in the flow, at mclk's
+  crossings into `core_clk` (`u_record_fifo.read_gray[6]` into its synchronizer), after the
+  hold step's 7 tap trims. Its routing had ended with 40 shorts on one test net across
+  partition D (`net9683`, the test mode select of the fclk C and D clock muxes, which
+  `max_cap9684` drives from the spine west of the partition to the receiver strip east of it),
+  which the closing round's reroute and the hold step's routing cleared; runs 36 to 38 showed
+  the same kind of net across partitions A, B and D. Such test nets should be led round the
+  partitions before routing. The top has not been built on the head's partition (run 41).
 - Routing: the 71 signal ports end on their bond pads on TopMetal2, above the locked
   top layer of Metal5. The core's signal wiring stays on Metal2 to Metal5; the locked
   limit leaves no room for a pad ring's bond pads, and appears to misstate the
@@ -226,12 +224,16 @@ cells (52.1% at 0408da4).
   only delays a history hit; the coarse pick's guard after a retirement, which no search meets
   because the retired event's span becomes the window's base; the selected record's dropped
   flag loaded in every cycle, which no record reads), 29 of 30 and 17 of 20 caught. At the
-  partition one (a bit of the far-behind compare's lead), 29 of 30 and 20 of 20. The test
+  partition run 41's sign-off counted 28 of 30 and 19 of 20 (a bit of the far-behind compare's
+  lead, bit 4 of the window's loaded count, which never exceeds 5, and the history search's
+  `decided_before` with no reset), and another run of the same check on the same RTL and bench
+  29 of 30 and 20 of 20. The test
   for the coarse-pick bit catches it only while its events arrive 6.3 to 8.0 us after the
   run starts, so a change to the sequencer's rate or the start latency needs its delays
   measured again.
 - `make signoff` at the head has not run end to end: run 36 ran it at 0408da4 and stopped
-  in the top's closing round (ODB-0372, fixed at 34f84d6).
+  in the top's closing round (ODB-0372, fixed at 34f84d6); runs 39 to 41 ran its steps one by
+  one.
 
 ## Building and testing
 
