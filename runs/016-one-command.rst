@@ -294,3 +294,7 @@ The shift hold miss is at mclk's crossings into ``core_clk`` at the fast corner
 shift session put in 7 tap trims and ended at -0.076 ns in its own figure. The top's layout
 was built on run 40's partition, before run 41's second look, so it is not the layout of the head
 of main.
+
+``doc/images/frb_partition_final.png`` is run 41's final partition layout (``make
+LEVEL=frb_partition picture``); ``doc/images/frb_top_final.png`` stays run 33's, which run 34
+and run 35 gave again byte for byte.

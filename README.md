@@ -16,7 +16,8 @@ The chip's final layout as built at a69178b (run 33): pads by side, the receiver
 SRAMs, partitions A over B (west) and C over D (east, mirrored), the spine of
 logic between them, the flow program and record FIFO SRAMs in a row under the
 capture link band, and the process-monitor keep-out at the south-east corner.
-The placed picture is doc/images/frb_top_placed.png.
+The placed picture is doc/images/frb_top_placed.png. The partition's final layout (run 41, on the changed RTL) is
+doc/images/frb_partition_final.png.
 
 ## Status
 
