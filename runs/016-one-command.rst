@@ -298,3 +298,23 @@ of main.
 ``doc/images/frb_partition_final.png`` is run 41's final partition layout (``make
 LEVEL=frb_partition picture``); ``doc/images/frb_top_final.png`` stays run 33's, which run 34
 and run 35 gave again byte for byte.
+
+Sign-off of run 40's top
+------------------------
+
+``signoff run signoff/frb_top.toml -j 12 --out build/signoff-top`` on run 40's top, beside run
+40's partition sign-off, ended ``SIGNOFF FAIL frb_top (not signed off): 26 passed; failed:
+slack, levels, record; open: routing``:
+
+::
+
+    fail hold/shift/fast_1p32V_m40C: -0.008923 ns (at least 0), u_record_fifo.read_gray[6]/Q to u_record_fifo.u_read_gray_sync.stage1[6]/D; 2 of 13194 endpoints miss, by 0.01709 ns in all
+    fail frb_partition: build/signoff-partition/report.json says FAIL
+    fail excepted_endpoints: 700, recorded as 710 (within 0.02)
+
+Routing is open on the top layer row alone, with no short or open, so the closing round and hold
+step cleared ``net9683``. LVS (28 of 28, 1,810 s) and DRC (3 of 3, 3,016 s) pass, as do
+electrical, clocks, IR (0.49%) and power (200.49 mW); setup slack +0.045 ns. The levels check
+fails because run 40's partition failed electrical, which run 41 closes; the record check compares
+with run 33's recorded figures. The shift hold miss is the flow's -0.028 ns, read 0.019 ns
+better by sign-off.

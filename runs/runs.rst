@@ -768,6 +768,19 @@ its two SRAMs over its core.
      - 15,827
      - 52.1%
      - :doc:`016-one-command`
+   * - 40
+     - 6037e60
+     - top
+     - sign-off (fail)
+     - +0.045
+     - 0.0
+     - -0.009 (shift)
+     - n/a
+     - 0
+     - 514,360
+     - 17,125
+     - n/a
+     - :doc:`016-one-command`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.
