@@ -70,7 +70,7 @@ RTL froze at 4d3e15d and has changed once since (below).
 | Four-state reset | no control output unknown after reset | none unknown in the top's final netlist with its partitions (`cap_clk`, `cap_valid`, `scan_out`); run 20: none at either level | runs 20 and 31 |
 | Static IR drop | 1.0% partition, 2.0% top | 0.07% partition; top 0.50% on VDD and 0.45% on VSS at 201 mW | runs 41 and 34 |
 | Sign-off, `frb_partition` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, at 4206373 on the changed RTL. Runs 36, 39 and 40 on the changed RTL failed electrical on SRAM pins; runs 16 and 34, before the change, passed with 29 | [run 41](runs/016-one-command.rst) |
-| Sign-off, `frb_top` | SIGNOFF PASS | not signed off. At 57cfa81 (run 34), before the RTL change: SIGNOFF OPEN with 29 checks passed and one open, routing's top layer row (pending), as runs 31 to 33. | [run 34](runs/016-one-command.rst) |
+| Sign-off, `frb_top` | SIGNOFF PASS | not signed off. At 57cfa81 (run 34), before the RTL change: SIGNOFF OPEN with 29 checks passed and one open, routing's top layer row (pending), as runs 31 to 33. Run 40, on the partition of 6037e60: SIGNOFF FAIL, 26 passed, on shift hold at the fast corner (-0.009 ns at 2 endpoints, mclk's crossing into the record FIFO's read pointer synchronizer), levels (that partition's own sign-off had failed electrical) and the record check (700 excepted endpoints against the 710 recorded); LVS 28 of 28 and DRC 3 of 3 pass, setup +0.045 ns, 200.49 mW | [runs 34 and 40](runs/016-one-command.rst) |
 
 The figures after the top's clock tree rest on placement parasitics, the routed
 figures on the flow's extraction of the final layout, and those marked sign-off on
@@ -198,7 +198,10 @@ cells (52.1% at 0408da4).
   `max_cap9684` drives from the spine west of the partition to the receiver strip east of it),
   which the closing round's reroute and the hold step's routing cleared; runs 36 to 38 showed
   the same kind of net across partitions A, B and D. Such test nets should be led round the
-  partitions before routing. The top has not been built on the head's partition (run 41).
+  partitions before routing. Run 40's sign-off fails on that shift hold (-0.009 ns at 2
+  endpoints), on levels, since its partition's own sign-off had failed, and on the record
+  check; LVS, DRC and every other check pass, and routing is open on the top layer row alone.
+  The top has not been built on the head's partition (run 41).
 - Routing: the 71 signal ports end on their bond pads on TopMetal2, above the locked
   top layer of Metal5. The core's signal wiring stays on Metal2 to Metal5; the locked
   limit leaves no room for a pad ring's bond pads, and appears to misstate the
