@@ -21,6 +21,15 @@ source $level_dir/eco_checks.tcl
 set slow_corner [lindex $corners 0]
 set fast_corner fast
 set shift_hold_margin 0.0
+# the buffer at a Gray first stage still short of hold in shift (about 0.05 ns at the fast corner),
+# the slack that it aims at in this session's extraction (which read run 40's two misses 0.019 ns
+# worse than sign-off), and the most such cells on one pin
+set gray_hold_cell sg13g2_buf_1
+set gray_hold_target 0.02
+set gray_hold_cells 2
+# the room that the crossing's 1 ns bound must leave at the slow corner for each such cell, which
+# takes about 0.1 ns there
+set gray_hold_room 0.15
 # the buffer that takes a net's loads from a driver near its load or slope limit with no larger size
 set electrical_buffer sg13g2_buf_4
 
@@ -100,10 +109,10 @@ proc tree_of {iterm} {
     return core
 }
 
-# worst hold slack at each of the given pins at one corner, as a dict
-proc hold_slacks {pins corner} {
+# worst slack of the given kind (min or max) at each of the given pins at one corner, as a dict
+proc check_slacks {pins corner delay} {
     sta::redirect_string_begin
-    report_checks -corner $corner -path_delay min -to $pins -group_path_count [expr {[llength $pins] + 10}] \
+    report_checks -corner $corner -path_delay $delay -to $pins -group_path_count [expr {[llength $pins] + 10}] \
         -endpoint_path_count 1 -format end -digits 4
     set text [sta::redirect_string_end]
     set slacks {}
@@ -113,6 +122,11 @@ proc hold_slacks {pins corner} {
         }
     }
     return $slacks
+}
+
+# worst hold slack at each of the given pins at one corner, as a dict
+proc hold_slacks {pins corner} {
+    return [check_slacks $pins $corner min]
 }
 
 # shift tap balance at both corners
@@ -221,8 +235,90 @@ proc tap_balance {apply} {
     return $added_trims
 }
 set added_trims 0
+set gray_patched 0
 if {$mode eq "shift"} {
     tap_balance 0
+}
+
+# Gray first stages still short of hold in shift
+# A tap trim moves all of a tap's crossings in both directions, and where the two directions' hold
+# slacks add up to less than a trim's step no count serves both: on run 40's layout mclk's crossings
+# into core_clk had -0.070 ns at the fast corner and those out of it +0.068 ns, the best count left
+# -0.019 ns, and sign-off found u_record_fifo.u_read_gray_sync.stage1[6] and stage1[5] short by
+# 0.009 ns. repair_timing -hold put in one buffer there and gave up (RSZ-0066), since the 1 ns
+# bound of the crossing (sdc/frb_top.func.sdc, Gray codes), less the setup uncertainty of 0.3 ns,
+# left those paths some 0.19 ns at the slow corner: a sg13g2_dlygate4sd1_1 at each pin took 0.24 ns
+# there and broke the bound by up to 0.056 ns (on run 40's layout). After the trims, each first
+# stage whose hold slack at either corner stays below gray_hold_target takes a gray_hold_cell at
+# its D pin, beside the flop, driving that pin alone, while its bound still leaves gray_hold_room at
+# the slow corner, and again while it is short, up to gray_hold_cells cells on one pin. The session
+# reports the bound's worst paths after the cells.
+proc gray_hold_patch {} {
+    global gray_first_stages slow_corner fast_corner gray_hold_cell gray_hold_target gray_hold_cells gray_hold_room
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $gray_hold_cell]
+    if {$master eq "NULL"} {
+        fail "no cell $gray_hold_cell in the libraries"
+    }
+    set added {}
+    set no_room {}
+    for {set round 1} {$round <= $gray_hold_cells} {incr round} {
+        set short {}
+        foreach corner [list $slow_corner $fast_corner] {
+            dict for {pin slack} [hold_slacks $gray_first_stages $corner] {
+                if {$slack < $gray_hold_target && (![dict exists $short $pin] || $slack < [dict get $short $pin])} {
+                    dict set short $pin $slack
+                }
+            }
+        }
+        set short [dict filter $short script {pin slack} {expr {$pin ni $no_room}}]
+        if {![dict size $short]} {
+            break
+        }
+        set room [check_slacks [dict keys $short] $slow_corner max]
+        dict for {pin slack} $short {
+            if {![dict exists $room $pin]} {
+                fail "gray hold: no setup check reported at $pin"
+            }
+            if {[dict get $room $pin] < $gray_hold_room} {
+                puts [format "gray hold: %s %.4f ns short of %.3f, and its bound leaves %.4f ns at the slow corner: no cell" \
+                    $pin [expr {$gray_hold_target - $slack}] $gray_hold_target [dict get $room $pin]]
+                lappend no_room $pin
+                continue
+            }
+            set inst [$block findInst [file dirname $pin]]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
+            }
+            if {$inst eq "NULL"} {
+                fail "gray hold: no cell for $pin"
+            }
+            set iterm [$inst findITerm D]
+            set net [$iterm getNet]
+            set name gray_hold_[llength $added]
+            set cell [odb::dbInst_create $block $master $name]
+            set out [odb::dbNet_create $block ${name}_net]
+            $iterm disconnect
+            $iterm connect $out
+            [$cell findITerm A] connect $net
+            [$cell findITerm X] connect $out
+            lassign [$inst getLocation] x y
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            puts [format "gray hold: %s %.4f ns short of %.3f (bound %.4f ns at the slow corner), %s (%s) at its D pin" $pin \
+                [expr {$gray_hold_target - $slack}] $gray_hold_target [dict get $room $pin] $name $gray_hold_cell]
+            lappend added $name
+        }
+    }
+    foreach corner [list $slow_corner $fast_corner] {
+        dict for {pin slack} [hold_slacks $gray_first_stages $corner] {
+            if {$slack < 0} {
+                puts [format "gray hold: %s still %.4f ns at the %s corner" $pin $slack $corner]
+            }
+        }
+    }
+    report_checks -corner $slow_corner -path_delay max -to $gray_first_stages -group_path_count 5 -format end
+    return [llength $added]
 }
 
 # loads and slopes near their limits, as extracted afresh
@@ -294,6 +390,8 @@ repair_timing -hold -hold_margin [expr {$mode eq "shift" ? $shift_hold_margin : 
 if {$mode eq "shift"} {
     set added_trims [tap_balance 1]
     puts "shift hold: $added_trims trim buffers added at the shift taps"
+    set gray_patched [gray_hold_patch]
+    puts "shift hold: $gray_patched delay cells at Gray first stages"
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -316,7 +414,7 @@ set after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set after_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 puts [format "%s hold: total negative hold slack %.3f ns before the repair and %.3f ns after" $mode \
     $before_total $after_total]
-if {!$electrical && !$added_trims && (![llength $changed] || $after < $before - 0.0005
+if {!$electrical && !$added_trims && !$gray_patched && (![llength $changed] || $after < $before - 0.0005
     || ($after <= $before + 0.001 && $after_total <= $before_total + 0.001))} {
     puts [format "%s hold: worst hold slack %.3f ns before the repair and %.3f ns after; the closing round's layout stands" \
         $mode $before $after]
