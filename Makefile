@@ -36,9 +36,11 @@ COMMON = flow/lib/common.tcl $(KIT) $(LEVEL_DIR)/setup.tcl $(wildcard $(LEVEL_DI
 # each stage's own steps at a level
 FLOORPLAN_HOOKS = flow/lib/scan_replace.tcl $(wildcard $(addprefix $(LEVEL_DIR)/,floorplan.tcl pads.tcl macros.tcl power.tcl pad_straps.tcl))
 PLACE_HOOKS = flow/lib/scan_stitch.tcl $(wildcard $(addprefix $(LEVEL_DIR)/,place.tcl scan_stitch.tcl))
-ROUTE_HOOKS = $(wildcard $(LEVEL_DIR)/pre_route.tcl)
+ROUTE_HOOKS = $(wildcard $(LEVEL_DIR)/pre_route.tcl $(LEVEL_DIR)/detours.tcl)
+# a level's session after global routing that leads nets routed across a partition round it
+GRT_DETOUR_SCRIPT = $(wildcard $(LEVEL_DIR)/grt_detours.tcl)
 FINAL_HOOKS = $(wildcard $(LEVEL_DIR)/finish.tcl $(LEVEL_DIR)/finish.py)
-ECO_HOOKS = $(wildcard $(LEVEL_DIR)/eco_edits.tcl $(LEVEL_DIR)/eco_checks.tcl)
+ECO_HOOKS = $(wildcard $(LEVEL_DIR)/eco_edits.tcl $(LEVEL_DIR)/eco_checks.tcl $(LEVEL_DIR)/detours.tcl)
 # a level's hold repair in function and in shift on the closing round's layout as extracted, in
 # sessions of its own after the round
 ECO_HOLD_SCRIPT = $(wildcard $(LEVEL_DIR)/eco_hold.tcl)
@@ -121,9 +123,10 @@ $(BUILD)/4_cts.odb: $(STAMPS)/4_cts
 	$(call stage,4_cts,$(OPENROAD) $(CTS_SCRIPT))
 	$(if $(CTS_SHIFT_SCRIPT),$(call stage,4_cts.shift_hold,$(OPENROAD) $(CTS_SHIFT_SCRIPT)))
 
-inputs_5_1_grt = $(BUILD)/4_cts.odb $(GLOBAL_ROUTE_SCRIPT) $(ROUTE_HOOKS) $(COMMON) $(SDC)
+inputs_5_1_grt = $(BUILD)/4_cts.odb $(GLOBAL_ROUTE_SCRIPT) $(ROUTE_HOOKS) $(GRT_DETOUR_SCRIPT) $(COMMON) $(SDC)
 $(BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt
 	$(call stage,5_1_grt,$(OPENROAD) $(GLOBAL_ROUTE_SCRIPT))
+	$(if $(GRT_DETOUR_SCRIPT),$(call stage,5_1_grt.detours,$(OPENROAD) $(GRT_DETOUR_SCRIPT)))
 	@grep -A9 "Final congestion report" $(BUILD)/logs/5_1_grt.log | tail -8
 	@cat $(BUILD)/5_1_grt.congestion
 
