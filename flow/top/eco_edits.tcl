@@ -60,6 +60,110 @@ source $level_dir/clocks.tcl
 source $level_dir/eco_checks.tcl
 source $level_dir/detours.tcl
 set slow [lindex $corners 0]
+
+# core_clk spread over the top's registers
+# The tree stage balances each strip's tree against the spine's by their mean arrivals
+# (flow/top/cts.tcl), and the requirement holds core_clk's skew over the registers of both levels
+# to 0.8 ns. On run 44's layout the spine's earliest registers took core_clk at 2.606 ns at the slow
+# corner and strip A's latest (u_event_fifo_a, on the strip's long branches) at 3.433 ns, 0.827 ns
+# (flat over both levels too), where the partitions' registers lie between 2.757 and 2.929 ns.
+# Where the spread over the top's registers passes core_spread_target, the latest register lies in
+# a strip whose root the tree stage feeds through delay buffers, and one buffer fewer narrows the
+# spread by core_spread_gain or more, the buffer next to the strip root goes. The strip's registers
+# then take core_clk one buffer earlier: the round's setup and hold repairs follow, the shift taps
+# below are set on the new arrivals, and the hold step looks again in both modes.
+set core_spread_target 0.76
+set core_spread_gain 0.02
+# the strip part whose root a clock pin hangs from, or spine
+proc core_side {iterm} {
+    for {set hops 0} {$hops < 64} {incr hops} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+            return spine
+        }
+        set inst [$driver getInst]
+        if {[regexp {^core_clk_(port_\w)_root$} [$inst getName]  -> side]} {
+            return $side
+        }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            return spine
+        }
+    }
+    return spine
+}
+set side_arrivals {}
+foreach pin [sta::all_registers -clock_pins] {
+    set full [get_full_name $pin]
+    set inst [$block findInst [file dirname $full]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $full]]]
+    }
+    if {$inst eq "NULL"} {
+        fail "core_clk spread: no cell for $full"
+    }
+    if {[[$inst getMaster] isBlock]} continue
+    set arrival [rise_arrival $pin core_clk $slow]
+    if {$arrival eq ""} continue
+    dict lappend side_arrivals [core_side [$inst findITerm [file tail $full]]] $arrival
+}
+set least 1e9
+set most -1e9
+dict for {side times} $side_arrivals {
+    lassign [spread $times] count low mean high
+    dict set side_range $side [list $low $high]
+    set least [expr {min($least, $low)}]
+    set most [expr {max($most, $high)}]
+    puts [format "core_clk %s: %d registers, %.3f to %.3f ns at the slow corner" $side $count $low $high]
+}
+puts [format "core_clk spread over the top's registers %.3f ns, target %.3f ns" [expr {$most - $least}] $core_spread_target]
+if {$most - $least > $core_spread_target} {
+    set late_side [lindex [dict keys [dict filter $side_range script {side range} {expr {[lindex $range 1] == $most}}]] 0]
+    set root [$block findInst core_clk_${late_side}_root]
+    set feed NULL
+    if {$root ne "NULL"} {
+        set driver [[[$root findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match core_clk_*delay_* [[$driver getInst] getName]]} {
+            set feed [$driver getInst]
+        }
+    }
+    if {$feed eq "NULL"} {
+        puts "core_clk spread: the latest registers hang from $late_side, whose root takes no delay buffer; left as built"
+    } else {
+        set step [expr {[rise_arrival "[$feed getName]/X" core_clk $slow] - [rise_arrival "[$feed getName]/A" core_clk $slow]}]
+        lassign [dict get $side_range $late_side] low high
+        set other_least 1e9
+        set other_most -1e9
+        dict for {side range} $side_range {
+            if {$side eq $late_side} continue
+            set other_least [expr {min($other_least, [lindex $range 0])}]
+            set other_most [expr {max($other_most, [lindex $range 1])}]
+        }
+        set after [expr {max($other_most, $high - $step) - min($other_least, $low - $step)}]
+        if {$after > $most - $least - $core_spread_gain} {
+            puts [format "core_clk spread: %s one buffer (%.3f ns) earlier would leave %.3f ns; left as built" \
+                $late_side $step $after]
+        } else {
+            set input [[$feed findITerm A] getNet]
+            set output [[$feed findITerm X] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            set name [$feed getName]
+            odb::dbInst_destroy $feed
+            odb::dbNet_destroy $output
+            if {[$input getWire] ne "NULL"} {
+                odb::dbWire_destroy [$input getWire]
+            }
+            puts [format "core_clk spread: %s fed one buffer earlier (%s, %.3f ns taken out), %.3f ns expected" \
+                $late_side $name $step $after]
+        }
+    }
+}
+
 gray_crossings $slow
 foreach {mux clock} $clock_muxes {
     set tap [lindex [split $mux .] 0]
