@@ -781,6 +781,84 @@ its two SRAMs over its core.
      - 17,125
      - n/a
      - :doc:`016-one-command`
+   * - 42
+     - a264b09
+     - top
+     - detailed routing (stopped in the closing round)
+     - n/a
+     - n/a
+     - n/a
+     - 270
+     - 303
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`017-top-on-signed-partition`
+   * - 43
+     - d868dac
+     - top
+     - final (link window's early side -0.003 ns, slow)
+     - +0.093
+     - 0.0
+     - +0.048 (shift +0.014)
+     - n/a
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`017-top-on-signed-partition`
+   * - 44
+     - 159bc66
+     - top
+     - detailed routing after the detour step
+     - n/a
+     - n/a
+     - n/a
+     - 270
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`017-top-on-signed-partition`
+   * - 44
+     - 159bc66
+     - top
+     - final (own check: core_clk skew 0.827 ns)
+     - +0.072
+     - 0.0
+     - +0.049 (shift +0.018)
+     - n/a
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`017-top-on-signed-partition`
+   * - 45
+     - fa9541f
+     - top
+     - final
+     - +0.054
+     - 0.0
+     - +0.049 (shift +0.014)
+     - n/a
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`017-top-on-signed-partition`
+   * - 45
+     - fa9541f
+     - top
+     - sign-off (open: top layer row)
+     - +0.049
+     - 0.0
+     - +0.016
+     - n/a
+     - 0
+     - 514,515
+     - 17,125
+     - n/a
+     - :doc:`017-top-on-signed-partition`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.

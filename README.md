@@ -12,7 +12,7 @@ built in IHP SG13G2 for 115 MHz at the slow corner (1.08 V, 125 C).
 
 ![frb_top, final layout](doc/images/frb_top_final.png)
 
-The chip's final layout as built at a69178b (run 33): pads by side, the receiver strips with their event FIFO
+The chip's final layout as built at fa9541f (run 45): pads by side, the receiver strips with their event FIFO
 SRAMs, partitions A over B (west) and C over D (east, mirrored), the spine of
 logic between them, the flow program and record FIFO SRAMs in a row under the
 capture link band, and the process-monitor keep-out at the south-east corner.
@@ -21,29 +21,41 @@ doc/images/frb_partition_final.png.
 
 ## Status
 
+Figures below are from commit fa9541f (run 45) unless a row names another run.
+
 The partition is signed off at the head of main: its full sign-off run ends SIGNOFF PASS with
 28 checks passed and nothing pending (run 41, at 4206373, on the RTL changed at 0408da4), and its
-figures are the partition's rows of runs/signoff.csv. The top is not signed off.
+figures are the partition's rows of runs/signoff.csv.
+
+The top is built on that signed-off partition at fa9541f (run 45) and its sign-off ends
+`SIGNOFF OPEN frb_top (not signed off): 28 passed; open: routing`: LVS 28 of 28, DRC 3 of 3 (0 violations), slack 42 of 42 (setup +0.049 ns, hold +0.016 ns), electrical 19 of 19, clocks 22 of 22, IR 0.50%, 200.50 mW, mutants 29 of 30 and 17 of 20. The one open item is the pending row for
+routing's top layer (below), so the top is not signed off. Its figures are the top's rows of
+runs/signoff.csv, from that run's `--record`. Every project check passes on run 45's layout:
+flat timing over both levels in both modes at both corners, `core_clk` insertion and skew over
+both levels, the capture-link window and lane spread at both corners, Gray skew, the scan shift
+through every chain, the four-state reset run and the floorplan figures.
+
+Since run 40 the top's flow changed in three places, each recorded in
+[runs/017](runs/017-top-on-signed-partition.rst):
+- the hold step's shift session puts a buffer at each Gray first stage still short of shift hold,
+  where the crossing's 1 ns bound leaves room (d868dac): run 40's shift hold miss at mclk's
+  crossings into `core_clk` is gone (shift hold +0.014 ns in the flow, met at sign-off);
+- a step after global routing leads each net whose global route crosses a partition round it by
+  repeaters in the channels (159bc66): detailed routing ends with no marker (303 in run 42) in
+  half the time;
+- the closing round takes one delay buffer off a strip root whose registers set `core_clk`'s
+  spread (fa9541f): 0.727 ns over both levels at the slow corner, where run 44 had 0.827 ns
+  against the 0.8 ns allowed.
 
 A bench case written for a surviving mutant (the history backlog at the last span of each
 coarse segment) found the history path over its latency bound: 17.004 core cycles per event
 against the 12 of the Interface specification, Partition interface. The RTL changed at 0408da4
 to fix it (11.005 cycles), with the failing test named as its reason. The partition keeps its
-RTL-freeze outline (77cc803), and its closing round and a hold step of its own now buffer the
-SRAM pins near their electrical limits (6037e60, 9bbd651), which its first layouts on the
-changed RTL had missed at sign-off (runs 36, 39 and 40).
+RTL-freeze outline (77cc803), and its closing round and a hold step of its own buffer the
+SRAM pins near their electrical limits (6037e60, 9bbd651).
 
-The top's latest layout is run 40's, on the partition of 6037e60 (one step before the head's):
-routed with no marker, function setup +0.133 ns and hold +0.054 ns, shift hold -0.028 ns at the
-fast corner in the flow. Its first builds on the changed partition had left shorts on test nets
-straight across partitions (runs 36 to 38). The last complete build and sign-off of the top is
-run 34, `make signoff` as one command from a fresh clone at 57cfa81, before the RTL change: the
-top's sign-off ended SIGNOFF OPEN with 29 checks passed and the locked top layer row as its one
-open item, the partition's SIGNOFF PASS, and the project's own checks all passed. A second build
-of that commit (run 35) gave the same files at both levels, but the order of the fill's shapes
-in the top's GDS, which is fixed at d5464fe. The records are
-[runs/016](runs/016-one-command.rst). The top figures in the table are run 34's unless marked;
-RTL froze at 4d3e15d and has changed once since (below).
+`make signoff` has not run end to end at the head: the partition of run 41 was copied into the
+clones of runs 42 to 45, whose stamps rebuilt nothing of it, and the top's steps ran one by one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,25 +64,25 @@ RTL froze at 4d3e15d and has changed once since (below).
 | History path, event to record | at most 12 core cycles | 11.005 core cycles per event in the drain backlog at 15 spans into each coarse segment, 7.998 at 10 (17.004 before 0408da4) | testbench `+test=drain` |
 | Setup, `frb_partition`, slow corner | slack >= 0 at 8.695 ns | +0.175 ns at sign-off, both modes (4206373); +0.028 ns before the RTL change (runs 16 and 34) | [run 41](runs/016-one-command.rst) |
 | Hold, `frb_partition`, fast corner | slack >= 0 | +0.092 ns at sign-off (4206373); +0.076 ns before | run 41 |
-| Setup, `frb_top`, slow corner, func | slack >= 0 | routed +0.181 ns (flow); sign-off +0.055 ns, every setup and recovery item met (57cfa81, the partition before the RTL change) | [run 34](runs/016-one-command.rst), as run 33 |
-| Hold, `frb_top`, fast corner, func | slack >= 0 | routed +0.055 ns (flow); sign-off +0.018 ns (the capture link's `cap_data[10]` output hold), every hold and removal item met | runs 33 and 34 |
-| Setup and hold, shift at 40 ns | slack >= 0 | setup +15.327 ns (flow); hold +0.027 ns at the fast corner (flow, and flat over both levels); hold met at sign-off at every corner | run 33 |
+| Setup, `frb_top`, slow corner, func | slack >= 0 | routed +0.054 ns (flow, `fclk_a`; `core_clk` +0.093 ns); sign-off +0.049 ns (the worst corner, typical; +0.054 ns at the slow corner, `u_config_fifo.read_pointer[2]` into its synchronizer's bound), every setup and recovery item met | [run 45](runs/017-top-on-signed-partition.rst) |
+| Hold, `frb_top`, fast corner, func | slack >= 0 | routed +0.049 ns (flow, flat over both levels too); sign-off +0.043 ns at the fast corner; the least hold figure of the run is the capture link's `cap_data[11]` output hold at the slow corner, +0.016 ns, every hold and removal item met | run 45 |
+| Setup and hold, shift at 40 ns | slack >= 0 | setup +15.461 ns (flow); hold +0.014 ns at the fast corner (flow, and flat over both levels); met at sign-off at every corner, hold +0.031 ns at the fast corner (run 40 had missed by 0.009 ns) | run 45 |
 | Cells per partition | about 16,000 | 15,825 synthesized (`WINDOW_DEPTH` 5; 15,711 before the RTL change), 20,568 placed with scan, tree and repairs | run 41 |
 | Top's own cells | about 14,000 | 17,125 synthesized | run 17 |
 | Partition utilization | 52% | 52.1% synthesized cells in the RTL-freeze outline (52.0% before the RTL change); 62.9% with scan, tree and repairs | run 41 |
 | Channels between partitions | 25 um | 25.20 um; 60 um to the event FIFO SRAMs, 161 um to the SRAM row | run 28 |
 | Keep-out | 250 x 250 um, south-east | placed, free of cells and signal wires | run 18 |
 | Die | outline at RTL freeze | 3341.52 x 3341.52 um | run 18 |
-| Capture-link window, both corners | within 0.8 ns of `cap_clk` falling | routed (flow), slow: late side +0.094 ns, early side +0.005 ns; fast: +0.045 and +0.466 ns; at sign-off every lane's output setup and hold is met | run 33 |
-| Lane spread per port, both corners | 0.4 ns | routed, slow: A 0.148, B 0.146, C 0.148, D 0.137 ns; fast: at most 0.097 ns (A) | run 33 |
-| Gray pointer bit skew | within 1 ns | routed: at most 0.590 ns (the configuration FIFO's read pointer, slow) | run 33 |
-| `core_clk` insertion and skew over both levels | 6.0 ns, 0.8 ns | flat, slow: at most 3.509 ns; skew 0.658 ns over the registers of both levels | run 33 |
-| `fclk_*` and `mclk` insertion | 3.5 ns | flat, slow: `fclk_a` 2.517, `fclk_b` 1.973, `fclk_c` 1.889, `fclk_d` 1.943, `mclk` 2.188 ns | run 33 |
-| Scan chains | four, through the top and each partition | 2,881 to 2,941 flops a chain, each shifting its pattern through in the final netlist | run 33 |
-| Four-state reset | no control output unknown after reset | none unknown in the top's final netlist with its partitions (`cap_clk`, `cap_valid`, `scan_out`); run 20: none at either level | runs 20 and 31 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.07% partition; top 0.50% on VDD and 0.45% on VSS at 201 mW | runs 41 and 34 |
+| Capture-link window, both corners | within 0.8 ns of `cap_clk` falling | routed (flow), slow: late side +0.089 ns, early side +0.002 ns; fast: +0.041 and +0.474 ns; at sign-off every lane's output setup and hold is met (run 43's layout had read -0.003 ns on the early side) | run 45 |
+| Lane spread per port, both corners | 0.4 ns | routed, slow: A 0.114, B 0.144, C 0.049, D 0.118 ns; fast: at most 0.088 ns (A) | run 45 |
+| Gray pointer bit skew | within 1 ns | routed: at most 0.526 ns (port A's read pointer, slow) | run 45 |
+| `core_clk` insertion and skew over both levels | 6.0 ns, 0.8 ns | flat, slow: at most 3.334 ns; skew 0.727 ns over the registers of both levels (run 44: 0.827 ns) | run 45 |
+| `fclk_*` and `mclk` insertion | 3.5 ns | flat, slow: `fclk_a` 2.640, `fclk_b` 1.970, `fclk_c` 1.926, `fclk_d` 1.889, `mclk` 2.240 ns | run 45 |
+| Scan chains | four, through the top and each partition | 2,881 to 2,941 flops a chain, each shifting its pattern through in the final netlist | run 45 |
+| Four-state reset | no control output unknown after reset | none unknown in the top's final netlist with its partitions (`cap_clk`, `cap_valid`, `scan_out`), nor in the partition's | runs 44 and 45 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.07% partition; top 0.50% on VDD and 0.44% on VSS at 200.50 mW | runs 41 and 45 |
 | Sign-off, `frb_partition` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, at 4206373 on the changed RTL. Runs 36, 39 and 40 on the changed RTL failed electrical on SRAM pins; runs 16 and 34, before the change, passed with 29 | [run 41](runs/016-one-command.rst) |
-| Sign-off, `frb_top` | SIGNOFF PASS | not signed off. At 57cfa81 (run 34), before the RTL change: SIGNOFF OPEN with 29 checks passed and one open, routing's top layer row (pending), as runs 31 to 33. Run 40, on the partition of 6037e60: SIGNOFF FAIL, 26 passed, on shift hold at the fast corner (-0.009 ns at 2 endpoints, mclk's crossing into the record FIFO's read pointer synchronizer), levels (that partition's own sign-off had failed electrical) and the record check (700 excepted endpoints against the 710 recorded); LVS 28 of 28 and DRC 3 of 3 pass, setup +0.045 ns, 200.49 mW | [runs 34 and 40](runs/016-one-command.rst) |
+| Sign-off, `frb_top` | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 checks passed at fa9541f, the one open item routing's top layer row (pending); LVS 28 of 28, DRC 3 of 3 (3,538 s). Run 40 had failed on shift hold at the fast corner (-0.009 ns) | [run 45](runs/017-top-on-signed-partition.rst) |
 
 The figures after the top's clock tree rest on placement parasitics, the routed
 figures on the flow's extraction of the final layout, and those marked sign-off on
@@ -110,7 +122,8 @@ cells (52.1% at 0408da4).
 - The top's flow through GDS: scan segments with lock-up latches, its clock trees
   with a root and trunk for each port's part of the receiver strips, shift taps branched
   from `core_clk`'s own trunks, leaf and branch repeaters,
-  repair on the global routes, global and detailed routing with antenna rounds, a
+  repair on the global routes, a step that leads each net whose global route crosses a
+  partition round it, global and detailed routing with antenna rounds, a
   closing round on the routed layout's extraction with its own edits (tap trims, lane
   clock trims, slope buffers, detours round the partitions) and a hold step in function
   and in shift on a fresh extraction, the seal ring and density fill.
@@ -182,26 +195,25 @@ cells (52.1% at 0408da4).
 - The partition on the changed RTL signed off (run 41): its RTL-freeze outline is kept, and
   its closing round and its own hold step buffer or resize the drivers of SRAM pins near their
   load or slope limits, on the routed extraction and again after the round's routing.
+- The top on the signed-off partition (runs 42 to 45, records in runs/017): shift hold at
+  mclk's crossings into `core_clk`, which no tap trim count could serve in both directions,
+  takes a buffer at each Gray first stage still short where its 1 ns bound leaves room
+  (d868dac); the nets that the global routing step's incremental reroute took across partitions
+  C and D are led round before detailed routing (159bc66), which then ends with no marker; and
+  `core_clk`'s skew over both levels, 0.827 ns on run 44, is 0.727 ns once the closing round
+  feeds strip A's root one delay buffer earlier (fa9541f).
 - Mutant survivors answered by tests: a reset with `core_clk` stopped in test mode catches
   the lost resets of `context_unit`'s `out_valid` and the partition's `span_valid_q`, and an
   end span at the first entry of a coarse segment catches a coarse-pick bit.
 
 ### Open
 
-- `frb_top` is not signed off. Its last full sign-off (run 34, 57cfa81, before the RTL
-  change) ends SIGNOFF OPEN with the top layer row below as its only open item.
-- The top on the changed partition. Run 40 (on the partition of 6037e60) routes with no
-  marker, but shift hold misses by 0.028 ns at the fast corner in the flow, at mclk's
-  crossings into `core_clk` (`u_record_fifo.read_gray[6]` into its synchronizer), after the
-  hold step's 7 tap trims. Its routing had ended with 40 shorts on one test net across
-  partition D (`net9683`, the test mode select of the fclk C and D clock muxes, which
-  `max_cap9684` drives from the spine west of the partition to the receiver strip east of it),
-  which the closing round's reroute and the hold step's routing cleared; runs 36 to 38 showed
-  the same kind of net across partitions A, B and D. Such test nets should be led round the
-  partitions before routing. Run 40's sign-off fails on that shift hold (-0.009 ns at 2
-  endpoints), on levels, since its partition's own sign-off had failed, and on the record
-  check; LVS, DRC and every other check pass, and routing is open on the top layer row alone.
-  The top has not been built on the head's partition (run 41).
+- `frb_top` is not signed off. Its sign-off at fa9541f (run 45) ends SIGNOFF OPEN, with the
+  top layer row below as its only open item.
+- The capture link window's early side at the slow corner is thin: +0.002 ns in the flow on
+  run 45 (`cap_data[11]`, rising; `cap_data[12]` +0.006 ns), and run 43's layout read -0.003 ns at
+  `cap_data[11]`. The lanes' cells are matched by hand at the tree stage and held through the
+  repairs, and no step of the flow aims at a margin on that side once the lanes are routed.
 - Routing: the 71 signal ports end on their bond pads on TopMetal2, above the locked
   top layer of Metal5. The core's signal wiring stays on Metal2 to Metal5; the locked
   limit leaves no room for a pad ring's bond pads, and appears to misstate the
@@ -214,13 +226,11 @@ cells (52.1% at 0408da4).
   new trims' nets have no parasitics yet: on run 33 it read -0.015 ns where the final
   extraction reads +0.027 ns. The trims stand whatever that figure says.
 - Nets across partitions. Moving the port registers into their strips left their logic in the
-  spine, and about 180 nets run round a partition. The closing round leads those over its
-  bounds round by repeaters in the channels (59 in runs 31 to 33, one along two corners, one from a
-  pad), and holds the rest as routed (125 below the bounds, and 4 for which no path of one or
-  two corners is clear). Electrical passes at sign-off, but the cure stays late: the logic
-  could move with its registers, or the nets be led round before routing. The nearest
-  held net is `u_event_fifo_a.event_cycle[29]`, 267 fF as extracted against 300 (it passes at
-  sign-off).
+  spine, and about 190 nets run round a partition. A net that the global routes take across one
+  is led round before detailed routing (4 nets in run 44). The closing round leads those whose
+  slope or load passes its bounds round by repeaters in the channels (60 in run 45), and holds
+  the rest as routed (126). Electrical passes at sign-off, but the logic could move with its
+  registers instead.
 - DRC's extra rules are left out at the top, as at a release of over 10,000 cells; on the first
   pass they found M2.d (1,738), M3.d (156) and Slt.c on the top metals (7), not judged since.
 - Mutant survivors: at the top one of the whole set (a soft-reset responder branch, which moves
@@ -235,9 +245,9 @@ cells (52.1% at 0408da4).
   for the coarse-pick bit catches it only while its events arrive 6.3 to 8.0 us after the
   run starts, so a change to the sequencer's rate or the start latency needs its delays
   measured again.
-- `make signoff` at the head has not run end to end: run 36 ran it at 0408da4 and stopped
-  in the top's closing round (ODB-0372, fixed at 34f84d6); runs 39 to 41 ran its steps one by
-  one.
+- `make signoff` at the head has not run end to end: runs 42 to 45 took run 41's partition
+  into fresh clones and ran the top's steps one by one (runs/017). Its last run end to end is run
+  34, at 57cfa81.
 
 ## Building and testing
 
