@@ -186,3 +186,23 @@ slow corner, every fclk and mclk tree at most 2.640 ns, four chains of 2,881 to 
 shifted through with no mismatch, and no control output unknown after reset.
 
 ``doc/images/frb_top_final.png`` is run 45's final layout (``make LEVEL=frb_top picture``).
+
+Run 46: ``make signoff`` at 33ddd19
+-----------------------------------
+
+``make signoff`` in a fresh clone at 33ddd19, with an empty build folder, started at 04:50. Its
+layout steps took 52 minutes: the partition 18 (detailed routing 403 s, closing round 232 s) and
+the top 35 (global routing 209 s and its detour step 36 s, detailed routing 449 s, closing round
+381 s). Both levels' files are those that the signed-off runs judged:
+
+::
+
+    make LEVEL=frb_partition reproduce REBUILT=<run 46's build>   (in run 41's clone)
+    reproduce: all 14 files the same
+    make LEVEL=frb_top reproduce REBUILT=<run 46's build>         (in run 45's clone)
+    reproduce: 6_final.spef same apart from *DATE
+    reproduce: 6_final.gds same apart from header dates
+    reproduce: all 12 files the same
+
+so run 41's partition sign-off and run 45's top sign-off are those of the head's build. Its own
+sign-off steps ran on after that.

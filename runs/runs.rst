@@ -859,6 +859,19 @@ its two SRAMs over its core.
      - 17,125
      - n/a
      - :doc:`017-top-on-signed-partition`
+   * - 46
+     - 33ddd19
+     - both
+     - make signoff, layouts (every file as runs 41 and 45)
+     - +0.054
+     - 0.0
+     - +0.049 (shift +0.014)
+     - n/a
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`017-top-on-signed-partition`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.

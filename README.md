@@ -54,8 +54,9 @@ to fix it (11.005 cycles), with the failing test named as its reason. The partit
 RTL-freeze outline (77cc803), and its closing round and a hold step of its own buffer the
 SRAM pins near their electrical limits (6037e60, 9bbd651).
 
-`make signoff` has not run end to end at the head: the partition of run 41 was copied into the
-clones of runs 42 to 45, whose stamps rebuilt nothing of it, and the top's steps ran one by one.
+Runs 42 to 45 took run 41's partition into fresh clones and ran the top's steps one by one.
+`make signoff` at 33ddd19 (run 46), from a fresh clone, then rebuilt both levels with every
+file the same as run 41's partition and run 45's top.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -245,9 +246,10 @@ cells (52.1% at 0408da4).
   for the coarse-pick bit catches it only while its events arrive 6.3 to 8.0 us after the
   run starts, so a change to the sequencer's rate or the start latency needs its delays
   measured again.
-- `make signoff` at the head has not run end to end: runs 42 to 45 took run 41's partition
-  into fresh clones and ran the top's steps one by one (runs/017). Its last run end to end is run
-  34, at 57cfa81.
+- `make signoff` at the head: run 46 at 33ddd19, from a fresh clone with an empty build folder,
+  rebuilt both levels to GDS in 52 minutes, every file the same as run 41's partition (14 files)
+  and run 45's top (12 files, SPEF and GDS apart from their dates), so those two sign-off runs
+  judge the head's build. Its own sign-off steps were still running when these figures landed.
 
 ## Building and testing
 
