@@ -204,5 +204,20 @@ the top 35 (global routing 209 s and its detour step 36 s, detailed routing 449 
     reproduce: 6_final.gds same apart from header dates
     reproduce: all 12 files the same
 
-so run 41's partition sign-off and run 45's top sign-off are those of the head's build. Its own
-sign-off steps ran on after that.
+so run 41's partition sign-off and run 45's top sign-off are those of the head's build. Its
+sign-off steps then ran on that build, at -j 8, and the own checks after them; the whole run ended
+at 06:55, 2 hours 4 minutes:
+
+::
+
+    SIGNOFF PASS frb_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  lvs          28 of 28 items passed, 2235 s
+    PASS  drc          3 of 3 items passed, 3474 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN frb_top (not signed off): 29 passed; open: routing; not applicable: lock, frozen, rebuilt, faults
+    make signoff: failed: signoff-top
+
+The partition's record check compares with run 41's recorded figures, and the top's with run
+45's, and both pass. The top's step fails, as it must on SIGNOFF OPEN; every own check passed
+(scan shift and four-state at both levels, flat timing in both modes at both corners, the clock
+trees with ``core_clk``'s skew 0.727 ns, the floorplan figures).

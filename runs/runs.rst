@@ -872,6 +872,19 @@ its two SRAMs over its core.
      - 17,125
      - n/a
      - :doc:`017-top-on-signed-partition`
+   * - 46
+     - 33ddd19
+     - top
+     - make signoff, sign-off (open: top layer row)
+     - +0.049
+     - 0.0
+     - +0.016
+     - n/a
+     - 0
+     - 514,515
+     - 17,125
+     - n/a
+     - :doc:`017-top-on-signed-partition`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.

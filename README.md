@@ -56,7 +56,8 @@ SRAM pins near their electrical limits (6037e60, 9bbd651).
 
 Runs 42 to 45 took run 41's partition into fresh clones and ran the top's steps one by one.
 `make signoff` at 33ddd19 (run 46), from a fresh clone, then rebuilt both levels with every
-file the same as run 41's partition and run 45's top.
+file the same as run 41's partition and run 45's top, and its sign-off runs gave the same verdicts
+(partition SIGNOFF PASS, top SIGNOFF OPEN on the top layer row alone).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -249,7 +250,11 @@ cells (52.1% at 0408da4).
 - `make signoff` at the head: run 46 at 33ddd19, from a fresh clone with an empty build folder,
   rebuilt both levels to GDS in 52 minutes, every file the same as run 41's partition (14 files)
   and run 45's top (12 files, SPEF and GDS apart from their dates), so those two sign-off runs
-  judge the head's build. Its own sign-off steps were still running when these figures landed.
+  judge the head's build. Its sign-off steps then ended SIGNOFF PASS for the partition (29
+  passed, its record check against run 41's figures among them) and SIGNOFF OPEN for the top (29
+  passed, the record check against run 45's figures among them; open on the top layer row), and
+  every own check passed; the run took 2 hours 4 minutes and ends `make signoff: failed:
+  signoff-top`, since a level's step passes only on SIGNOFF PASS.
 
 ## Building and testing
 
