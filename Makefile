@@ -44,6 +44,9 @@ ECO_HOOKS = $(wildcard $(LEVEL_DIR)/eco_edits.tcl $(LEVEL_DIR)/eco_checks.tcl $(
 # a level's hold repair in function and in shift on the closing round's layout as extracted, in
 # sessions of its own after the round
 ECO_HOLD_SCRIPT = $(wildcard $(LEVEL_DIR)/eco_hold.tcl)
+# a level's sessions that time candidate settings of a forwarded clock's delay chain, one corner
+# each, for the closing round to choose from
+LINK_TRIM_SCRIPT = $(wildcard $(LEVEL_DIR)/link_trim.tcl)
 SDC = $(wildcard sdc/$(LEVEL)*.sdc)
 
 # run a stage script, keep its log, show its end when it fails
@@ -136,9 +139,11 @@ $(BUILD)/5_route.odb: $(STAMPS)/5_route
 	@cat $(BUILD)/5_route.drc_count
 
 # the routed layout extracted in one session, repaired and routed again in the next
-inputs_5_3_eco = $(BUILD)/5_route.odb $(ECO_SCRIPT) $(ECO_HOOKS) $(ECO_HOLD_SCRIPT) $(COMMON) $(SDC)
+inputs_5_3_eco = $(BUILD)/5_route.odb $(ECO_SCRIPT) $(ECO_HOOKS) $(ECO_HOLD_SCRIPT) $(LINK_TRIM_SCRIPT) $(COMMON) $(SDC)
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco
 	$(call stage,5_3_eco.extract,ECO_STEP=extract $(OPENROAD) $(ECO_SCRIPT))
+	$(if $(LINK_TRIM_SCRIPT),$(call stage,5_3_eco.link_slow,CORNER=slow $(OPENROAD) $(LINK_TRIM_SCRIPT)))
+	$(if $(LINK_TRIM_SCRIPT),$(call stage,5_3_eco.link_fast,CORNER=fast $(OPENROAD) $(LINK_TRIM_SCRIPT)))
 	$(call stage,5_3_eco,$(OPENROAD) $(ECO_SCRIPT))
 	$(if $(ECO_HOLD_SCRIPT),$(call stage,5_3_eco.func_extract,ECO_STEP=func_extract $(OPENROAD) $(ECO_HOLD_SCRIPT)))
 	$(if $(ECO_HOLD_SCRIPT),$(call stage,5_3_eco.func_hold,ECO_STEP=func_hold $(OPENROAD) $(ECO_HOLD_SCRIPT)))
@@ -256,7 +261,7 @@ SIGNOFF_FULL_CORES ?= 8
 PARTITION_THREADS ?= 8
 TOP_THREADS ?= 12
 OWN_CHECKS ?= scan-shift-partition scan-shift-top four-state-partition four-state-top flat-timing \
-	clock-trees floorplan-figures
+	clock-trees floorplan-figures routed-layers
 SIGNOFF_STEPS = layout-partition layout-top signoff-partition signoff-top $(OWN_CHECKS)
 
 .PHONY: signoff layout-partition layout-top signoff-partition signoff-top own-checks

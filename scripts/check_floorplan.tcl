@@ -7,6 +7,7 @@ set targets {
         outer_ports {event_* stream_empty port_reset}
         outer_edge west
         pin_layer Metal3
+        top_layer Metal4
         chains 1
         chain_ports {scan_in scan_out}
     }
@@ -160,10 +161,10 @@ judge "pin sides" [expr {![llength $misplaced]}] \
 judge "pin layer" [expr {[dict keys $layers] eq [list [dict get $target pin_layer]]}] "signal pins on [dict keys $layers]"
 
 # routing layers
-set top_layer [limit_value top_layer]
+set top_layer [dict get $target top_layer]
 set top_supply [limit_value top_supply_layer]
 judge "routing top layer" [expr {[lindex $routing_layers end] eq $top_layer}] \
-    "flow routes signals up to [lindex $routing_layers end], limit $top_layer"
+    "flow routes signals up to [lindex $routing_layers end], plan $top_layer"
 set above {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue

@@ -39,3 +39,8 @@ uncertainty_ns = [0.05, 0.3]
 [[goal]]
 figure = "bench_event_core_cycles"
 max = 3.0
+
+# partition outline at RTL freeze, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 794700

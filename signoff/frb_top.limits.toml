@@ -20,8 +20,11 @@ rc = "min"
 [limits]
 ir_drop_pct = 2.0
 
+# The chip's signal ports are its bond pads on TopMetal2, and ports count against the top layer.
+# Signal and clock wiring stays on Metal5 and below, which the project's own check of the routed
+# layout holds.
 [routing]
-top_layer = "Metal5"
+top_layer = "TopMetal2"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -93,3 +96,9 @@ against = "pin"
 [[goal]]
 figure = "bench_link_mrecords_per_s"
 min = 24.9
+
+# die outline at RTL freeze: partitions at 52% utilization, 25 um channels, receiver
+# strips, spine, link band and keep-out in a square core, inside the kit's pad ring
+[[goal]]
+figure = "die_area_um2"
+max = 11166000

@@ -1,6 +1,9 @@
 # Checks shared by the closing round's edits (flow/top/eco_edits.tcl) and its hold step
 # (flow/top/eco_hold.tcl).
 
+# the capture link's lane NOR as the closing round leaves it (flow/top/eco_edits.tcl)
+set link_trim_nor sg13g2_nor3_1
+
 # delay of one shift tap trim buffer at a clock mux's shift input, at each corner (run 25)
 set shift_trim_step [dict create slow 0.106 fast 0.046]
 
@@ -24,4 +27,19 @@ proc near_limit_pins {check margin} {
         fail "no $check checks read from the timer"
     }
     return $pins
+}
+
+# the capture link's lane NORs to the closing round's size, their dont-touch kept
+proc link_lane_nors {} {
+    global link_trim_nor
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^link_trim_\d+_nor$} [$inst getName]] || [[$inst getMaster] getName] eq $link_trim_nor} continue
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell [get_cells [$inst getName]] $link_trim_nor
+        $inst setDoNotTouch $held
+        incr swapped
+    }
+    return $swapped
 }

@@ -273,17 +273,46 @@ foreach {inst count arrival latest} $lane_trims {
 # gives it the smaller size of link_trim_nor: on that layout's extraction the falling lanes then
 # read +0.024 / +0.076 ns (early / late) at the slow corner and +0.471 / +0.297 ns at the fast one,
 # and the rising lanes +0.011 / +0.108 and +0.717 / +0.035 ns. The cells keep their dont-touch.
-set link_trim_nor sg13g2_nor3_1
-set swapped 0
-foreach inst [$block getInsts] {
-    if {![regexp {^link_trim_\d+_nor$} [$inst getName]] || [[$inst getMaster] getName] eq $link_trim_nor} continue
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    replace_cell [get_cells [$inst getName]] $link_trim_nor
-    $inst setDoNotTouch $held
-    incr swapped
+puts "eco: [link_lane_nors] lane NORs of the capture link to $link_trim_nor"
+
+# cap_clk trail
+# The window's four margins (late and early side at the slow and fast corners) move apart as
+# cap_clk's delay chain moves its falling edge, by about half as much at the fast corner as at the
+# slow one. Two sessions on the routed layout, one corner each, time every candidate setting of the
+# chain with the lane NORs as above (flow/top/link_trim.tcl). The round takes the setting whose
+# least margin is the largest, and the fewest resized stages among equals.
+set trail {}
+foreach corner {slow fast} {
+    set stream [open $build/5_3_eco.link_$corner.candidates]
+    foreach line [split [string trim [read $stream]] \n] {
+        lassign $line index late late_lane early early_lane setting
+        dict set trail $index $corner [list $late $late_lane $early $early_lane]
+        dict set trail $index setting $setting
+    }
+    close $stream
 }
-puts "eco: $swapped lane NORs of the capture link to $link_trim_nor"
+set best {}
+dict for {index entry} $trail {
+    if {![dict exists $entry slow] || ![dict exists $entry fast]} {
+        fail "cap_clk trail candidate $index not timed at both corners"
+    }
+    set least [expr {min([lindex [dict get $entry slow] 0], [lindex [dict get $entry slow] 2], \
+        [lindex [dict get $entry fast] 0], [lindex [dict get $entry fast] 2])}]
+    dict set trail $index least $least
+    if {$best eq "" || $least > [dict get $trail $best least] + 0.0005 ||
+        ($least > [dict get $trail $best least] - 0.0005 &&
+         [dict size [dict get $entry setting]] < [dict size [dict get $trail $best setting]])} {
+        set best $index
+    }
+}
+foreach index [list 0 $best] label {routed chosen} {
+    set entry [dict get $trail $index]
+    puts [format "eco: cap_clk trail %s (candidate %d): slow late %.3f %s early %.3f %s, fast late %.3f %s early %.3f %s, least %.3f, {%s}" \
+        $label $index {*}[dict get $entry slow] {*}[dict get $entry fast] [dict get $entry least] [dict get $entry setting]]
+}
+dict for {name master} [dict get $trail $best setting] {
+    replace_cell [get_cells $name] $master
+}
 
 # a point on the way from one point to another, clear of the macros and partitions, in um
 proc clear_point {x0 y0 x1 y1} {

@@ -54,6 +54,8 @@ foreach corner $corners {
     read_spef -corner $corner $spef
 }
 set_dont_touch [get_cells [link_cells]]
+# cap_clk's delay chain as the closing round set it against the lanes
+set_dont_touch [get_cells cap_clk_delay_*]
 set gray_first_stages [get_pins [lmap pattern $gray_stage_patterns {string cat $pattern /D}]]
 if {$mode eq "shift"} {
     set_max_delay 1.0 -ignore_clock_latency -to $gray_first_stages
