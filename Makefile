@@ -186,15 +186,7 @@ $(VIEW_CORNERS:%=$(VIEWS)/$(LEVEL)_%.lib): $(VIEWS)/$(LEVEL)_%.lib: $(STAMPS)/vi
 
 $(VIEWS)/$(LEVEL).lef: $(VIEWS)/$(LEVEL)_slow.lib
 
-# hand-off views of a level: layout, abstract, timing views by corner, netlist, parasitics and constraints
-HANDOFF = build/handoff/$(LEVEL)
-HANDOFF_FILES = $(FINAL_FILES) $(VIEWS)/$(LEVEL).lef $(VIEW_CORNERS:%=$(VIEWS)/$(LEVEL)_%.lib) $(SDC)
-
-.PHONY: handoff
-handoff: $(HANDOFF_FILES)
-	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)
-	cp $(HANDOFF_FILES) $(HANDOFF)/
-	@cd $(HANDOFF) && sha256sum * > SHA256SUMS && ls -l
+# hand-off views of a level: scripts/handoff/rules.mk
 
 # layout picture of the latest stage
 picture: $(BUILD)/$(LATEST_STAGE).png
@@ -261,7 +253,7 @@ SIGNOFF_FULL_CORES ?= 8
 PARTITION_THREADS ?= 8
 TOP_THREADS ?= 12
 OWN_CHECKS ?= scan-shift-partition scan-shift-top four-state-partition four-state-top flat-timing \
-	clock-trees floorplan-figures routed-layers
+	clock-trees floorplan-figures pinout-check routed-layers
 SIGNOFF_STEPS = layout-partition layout-top signoff-partition signoff-top $(OWN_CHECKS)
 
 .PHONY: signoff layout-partition layout-top signoff-partition signoff-top own-checks
@@ -290,6 +282,12 @@ signoff-top:
 	    [ $$status -eq 0 ] && tail -n 1 build/signoff-top.log | grep -q '^SIGNOFF PASS '
 
 own-checks: $(OWN_CHECKS)
+
+# the chip's DRC with the kit's extra rules as well, outside make signoff, which keeps the release
+# setting
+.PHONY: drc-extra-top
+drc-extra-top:
+	$(SIGNOFF) run signoff/frb_top.drc_extra.toml --only drc -j $(SIGNOFF_FULL_CORES) --out build/signoff-top-drc-extra
 
 # a level's step seen to fail on a run that ends SIGNOFF OPEN
 .PHONY: signoff-open-bad

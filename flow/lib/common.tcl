@@ -7,7 +7,7 @@ source $level_dir/setup.tcl
 
 # routing defaults a level may change
 # A level whose global routes keep some overflow passes -allow_congestion in antenna_args: each
-# diode's reroute otherwise rips up and reroutes every net over the overflow, up to 31 times.
+# diode's reroute otherwise rips up and reroutes every net over the overflow.
 foreach {name value} {route_iterations 50 antenna_rounds 3 antenna_args {}} {
     if {![info exists $name]} {
         set $name $value

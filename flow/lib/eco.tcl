@@ -40,11 +40,9 @@ if {[file exists $level_dir/eco_edits.tcl]} {
 }
 
 # loads and hold on the extracted parasitics
-# repair_design checks each load as extracted but buffers by its own estimate of the net, and
-# sign-off's slow corner reads wire capacitance 12% above the kit's extraction. Only a margin on
-# the limit makes it act on a routed net that the estimate puts just under the limit.
-# It also sizes a new buffer for a net without wires, and a buf_1 left to drive the routed rest
-# of an SRAM output cost the read path 0.2 ns, so the weak buffers sit this repair out.
+# repair_design buffers by its own estimate of a net, and sign-off reads wire capacitance above the
+# kit's extraction, so it works to a margin. The weak buffers sit out, since a new buffer is sized
+# for a net without wires and a weak one left on a routed SRAM output slows the read path.
 set_dont_use [get_lib_cells $eco_weak_buffers]
 # A level may add a slew margin (eco_slew_margin) and, where it repairs setup in the round
 # (eco_setup), a setup margin (eco_setup_margin), for sign-off's extraction reading above the kit's.
@@ -108,8 +106,7 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental {*}$incremental_args -congestion_report_file $build/5_3_eco.congestion.rpt
-# A level may bound the round's routing passes (eco_route_iterations): on the top, three markers
-# outlasted 30 passes at a minute each.
+# a level may bound the round's routing passes (eco_route_iterations)
 set route_args [expr {[info exists eco_route_iterations] ? [list -droute_end_iter $eco_route_iterations] : {}}]
 detailed_route -output_drc $build/5_3_eco.drc.rpt -verbose 1 {*}$route_args
 filler_placement $kit_fillers
@@ -120,8 +117,8 @@ proc antenna_rounds {} {
     global antenna_rounds kit_diode antenna_args kit_fillers build route_args
     for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
         remove_fillers
-        # A level's edits may hold nets out of the repairs (dont-touch); a diode may still go on one,
-        # where the repair would otherwise stop on it (run 29).
+        # Nets held out of the repairs (dont-touch) are freed for the diodes, since antenna repair
+        # otherwise stops on them.
         set held [lmap net [[ord::get_db_block] getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
         foreach net $held {
             $net setDoNotTouch 0
@@ -155,9 +152,8 @@ proc router_markers {report} {
     return [list $markers $nets]
 }
 
-# A bounded routing can end with markers. A level may then route the nets that they name again
-# from their global routes (eco_reroute_rounds): on the second closing round's layout two nets
-# were left with a Metal3 wire straight across partition A after 12 passes (run 23).
+# A bounded routing can end with markers, so a level may route the nets that they name again from
+# their global routes (eco_reroute_rounds).
 lassign [router_markers $build/5_3_eco.drc.rpt] markers marker_nets
 set reroute_rounds [expr {[info exists eco_reroute_rounds] ? $eco_reroute_rounds : 0}]
 for {set round 1} {$round <= $reroute_rounds && $markers > 0 && [llength $marker_nets]} {incr round} {
@@ -204,8 +200,7 @@ for {set round 1} {$round <= $reroute_rounds && $markers > 0 && [llength $marker
     filler_placement $kit_fillers
     global_connect
     lassign [router_markers $build/5_3_eco.drc.rpt] markers marker_nets
-    # the reroute's new wires get their own antenna rounds: on the second closing round's layout
-    # one net was left at ratio 536.6 against 200 (run 25)
+    # antenna rounds on the reroute's new wires
     antenna_rounds
     lassign [router_markers $build/5_3_eco.drc.rpt] markers marker_nets
 }

@@ -1,11 +1,7 @@
 # loads and slopes near their limits, as extracted
-# repair_design leaves the SRAMs' pins alone, and sign-off reads the slow corner's wire capacitance
-# about 12% above the kit's extraction. On the layouts of the history search fix sign-off found the
-# body SRAM's A_DIN[16] and A_DIN[21] at 0.681 and 0.643 ns of slope against 0.595 and its B_DOUT[4]
-# at 69.26 fF against 64 (run 39), and the start SRAM's B_DOUT[7] at 64.82 fF (run 36). As in the
-# top's hold step, a net whose driver's load or a pin's slope passes (100 - eco_cap_margin)% of its
-# limit takes a larger size of its buffer or inverter, or, where the driver has no larger size or is
-# an SRAM's pin, electrical_buffer at the driver, which then drives the net's loads.
+# repair_design leaves the SRAMs' pins alone, and sign-off reads wire capacitance above the kit's
+# extraction. A net past (100 - eco_cap_margin)% of its load or slope limit gets a larger driver,
+# or electrical_buffer where there is none or the driver is an SRAM pin.
 set electrical_buffer sg13g2_buf_4
 # each session names its buffers apart from those of the sessions before it
 if {![info exists electrical_stem]} {

@@ -1,10 +1,6 @@
 # loads and slopes on the closing round's layout, as extracted afresh
-# The round buffers the SRAM pins that the routed layout's extraction reads near their limits, and
-# its routing round the new buffers then lengthens other SRAM output nets: on run 40 B_DOUT[1] of the
-# body SRAM went from under 51 fF to 61.7 fF as extracted, and 67.84 fF at sign-off (limit 64). Each
-# of the two sessions after the round (ECO_STEP func_hold, then shift_hold) looks again on its own
-# extraction (func_extract, shift_extract) with the round's electrical pass (eco_edits.tcl), and
-# routes the nets that it changes; where it changes nothing the layout stands.
+# Routing round the round's new buffers can push other SRAM output nets past their limits, so each
+# session after the round runs its electrical pass again on its own extraction.
 source flow/lib/common.tcl
 
 set mode [lindex [split $::env(ECO_STEP) _] 0]

@@ -11,9 +11,8 @@ set site_width 0.48
 set row_height 3.78
 set core_width [expr {ceil(($sram_width + 2 * $macro_side_halo) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-# The outline stays as it was at RTL freeze, since the chip's floorplan is built round it, and the
-# utilization follows the cells. The history search fix added 114 cells and a row (run 36), which
-# took 6.3 um from the channels north of partitions A and C.
+# The outline stays as frozen, since the chip's floorplan is built round it, and the utilization
+# follows the cells.
 if {[info exists frozen_core_height]} {
     set core_height $frozen_core_height
     puts [format "floorplan: core height %.2f um as frozen, utilization %.1f%%" $core_height \

@@ -72,14 +72,9 @@ proc view_insertion {liberty pin} {
 }
 
 # Gray crossings in shift
-# The only paths between a clock mux's clock and core_clk are the crossings, which in shift become
-# paths on one clock, core_clk through the mux's shift input (its tap). At the Gray pointers' first
-# stages hold repair may add only what their 1 ns bound leaves (flow/top/shift_hold.tcl), and with
-# the taps set by the trees' means the first closing round's layout missed shift hold there by
-# 0.279 ns (u_port_c.write_gray[7] into u_event_fifo_c's synchroniser) and by 0.261 ns the other
-# way (u_event_fifo_a.read_gray[6] into u_port_a's) at sign-off (run 21). A tap is therefore
-# wanted where its clock's ends of these crossings meet the core_clk ends: the earliest data at a
-# capture comes as far after that capture's clock in one direction as in the other.
+# In shift the crossings become paths on core_clk through each clock mux's shift input (its tap),
+# and hold repair at the Gray first stages is bounded by their 1 ns skew limit. A tap is wanted where
+# the earliest data at a capture comes as far after its clock in one direction as in the other.
 
 # the register that launches the data at an input, through buffers and delay cells
 proc launch_of {iterm} {

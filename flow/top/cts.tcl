@@ -12,16 +12,10 @@ set block [ord::get_db_block]
 set slow [lindex $corners 0]
 
 # strip registers
-# Placement left each port's dropped-notice counter, its Gray copy and its clock's reset
-# synchroniser in the spine, beside the core's synchroniser of that copy and the logic that reads
-# it: 17 registers of every fclk tree 0.9 to 1.3 mm from their strip (run 27's placement). Each
-# fclk tree then reached into the spine, where fclk_a's insertion came to 3.656 ns at a lock-up
-# latch (limit 3.5), scan_lockup_1_1 hung 967 um from its leaf buffer (435 ps of slope against
-# 150), and the deeper fclk trees asked core_clk for 1.7 ns of delay to meet them in shift. Those
-# registers move into their strip beside their tree's other registers, drawn together about their
-# own centre, and with them the core's synchroniser stages that take their Gray copy and the tie
-# cells that hold their pins, so that every fclk tree stays in its strip as planned. The logic
-# between them stays where placement put it and is buffered by the repairs below.
+# Placement pulls a port's dropped-notice counter, its Gray copy and its reset synchroniser into the
+# spine beside the logic that reads them, which would drag that fclk tree out of its strip. They
+# move into their strip, with the core's synchroniser stages on their Gray copy and the tie
+# cells on their pins, and the repairs below buffer the logic left between.
 set core [$block getCoreArea]
 set strip_edge(west) [expr {[um [$core xMin]] + $strip_width}]
 set strip_edge(east) [expr {[um [$core xMax]] - $strip_width}]
@@ -145,14 +139,9 @@ foreach iterm [concat $partition_pins $link_pins $shift_pins] {
 }
 
 # strip parts
-# The partitions stand between the spine and the receiver strips, and the tool's tree gathers its
-# branches in the spine, so that a strip's leaves hang off wires of up to 2 mm, 1.1 ns late at the
-# slow corner. Each strip holds two ports, and each port's part of its strip gets a root and a tree
-# of its own for its core_clk sinks, and a trunk that joins that root to core_clk's root once the
-# trees stand. With one root a strip, the tree spanned the strip's 1.3 mm of height and its leaves
-# at the strip's ends came 0.4 ns after those near the root at the fast corner, which the shift taps
-# could not share out (the first trial of the strip taps). A sink belongs to the part of the port
-# whose fclk registers' mean height lies nearest its own in its strip.
+# Each port's part of a strip gets a core_clk root and tree of its own, joined to core_clk's root by
+# a trunk later. The tool's tree would gather in the spine and reach the strips over long wires, and
+# one tree over a whole strip leaves its ends too far apart for the shift taps.
 set strip_parts {}
 foreach {mux clock} $clock_muxes {
     set side [x_side [$block findInst $mux]]
@@ -167,9 +156,8 @@ foreach {mux clock} $clock_muxes {
     set part_clock($part) $clock
     lappend strip_parts $part
 }
-# The core_clk ends of a port's Gray crossings in its strip belong to its part wherever they lie:
-# u_event_fifo_a's read pointer sits at the middle of the west strip, nearer port B's registers, and
-# on port B's tree the crossing's two ends in shift shared only the pad (run 28's global route).
+# A port's Gray crossing ends in its strip join its own part wherever they lie, so that both ends
+# of a crossing share their clock path in shift.
 gray_crossings [lindex $corners 0]
 set part_override {}
 foreach {mux clock} $clock_muxes {
@@ -246,14 +234,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 set_propagated_clock [all_clocks]
 
 # leaf repeaters
-# The fclk and mclk trees have too few sinks for the tool's sink clustering, so their last level
-# drives up to eight sinks spread over some 150 x 280 um, and those clock pins saw up to 0.45 ns of
-# slope at the slow corner, against sign-off's 150 ps at the typical one. The sinks of a tree net
-# that lie further than leaf_reach from their driver are gathered in squares of that size, each
-# square with a leaf buffer of its own at its sinks' centre.
-# core_clk's tree is clustered by the tool and keeps its leaves as built: 204 repeaters on its
-# nets gave some of its sinks one buffer more than their neighbours, and its skew over the
-# registers of both levels rose to 0.878 ns on the first closing round's layout (run 20).
+# The fclk and mclk trees are too small for the tool's sink clustering, so their last level spreads
+# wide with slow slopes. core_clk's tree keeps its leaves as built, since repeaters there would add
+# a buffer to some sinks and not their neighbours.
 proc split_leaves {} {
     global leaf_reach leaf_buffer
     set block [ord::get_db_block]
@@ -270,8 +253,7 @@ proc split_leaves {} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[string match clkbuf_* [$inst getName]]} continue
-            # A lock-up latch stays on its leaf buffer: behind a repeater scan_lockup_1_1 took fclk_b
-            # at 3.547 ns, over the tree's 3.5 ns (run 20).
+            # a repeater would push a lock-up latch's insertion past the tree's limit
             if {[string match scan_lockup_* [$inst getName]]} continue
             lassign [$iterm getAvgXY] - x y
             if {abs($x - $x0) + abs($y - $y0) <= $reach} continue
@@ -297,15 +279,8 @@ proc split_leaves {} {
 split_leaves
 
 # strip branch repeaters
-# The tool's trees in the strips are tall and narrow, and some of their nets run a branch of 800 um
-# or more up the strip: with the port registers in their strip, clkbuf_4_9__f_core_clk_west_root_net
-# drove four loads 820 um away through 0.17 ns of wire and 0.33 ns of slope at the fast corner, so
-# that u_event_fifo_a's synchronisers took core_clk 0.38 ns after their neighbours (the first trial
-# of the strip taps). The fclk trees have such branches too: on run 28's global routes
-# clkbuf_4_0__f_fclk_a_root reached a leaf 600 um away, round the event FIFO's SRAM, 0.40 ns late at
-# the fast corner. The loads of a strip tree net, core_clk's or an fclk tree's, that lie further
-# than branch_reach from their driver are gathered in squares of that size, each square with a
-# repeater at its loads' centre.
+# The strip trees are tall and narrow, and a branch that runs far up the strip reaches its far loads
+# late, so those loads get a repeater of their own.
 proc split_branches {} {
     global branch_reach clock_root_buffer
     set block [ord::get_db_block]
@@ -437,15 +412,9 @@ for {set g 0} {$g < $groups} {incr g} {
 estimate_parasitics -placement
 
 # lane edge trim
-# The output pads pass a rising lane more slowly than a falling one into 10 pF: on the first closing
-# round's layout the rising lanes met the window's late side by 0.05 ns at the slow corner and by
-# 0.02 ns at the fast one, while the falling lanes missed its early side by 0.03 ns at the slow
-# corner with 0.28 ns to spare on their late side (run 20). Each lane's pad is therefore driven
-# through a NOR with its other inputs tied low and a NAND with its other input tied high, in place
-# of the lane's buffer: the NOR's stacked pull-ups and the NAND's stacked pull-downs both act on a
-# falling lane, so that it reaches its pad later against a rising one, and the cap_clk lead then
-# centres both edges in the window. The cells are matched by hand like the launch flops, so the
-# repairs leave them alone (link_cells in flow/top/query.tcl).
+# The output pads pass a rising lane more slowly than a falling one into 10 pF. Each lane's buffer
+# gives way to a NOR and a NAND, whose stacked devices both slow the falling edge, so that the
+# cap_clk lead can centre both edges in the window.
 if {[llength $link_lane_trim]} {
     lassign $link_lane_trim nor_master nand_master
     set db [ord::get_db]
@@ -603,22 +572,10 @@ while 1 {
 }
 
 # shift clock taps
-# In shift every fclk and mclk leaf must arrive with the core_clk leaves, and each Gray crossing
-# becomes a path on core_clk whose two ends take the clock through different branches. Until run 27
-# every tap hung from core_clk's pad through a trunk of its own, so that the two ends of a crossing
-# shared only the pad, with about 4 ns of clock path each that the other did not share; the 5%
-# early and late derates set some 0.4 ns of that against each hold check at the slow corner, and
-# sign-off found shift hold short by up to 0.164 ns at the fast corner at the Gray first stages.
-# Each tap now branches from core_clk's tree where the core_clk ends of its crossings share their
-# clock path, as deep as the tap's own way to its mux allows, so that the common path, which the
-# pessimism removal gives back, holds most of the insertion:
-# - a tap whose mux lies in a strip branches from the end of that strip's trunk, ahead of the strip
-#   root. Its clock's tree from the mux is deeper than the strip's tree from its root, so the core
-#   leaves take the difference as delay buffers behind each strip's branch point and at the heads
-#   of the spine's tree and the partitions' trunk alike, which keeps the core's balance;
-# - a tap whose mux lies in the spine branches from the deepest node of the spine's tree that its
-#   crossings' core_clk ends share and from which its way to the mux is not late.
-# The early taps then take delay buffers at their branch point until they meet their target.
+# In shift each Gray crossing is a path on core_clk, and the derates charge hold with the clock path
+# that its two ends do not share. Each tap therefore branches from core_clk's tree as deep as its
+# crossings' core_clk ends share a path, a strip tap at its strip part's trunk end and a spine tap
+# at the deepest shared node that is not late.
 lassign [$root_driver getLocation] root_x root_y
 set root_x [um $root_x]
 set root_y [um $root_y]
@@ -636,13 +593,8 @@ proc core_mean {} {
     return $mean
 }
 
-# A tap is set by the Gray crossings between its clock and core_clk (tap_wanted in
-# flow/top/clocks.tcl), ahead of that arrival by shift_tap_lead, and the closing round trims each
-# tap on the routed layout with delay buffers (flow/top/eco_edits.tcl). The fclk trees read later
-# routed than placed: on the second closing round's layout (run 22) the fclk_a and fclk_b registers'
-# mean arrivals came 0.48 and 0.24 ns after placement's estimate of the same trees, and core_clk's
-# at the event FIFOs 0.10 to 0.16 ns after, while those trees still reached into the spine. A clock
-# without crossings of both directions keeps the trees' means.
+# A tap aims shift_tap_lead ahead of the arrival at which its crossings balance, since the fclk trees
+# read later routed than placed. A clock without crossings both ways aims at the trees' means.
 gray_crossings $slow
 proc tap_target {tap} {
     global offset slow shift_tap_lead

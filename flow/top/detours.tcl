@@ -14,13 +14,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # detours round the partitions
-# Every routing layer is blocked over a partition, and a net between the spine and a strip must run
-# round one through a channel. The global router can still leave such a net straight across a
-# partition as overflow, and detailed routing then shorts it with the partition: net8656, from a
-# repair buffer in the spine to loads in the east strip, crossed partition C on Metal5 in run 25.
-# For such a net, two repeaters go into the channel nearer its loads, one beyond each end of the
-# partition, and the loads beyond the partition hang from them. Loads beyond the partition's side
-# but past its ends stay on the net; the caller leads the net round again while it spans one.
+# The global router can leave a net straight across a partition as overflow, which detailed routing
+# then shorts with the partition. Two repeaters in the nearer channel lead it round, and the caller
+# repeats while the net still spans a partition.
 proc detour_net {part net} {
     global detour_buffer
     set block [ord::get_db_block]

@@ -1,10 +1,7 @@
-# Checks shared by the closing round's edits (flow/top/eco_edits.tcl) and its hold step
-# (flow/top/eco_hold.tcl).
-
 # the capture link's lane NOR as the closing round leaves it (flow/top/eco_edits.tcl)
 set link_trim_nor sg13g2_nor3_1
 
-# delay of one shift tap trim buffer at a clock mux's shift input, at each corner (run 25)
+# delay of one shift tap trim buffer at a clock mux's shift input, as measured at each corner
 set shift_trim_step [dict create slow 0.106 fast 0.046]
 
 # the pins of the design whose load (-max_capacitance) or slope (-max_slew) passes (100 - margin)%

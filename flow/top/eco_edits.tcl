@@ -1,19 +1,15 @@
-# Settings of the closing round alone. They stay out of flow/top/setup.tcl, which every stage
-# reads, so that a change here runs the closing round again and leaves the routed layout as built.
-# Each routing call of the round stops at 8 passes, over the 24 of flow/top/setup.tcl. A marker
-# where a net runs across a partition outlasts every pass and goes only in the reroute round, and
-# each call ran its whole bound on it: 24 passes took about 25 minutes in run 26, whose new routes
-# were clean from the first pass on. The round calls the router three times or more.
+# closing round settings, kept out of setup.tcl so that a change here reruns this round alone
+# Each routing call stops at 8 passes rather than 24: a marker on a net across a partition outlasts
+# every pass and only the reroute round clears it, so a higher bound only costs time.
 set eco_route_iterations 8
 # lane clock trim: a lane flop whose clock comes earlier than lane_clock_window before its port's
 # latest takes delay buffers at its clock pin
 set lane_clock_window 0.15
 set lane_clock_trim_limit 6
-# clock nets whose slope at a register's or latch's clock pin passes clock_slope_repair at the slow
-# corner get a repeater (sign-off's limit is 150 ps at the typical corner). Left off: on run 25's
-# routed layout the four repeaters' new nets ran straight across partitions A and C and shorted
-# with them (run 26), since the incremental global route of a new long net crosses a partition
-# where the tree's own route had gone round it.
+# clock slope repair, left off
+# The incremental global route takes a repeater's new long net straight across a partition that the
+# tree's own route went round, and it shorts there. The threshold is at the slow corner, where
+# sign-off's 150 ps limit is at the typical one.
 set clock_slope_repair 0.15
 set clock_slope_repair_on 0
 set clock_repeater sg13g2_buf_16
@@ -24,10 +20,8 @@ set slope_buffer sg13g2_buf_4
 set spanning_slope_limit 1.0
 
 # tie cells named apart from their nets
-# The capture link's lane trim named each tie cell like its net (link_trim_N_low and _high, run 25).
-# The parasitics file then named the tie's pin where it meant the net's, and neither the flow's
-# timer nor sign-off found parasitics for 29 of the 34 tie nets; yosys stopped on the netlist. The
-# closing round renames any cell that shares a net's name, and the routed layout stays as it is.
+# A cell that shares its net's name makes the parasitics file name its pin where it means the net,
+# so neither timer finds that net's parasitics and yosys rejects the netlist.
 set renamed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -44,17 +38,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $renamed cells renamed apart from their nets"
 
-# shift tap trim
-# The tree stage sets each clock mux's shift tap ahead of the balance that its Gray crossings want,
-# by shift_tap_lead (flow/top/cts.tcl), since the fclk trees read later routed than placed. On the
-# routed layout's extraction each tap then takes delay buffers at its mux. The count is the one that
-# gives the tap's worse direction at its worse corner the most margin, each trim buffer delaying the
-# tap by shift_trim_step at each corner (flow/top/eco_checks.tcl): a trim buffer delays a tap by
-# less than half as much at the fast corner as at the slow one, so that the slow corner's balance
-# alone left mclk's crossings into core_clk 0.010 ns short of hold at the fast corner in the flow's
-# timing of runs 30 and 31, while the hold step's report gave one more trim buffer +0.027 ns at the
-# worse corner. The counts are read off the arrivals as extracted, ahead of the edits, since a net
-# whose pins change loses its extracted wire.
 source $level_dir/query.tcl
 source $level_dir/clocks.tcl
 source $level_dir/eco_checks.tcl
@@ -62,16 +45,11 @@ source $level_dir/detours.tcl
 set slow [lindex $corners 0]
 
 # core_clk spread over the top's registers
-# The tree stage balances each strip's tree against the spine's by their mean arrivals
-# (flow/top/cts.tcl), and the requirement holds core_clk's skew over the registers of both levels
-# to 0.8 ns. On run 44's layout the spine's earliest registers took core_clk at 2.606 ns at the slow
-# corner and strip A's latest (u_event_fifo_a, on the strip's long branches) at 3.433 ns, 0.827 ns
-# (flat over both levels too), where the partitions' registers lie between 2.757 and 2.929 ns.
-# Where the spread over the top's registers passes core_spread_target, the latest register lies in
-# a strip whose root the tree stage feeds through delay buffers, and one buffer fewer narrows the
-# spread by core_spread_gain or more, the buffer next to the strip root goes. The strip's registers
-# then take core_clk one buffer earlier: the round's setup and hold repairs follow, the shift taps
-# below are set on the new arrivals, and the hold step looks again in both modes.
+# The tree stage balances each strip against the spine by mean arrival, which can leave the spread
+# near the 0.8 ns skew limit of both levels. Where it passes core_spread_target and the latest
+# registers hang from a strip root fed through delay buffers, the buffer next to the root goes if
+# that narrows the spread by core_spread_gain or more; the repairs, tap trims and hold step after
+# it all see the new arrivals.
 set core_spread_target 0.76
 set core_spread_gain 0.02
 # the strip part whose root a clock pin hangs from, or spine
@@ -164,6 +142,9 @@ if {$most - $least > $core_spread_target} {
     }
 }
 
+# shift tap trim
+# The count is chosen over both corners rather than by the slow corner's balance: a trim buffer
+# delays a tap less than half as much at the fast corner, and hold there would fall short.
 gray_crossings $slow
 foreach {mux clock} $clock_muxes {
     set tap [lindex [split $mux .] 0]
@@ -219,11 +200,9 @@ foreach {mux clock} $clock_muxes {
 # since a net whose pins change loses its extracted wire.
 
 # lane clock trim
-# The receive ports' lane flops hang on several leaves of their fclk tree: on run 25's layout port D's
-# lanes spread by 0.493 ns at the slow corner (limit 0.4, 'Receive ports' timing), all of it in the
-# flops' clock arrivals, with the data from pin to flop matched within 5 ps. A lane flop whose clock
-# comes more than lane_clock_window before its port's latest takes delay buffers at its clock pin,
-# one for every clock_balance_step that it is early by beyond the window.
+# The lane flops hang on several leaves of their port's fclk tree, so a port's lane skew lies in
+# the clock arrivals. A flop early by more than lane_clock_window takes a delay buffer at its clock
+# pin for each clock_balance_step beyond it.
 set lane_trims {}
 foreach port {a b c d} {
     set lanes [list rx_${port}_frame]
@@ -265,14 +244,8 @@ foreach {inst count arrival latest} $lane_trims {
 }
 
 # capture link's falling lanes
-# The tree stage drives each lane's pad through a NOR and a NAND (link_lane_trim in
-# flow/top/setup.tcl), which slow a falling lane against a rising one. On run 29's routed layout the
-# falling lanes still met the window's early side by only -0.026 ns at the slow corner (cap_data[10];
-# sign-off -0.006 ns), with 0.146 ns to spare on their late side, while the rising lanes' late side
-# had 0.037 ns at the fast corner. The NOR's pull-ups act on a falling lane alone, so the round
-# gives it the smaller size of link_trim_nor: on that layout's extraction the falling lanes then
-# read +0.024 / +0.076 ns (early / late) at the slow corner and +0.471 / +0.297 ns at the fast one,
-# and the rising lanes +0.011 / +0.108 and +0.717 / +0.035 ns. The cells keep their dont-touch.
+# The lane NORs go down to link_trim_nor, since their pull-ups act on a falling lane alone, which
+# the tree stage's NOR and NAND slow against a rising one. The cells keep their dont-touch.
 puts "eco: [link_lane_nors] lane NORs of the capture link to $link_trim_nor"
 
 # cap_clk trail
@@ -293,6 +266,14 @@ foreach corner {slow fast} {
 }
 set best {}
 dict for {index entry} $trail {
+    set resized 0
+    dict for {name master} [dict get $entry setting] {
+        if {[[[$block findInst $name] getMaster] getName] ne $master} {
+            incr resized
+        }
+    }
+    dict set trail $index resized $resized
+    set entry [dict get $trail $index]
     if {![dict exists $entry slow] || ![dict exists $entry fast]} {
         fail "cap_clk trail candidate $index not timed at both corners"
     }
@@ -301,7 +282,7 @@ dict for {index entry} $trail {
     dict set trail $index least $least
     if {$best eq "" || $least > [dict get $trail $best least] + 0.0005 ||
         ($least > [dict get $trail $best least] - 0.0005 &&
-         [dict size [dict get $entry setting]] < [dict size [dict get $trail $best setting]])} {
+         $resized < [dict get $trail $best resized])} {
         set best $index
     }
 }
@@ -343,12 +324,8 @@ proc clear_point {x0 y0 x1 y1} {
 }
 
 # clock slope repair
-# On run 25's layout clknet_5_29_0_fclk_b_root ran 1055 um from its buffer to two leaf repeaters and
-# a lock-up latch, which sign-off read at 435 ps of slope at the typical corner (limit 150 at the
-# registers' and latches' clock pins). A clock net with such a sink over clock_slope_repair at the
-# slow corner takes a repeater on the way to its far loads, those more than half its span from the
-# driver, away from macros and partitions. The trees' own buffers are not judged: their inputs take
-# slopes up to 1.2 ns on the long nets to the leaf repeaters, and the sinks beyond are sharp.
+# The trees' own buffers are not judged: their inputs see slow slopes on the long nets to the leaf
+# repeaters, and the sinks beyond are sharp.
 set link [link_cells]
 set sinks {}
 foreach pin [sta::all_registers -clock_pins] {
@@ -446,10 +423,8 @@ proc detour_nets {report} {
         set net [$block findNet $net_name]
         if {$part eq "NULL" || $net eq "NULL" || [[$part getMaster] getName] ne $partition || $net_name in $done} continue
         lappend done $net_name
-        # The round holds every net across a partition (dont-touch), and its edits pass them by, but a
-        # marker's net is led round all the same. Run 36's reroute stopped on ODB-0372 when it moved
-        # such a net's loads, and run 37, which routed those nets again as they were, went from 18
-        # markers to 114, all four nets straight across their partitions.
+        # A marker's net is held (dont-touch) but led round all the same. Moving its loads while held
+        # stops the reroute (ODB-0372), and routing it again as it was leaves it across the partition.
         set held [$net isDoNotTouch]
         $net setDoNotTouch 0
         set added [concat $added [detour_net $part $net]]
@@ -462,21 +437,12 @@ proc detour_nets {report} {
 }
 
 # nets across partitions
-# Every routing layer is blocked over a partition, and the full global route leads a net whose pins
-# lie on both sides of one round it through a channel. The round's incremental global route takes a
-# net that it routes again straight across instead: in run 26 the clock repeaters' new nets, and in
-# run 28 four nets of the port registers that the tree stage moves into their strip and of their
-# reset, which the round's repairs had touched, shorted with partition A on Metal3 and Metal5, and
-# the detours of the reroute round left all eight markers. Such a net keeps its route through the
-# round: no repair buffers it (dont-touch on the net), and the edits below pass it by.
-# A long net round a partition is slow as routed, and sign-off's extraction reads it slower than
-# the flow's: on run 28's layout the reset into the moved synchronisers (slopes of 1.2 to 1.6 ns
-# on five buf_2 nets in turn) met recovery by +0.508 ns in the flow and missed it by 0.076 ns at
-# sign-off, and _18790_ (sg13g2_inv_1) drove 445 fF round partition A (limit 300). A net across a
-# partition with a load's slope over spanning_slope_limit at the slow corner, or with its driver's
-# load over the limit less the round's margin, is led round the partition by repeaters in the
-# channel (detour_net, flow/top/detours.tcl), as often as it still spans one; the repeaters' nets lie clear of the
-# partitions, so the round routes them afresh.
+# Every routing layer is blocked over a partition. The full global route takes a net round one, but
+# the round's incremental global route takes a net that it routes again straight across, where it
+# shorts, so such a net keeps its route (dont-touch) and the edits below pass it by.
+# A long net round a partition is slow, and sign-off's extraction reads it slower than the flow's.
+# One with a load's slope over spanning_slope_limit, or a driver near its load limit, is led round
+# by repeaters in the channel, whose nets lie clear of the partitions and are routed afresh.
 set spanning {}
 foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [spanned_partition $net] ne "NULL"} {
@@ -502,9 +468,8 @@ foreach net $spanning {
     }
     set load_over [dict exists $load_violators [string map {\\ {}} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
     if {$worst <= $spanning_slope_limit && !$load_over} continue
-    # A pad drives the buffer beside it, which takes the net's loads; on run 29's layout
-    # u_pad_scan_in_2 drove scan chain 2's input round partition B itself, at 1.45 ns of slope at
-    # sign-off (limit 1.2 at the pad's p2c pin).
+    # A pad drives a buffer beside it that takes the net's loads; a pad's p2c pin cannot drive the
+    # long way round within its slope limit.
     if {[[$driver getInst] isPad]} {
         set inst [pad_buffer $driver $pad_buffers]
         incr pad_buffers
@@ -539,10 +504,8 @@ foreach net $spanning {
 puts "eco: $detoured nets across a partition led round it, $kept kept as routed"
 
 # slope repair at a signal net's driver
-# The round's repair_design buffers by its own estimate of a net, and on run 25's layout it left
-# _15554_ (sg13g2_o21ai_1, no larger size in the kit) driving 0.184 pF of routed wire at 2.72 ns of
-# slope (limit 2.507; sign-off read 3.03). A signal net over a slope limit as extracted, driven by a
-# cell of the core, takes slope_buffer beside its driver, which then drives the net's loads.
+# repair_design judges a net by its own estimate and can leave a driver with no larger size over
+# its slope limit on the routed wire. Such a net takes slope_buffer beside its driver.
 sta::redirect_string_begin
 report_check_types -max_slew -violators -digits 4
 set text [sta::redirect_string_end]

@@ -1,17 +1,3 @@
-# Hold in function and in shift on the closing round's layout, as extracted
-# The closing round (flow/lib/eco.tcl) repairs hold in function while its own edits are in hand:
-# nets whose pins the edits change keep the extraction of the wire that they had, so that on run 27
-# the slope buffer beside hold10619 left its driver's short net timed with the whole routed wire,
-# and sign-off found function hold 0.020 ns short at u_event_fifo_d.u_sram.u_macro/A_ADDR[8] at the
-# fast corner. In shift every clock mux passes core_clk, and the Gray crossings become paths on one
-# clock: on run 25's layout sign-off found 53 endpoints at the Gray pointers' first stages short of
-# hold in shift, by up to 0.073 ns at the slow corner and 0.160 ns at the fast one.
-# This step repairs hold in one mode on the closing round's layout as extracted afresh, function
-# first and then shift, each in two sessions: the extraction (ECO_STEP func_extract or
-# shift_extract), then the repair and routing (func_hold or shift_hold). The Gray first stages keep
-# their 1 ns bound, which the function constraints hold and the shift session adds, as at the tree
-# (flow/top/shift_hold.tcl). Where the repair raises the worst hold slack of the mode, the new
-# cells' nets are routed and the layout saved again; otherwise the layout stands.
 source flow/lib/common.tcl
 source $level_dir/query.tcl
 source $level_dir/clocks.tcl
@@ -21,9 +7,9 @@ source $level_dir/eco_checks.tcl
 set slow_corner [lindex $corners 0]
 set fast_corner fast
 set shift_hold_margin 0.0
-# the buffer at a Gray first stage still short of hold in shift (about 0.05 ns at the fast corner),
-# the slack that it aims at in this session's extraction (which read run 40's two misses 0.019 ns
-# worse than sign-off), and the most such cells on one pin
+# the buffer at a Gray first stage still short of hold in shift, the slack it aims at (this
+# session's extraction and sign-off's differ by about that much on these paths), and the most
+# such cells on one pin
 set gray_hold_cell sg13g2_buf_1
 set gray_hold_target 0.02
 set gray_hold_cells 2
@@ -33,6 +19,8 @@ set gray_hold_room 0.15
 # the buffer that takes a net's loads from a driver near its load or slope limit with no larger size
 set electrical_buffer sg13g2_buf_4
 
+# Each mode runs in two sessions, extraction and then repair, since the closing round repaired hold
+# with its edited nets still timed on the wire that they had before.
 set mode [lindex [split $::env(ECO_STEP) _] 0]
 if {$mode ni {func shift}} {
     fail "ECO_STEP $::env(ECO_STEP) names no mode"
@@ -57,14 +45,15 @@ set_dont_touch [get_cells [link_cells]]
 # cap_clk's delay chain as the closing round set it against the lanes
 set_dont_touch [get_cells cap_clk_delay_*]
 set gray_first_stages [get_pins [lmap pattern $gray_stage_patterns {string cat $pattern /D}]]
+# In shift every clock mux passes core_clk and the Gray crossings become paths on one clock; their
+# first stages keep the 1 ns bound of the function constraints.
 if {$mode eq "shift"} {
     set_max_delay 1.0 -ignore_clock_latency -to $gray_first_stages
     puts "shift hold: [llength $gray_first_stages] Gray first stages held to 1 ns"
 }
 # The capture link's lane and cap_clk outputs are matched by hand and judged by the link window
-# reports, one corner a session, since a session with both corners loaded mixes them in cap_clk's
-# latency and reads them some 3.6 ns short; their hold checks are left out of this session's
-# figures, which decide whether the repair stands. Its cells are held as they are (above).
+# reports, one corner a session: with both corners loaded, cap_clk's latency mixes them and the
+# checks read far short. Their hold checks stay out of the figures that decide the repair.
 set_false_path -hold -to [get_ports $timing_excluded_ports]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -78,11 +67,11 @@ foreach inst [$block getInsts] {
     dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# the incremental global route opens before any edit, as in the closing round: with the tap trims
-# put in ahead of it, repair_timing aborted in the delay calculator
 # worst and total negative hold slack, in ns
 set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set before_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+# the incremental global route opens before any edit, as in the closing round: with the tap trims
+# put in ahead of it, repair_timing aborted in the delay calculator
 remove_fillers
 set incremental_args [expr {[info exists incremental_route_args] ? $incremental_route_args : {}}]
 global_route -start_incremental {*}$incremental_args
@@ -132,17 +121,10 @@ proc hold_slacks {pins corner} {
 }
 
 # shift tap balance at both corners
-# The tree stage sets each tap, and the closing round trims it, by its model of the balance of its
-# crossings (flow/top/eco_edits.tcl): the arrivals alone, without the captures' hold requirements
-# or the clock paths' common part, at both corners. For each tap this reads the worst hold slack of
-# its crossings in each direction at each corner, as timed in shift, and the number of further trim
-# buffers that would give its worse direction at its worse corner the most, each trim delaying the
-# tap by its measured step at that corner. On runs 30 to 32 the round's model chose 3 trims for mclk's
-# tap, and the hold slacks here gave mclk's crossings into core_clk -0.010 ns at the fast corner and
-# one more trim buffer +0.027 ns. Trims put in ahead of the hold repair, on nets of the running clock
-# with no parasitics, made repair_timing abort in the delay calculator (signal 6): the balance is
-# reported before the repair, and after it the further trims go in (apply 1), on the slacks that the
-# repair leaves.
+# The closing round trims each tap on arrivals alone; this reads its crossings' hold slacks as timed
+# in shift and counts the further trims that would best serve the worse direction at the worse
+# corner. Trims put in before the hold repair, on clock nets without parasitics, made repair_timing
+# abort in the delay calculator, so the balance is only reported before the repair and applied after.
 proc tap_balance {apply} {
     global gray_first_stages clock_muxes slow_corner fast_corner shift_trim_step shift_tap_trim_limit \
         clock_balance_buffer
@@ -243,18 +225,10 @@ if {$mode eq "shift"} {
 }
 
 # Gray first stages still short of hold in shift
-# A tap trim moves all of a tap's crossings in both directions, and where the two directions' hold
-# slacks add up to less than a trim's step no count serves both: on run 40's layout mclk's crossings
-# into core_clk had -0.070 ns at the fast corner and those out of it +0.068 ns, the best count left
-# -0.019 ns, and sign-off found u_record_fifo.u_read_gray_sync.stage1[6] and stage1[5] short by
-# 0.009 ns. repair_timing -hold put in one buffer there and gave up (RSZ-0066), since the 1 ns
-# bound of the crossing (sdc/frb_top.func.sdc, Gray codes), less the setup uncertainty of 0.3 ns,
-# left those paths some 0.19 ns at the slow corner: a sg13g2_dlygate4sd1_1 at each pin took 0.24 ns
-# there and broke the bound by up to 0.056 ns (on run 40's layout). After the trims, each first
-# stage whose hold slack at either corner stays below gray_hold_target takes a gray_hold_cell at
-# its D pin, beside the flop, driving that pin alone, while its bound still leaves gray_hold_room at
-# the slow corner, and again while it is short, up to gray_hold_cells cells on one pin. The session
-# reports the bound's worst paths after the cells.
+# A tap trim moves both directions of a tap's crossings, so where their slacks add up to less than
+# a trim's step no count serves both. repair_timing -hold gives up there (RSZ-0066), and a delay
+# gate breaks the crossing's 1 ns bound at the slow corner, so a short stage takes gray_hold_cell at
+# its D pin while the bound leaves gray_hold_room, up to gray_hold_cells on one pin.
 proc gray_hold_patch {} {
     global gray_first_stages slow_corner fast_corner gray_hold_cell gray_hold_target gray_hold_cells gray_hold_room
     set block [ord::get_db_block]
@@ -324,18 +298,11 @@ proc gray_hold_patch {} {
 }
 
 # loads and slopes near their limits, as extracted afresh
-# The closing round repairs loads and slopes by its own estimate of each net that it routes again,
-# and sign-off's slow corner reads wire capacitance about 12% above the kit's extraction: on run
-# 29's layout rebuffer10599 (sg13g2_buf_1, made by the round's setup repair) drove 288 fF as
-# extracted here and 320 fF at sign-off, and place9227 282 fF and 311 fF (limit 300). In each
-# step, a net whose driver's load or a pin's slope passes (100 - eco_cap_margin)% of its
-# limit as extracted afresh takes a larger size of its buffer or inverter, or, where its driver
-# has no larger size or is a macro's or partition's pin, electrical_buffer at the driver's pin,
-# which then drives the net's loads. On run 30's layout the record FIFO's SRAM drove
-# u_record_fifo.read_data[39] from B_DOUT[7] at 59.5 fF as extracted and 66.0 fF at sign-off
-# (limit 64): the function step's routing had taken its wire from 40 to 57 fF, so the shift step,
-# on the extraction after that routing, looks again. Nets held out of the repairs (dont-touch),
-# pads, clock nets and the capture link's cells are passed by.
+# The closing round repairs by its own estimate of each net it routes again, and sign-off's slow
+# corner reads wire capacitance about 12% above the kit's extraction. A driver past
+# (100 - eco_cap_margin)% of its limit takes a larger size, or electrical_buffer where it has none
+# or is a macro's or partition's pin. The shift step looks again, since the function step's
+# routing can lengthen a wire.
 set electrical 0
 if {$mode in {func shift}} {
     set link [link_cells]
@@ -385,9 +352,8 @@ if {$mode in {func shift}} {
     puts "electrical: $electrical drivers near their limits resized or buffered"
 }
 
-# In shift the pads go in without a margin, which the 1 ns bound can't spare at port C's crossings;
-# the flow's extraction reads these fast corner hold paths about 0.04 ns shorter than sign-off's
-# (run 25). In function they take the closing round's margin.
+# Hold buffers go in without a margin in shift, which the 1 ns bound can't spare at port C's
+# crossings.
 repair_timing -hold -hold_margin [expr {$mode eq "shift" ? $shift_hold_margin : $eco_hold_margin}]
 if {$mode eq "shift"} {
     set added_trims [tap_balance 1]
@@ -407,11 +373,8 @@ foreach inst [$block getInsts] {
     }
 }
 puts "$mode hold: [llength $changed] cells new or resized"
-# The repairs stand only where they raise the worst hold slack of the mode, or its total negative
-# hold slack without lowering the worst, since their routing takes
-# a pass of the detailed router over the whole layout. On run 25's layout the pads had no room under
-# the 1 ns bound at the worst endpoints: two hold buffers went in and the worst stayed at -0.203 ns.
-# The closing round's layout is then left as it was saved.
+# The repairs stand only where they raise the worst hold slack of the mode, or its total without
+# lowering the worst, since routing them takes a pass of the detailed router over the whole layout.
 set after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set after_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 puts [format "%s hold: total negative hold slack %.3f ns before the repair and %.3f ns after" $mode \

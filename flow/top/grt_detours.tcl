@@ -1,14 +1,6 @@
-# Nets led round the partitions on the global routes, ahead of detailed routing
-# Every routing layer is blocked over a partition. The stage's first global route leads each net
-# between the spine and a strip round the partitions through a channel, but its incremental reroute
-# after the timing repair takes some repaired nets straight across as overflow, and detailed
-# routing then shorts them with the partition: on run 42's layout the nets of four repair buffers
-# in the spine with loads in the east strip (net9694, net8877, net11170 and net10259) crossed
-# partitions C and D on Metal3 to Metal5 with 303 markers, which the closing round was left to
-# clear (on run 40 one such net, net9683, with 40). This session reads the saved global routes,
-# leads each signal net with a guide inside a partition round it by repeaters in the channels
-# (flow/top/detours.tcl, as the closing round does), routes the changed nets again, and looks once
-# more. Clock nets, nets held as they are (dont-touch) and nets driven by a pad are only named.
+# The incremental reroute after timing repair can take repaired nets straight across a partition,
+# where detailed routing shorts them with it. Signal nets are led round by repeaters in the
+# channels, and clock, dont-touch and pad-driven nets are only reported.
 source flow/lib/common.tcl
 load_stage $build/5_1_grt.odb
 source $level_dir/detours.tcl

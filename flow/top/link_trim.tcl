@@ -44,19 +44,21 @@ proc window_margins {} {
     return $worst
 }
 
-# candidates: the chain as routed, one stage resized, or the first stages resized together
-set link_trail_masters {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8}
+# candidates: the chain as routed, then its first stages of one size and the rest of another
+set link_trail_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set candidates [list {}]
-foreach master $link_trail_masters {
-    foreach name $chain {
-        lappend candidates [list $name $master]
-    }
-    for {set count 2} {$count <= [llength $chain]} {incr count} {
-        set setting {}
-        foreach name [lrange $chain 0 [expr {$count - 1}]] {
-            lappend setting $name $master
+foreach first $link_trail_masters {
+    foreach rest $link_trail_masters {
+        for {set count 1} {$count <= [llength $chain]} {incr count} {
+            if {$first eq $rest && $count < [llength $chain]} continue
+            set setting {}
+            set stage 0
+            foreach name $chain {
+                lappend setting $name [expr {$stage < $count ? $first : $rest}]
+                incr stage
+            }
+            lappend candidates $setting
         }
-        lappend candidates $setting
     }
 }
 

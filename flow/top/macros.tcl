@@ -39,9 +39,7 @@ place_macro_at $sram(d) $east_x $south_y R270
 
 # the flow program and the record FIFO halves in a row along the band between the north partitions
 # and the capture link band, pins facing south, the record FIFO under the link's pads
-# The spine is then logic only. A column of these SRAMs in the spine, and the flow program alone in
-# its middle, each walled its logic off from the partitions' inner pins or from itself, and global
-# routing overflowed along them.
+# SRAMs in the spine would wall its logic off from the partitions' inner pins, so it holds logic only.
 set record_sram RM_IHPSG13_2P_512x32_c2_bm_bist
 set record_high [macro_of $record_sram *record_fifo*high*]
 set record_low [macro_of $record_sram *record_fifo*low*]

@@ -55,10 +55,9 @@ puts "antenna diodes at the partitions' edges: $diodes"
 source $level_dir/query.tcl
 set_dont_touch [get_cells [link_cells]]
 
-# The receive lanes run from each pad straight to its lane flop, matched by placement and judged by
-# the lane spread report. Hold repair on the global routes' parasitics put a delay cell on eight
-# lanes of ports B and D (the routes read their fclk trees 1 ns apart from placement's estimate
-# there), where the tree stage had met hold, so the lanes' nets stay as they are.
+# The receive lanes are matched by placement and judged by the lane spread report, so their nets
+# stay out of the repairs on the global routes, which would add delay cells where the tree stage
+# had met hold.
 set lane_nets {}
 foreach port {a b c d} {
     foreach lane [concat rx_${port}_frame [lmap i {0 1 2 3 4 5 6 7} {string cat rx_${port}_data\[ $i \]}]] {

@@ -48,8 +48,8 @@ set io_width 80.0
 set seal_ring_gap 70.0
 set bondpad_size 70.0
 set core_ring_gap 35.0
-# The strips leave 60 um between each event FIFO SRAM and its partition's event pins, where 30 um
-# overflowed, and the spine gives up the 60 um that this takes.
+# The strips leave 60 um between each event FIFO SRAM and its partition's event pins, since a
+# narrower gap overflows in global routing, and the spine gives up the width.
 set strip_width 330.0
 set spine_width 490.0
 set partition_channel 25.0
@@ -79,10 +79,9 @@ set port_buffers 0
 set scan_chains 1
 # scan_en is held at 0 in function, which repair would take for a constant, so its case is lifted
 # on the port and on the pad's core side while the repairs run
-# test_mode is held too, and its net from the pad crosses the die to the partitions, the clock
-# muxes and the reset bypasses (3.8 ns of slope unbuffered on the first routed layout). Its case is
-# lifted on the port and the pad's core side and held at the net's loads instead, where the clock
-# muxes keep their functional clock by disabled arcs, so that repair buffers the net.
+# test_mode is held too, and its net crosses the die to the partitions, clock muxes and reset
+# bypasses. Its case moves onto the net's loads, with the clock muxes held by disabled arcs, so that
+# repair can buffer the net.
 set repair_free_inputs {scan_en u_pad_scan_en/p2c test_mode}
 set repair_free_nets {u_pad_test_mode/p2c 0}
 set repair_setup 0
@@ -103,11 +102,8 @@ set clock_balance_limit 20
 set gray_stage_patterns {u_event_fifo_*.u_write_gray_sync.stage1* u_event_fifo_*.u_dropped_sync.stage1*
     u_port_*.u_read_gray_sync.stage1* u_config_fifo.u_write_gray_sync.stage1* u_config_fifo.u_read_gray_sync.stage1*
     u_record_fifo.u_write_gray_sync.stage1* u_record_fifo.u_read_gray_sync.stage1*}
-# The lead was 0.5 ns while the fclk trees reached into the spine for the registers that placement
-# left there, and read up to 0.48 ns later routed than placed (run 22). With those registers in
-# their strips the trees are about 1.2 to 1.7 ns deep at the slow corner (the tree stage's trial on
-# run 27's placement), and every ns of lead is delay that core_clk takes behind the taps' branch
-# points, where the two ends of a crossing do not share it.
+# The lead is kept small, since core_clk takes all of it as delay behind the taps' branch points,
+# where the two ends of a crossing do not share it.
 set shift_tap_lead 0.15
 set shift_tap_trim_limit 12
 set hold_margin 0.05
@@ -123,41 +119,31 @@ set branch_reach 400.0
 # Metal2 carries the cells' pin access and keeps most of its tracks in reserve. The top's long
 # wires run on Metal4 and Metal5.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-# The partitions block every routing layer, so a net between a strip and the spine runs round a
-# partition, through a channel, where placement's estimate draws it straight across: on the first
-# routed layout u_config_decoder.port_enable[1] had 0.305 pF of wire against 0.154 estimated, and
-# setup fell from +0.029 ns after the tree to -1.333 ns routed. Loads and timing are therefore
-# repaired on the global routes' parasitics, and closed on the routed layout's extraction.
+# Nets between a strip and the spine run round the partitions, far longer than placement's
+# estimate, so loads and timing are repaired on the global routes and closed on the routed layout.
 set repair_at_global_route 1
 set repair_design_at_global_route 1
-# Sign-off's extraction of the first closing round's layout read up to 0.215 ns more on setup than
-# the kit's, 0.836 ns of slope at u_event_fifo_a.u_sram.u_macro/A_ADDR[4] (limit 0.595) and 381 fF
-# at place9182/X (limit 300) (run 21). The closing round's load repair estimates the nets that it
-# buffers without wires, and its margins there broke its routing (run 23), so the margins go in
-# at global route, where the routes' parasitics stand for every net and detailed routing follows.
+# Sign-off's extraction reads above the kit's, so loads and setup get margins at global route, where
+# every net has routes and detailed routing follows. Large margins in the closing round disturb its
+# routing.
 set grt_slew_margin 30
 set grt_cap_margin 30
 set grt_setup_margin 0.15
 set eco_stage 1
 set eco_setup 1
-# The round repairs loads with a 15% margin and setup with 0.1 ns. Margins of 30% on load and slope
-# and 0.25 ns on setup, for sign-off's extraction reading above the kit's, put in 89 load buffers
-# and 38 larger flops, after which the round's routing left four markers, two nets shorted across
-# partition A on Metal3, and sign-off read 11 pF on the partitions' clock branches (run 23).
+# closing round margins, kept small so that its routing holds
 set eco_cap_margin 15
 set eco_hold_margin 0.05
 set eco_setup_margin 0.1
-# The round's routing takes 24 passes, and the nets of any markers left are then routed once more
-# from their global routes: at 12 passes, two nets kept a Metal3 wire across partition A (run 23).
+# nets of any markers left by the round's routing are routed once more from their global routes
 set eco_route_iterations 24
 set eco_reroute_rounds 1
-# The weak buffers sit out the round's load repair, as in the partition, and so do the delay cells:
-# with buf_1 and buf_2 barred, repair_design took sg13g2_dlygate4sd3_1 for its fanout buffers,
-# and two of them in series cost u_arbiter.fifo_data[26] 2.1 ns (-0.345 ns on the final layout).
+# The delay cells sit out the round's load repair with the weak buffers, since repair_design
+# otherwise takes them for fanout buffers.
 set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-# Routing leaves some overflow over the event FIFO SRAMs, where only Metal5 crosses, and the
-# detailed router clears it. An incremental reroute with the default 50 congestion rounds took over
-# 20 minutes on it, so the reroutes after repairs and antenna diodes take a bound of their own.
+# Global routing leaves some overflow over the event FIFO SRAMs, where only Metal5 crosses, and the
+# detailed router clears it. The incremental reroutes are bounded, since the default congestion
+# rounds run for a long time on that overflow.
 set route_iterations 10
 # Detailed routing stops at 30 passes, since the closing round routes the layout again and reroutes
 # the nets of any markers left (eco_reroute_rounds).
@@ -185,7 +171,7 @@ for {set i 0} {$i < 16} {incr i} {
     lappend link_launch_cells u_capture_link.cap_data\[$i\]
 }
 # The launch flops stay plain flops outside the chains, since a scan flop's slower clock-to-output
-# and the chain's wire on Q cost a lane up to 0.7 ns of its 0.1 ns margin at the pads.
+# and the chain's wire on Q would use up the lanes' margin at the pads.
 set scan_excluded [lmap name [lrange $link_launch_cells 1 end] {string map {[ \\[ ] \\]} $name}]
 set link_band_buffer sg13g2_buf_16
 set link_leaf_buffer sg13g2_buf_8
@@ -194,8 +180,7 @@ set cap_clock_cell sg13g2_inv_4
 set link_lead_buffer sg13g2_buf_2
 # each lane's pad driven through these two cells, a falling edge slowed in both (flow/top/cts.tcl)
 set link_lane_trim {sg13g2_nor3_2 sg13g2_nand2_2}
-# With the trim after the tree, seven lead stages gave the window -0.008/+0.147 ns at the slow corner
-# and +0.007/+0.526 ns at the fast one (late/early side), and eight +0.088/+0.039 and +0.048/+0.480.
+# delay buffers ahead of cap_clk, the count read off the link window reports at both corners
 set link_lead_stages 8
 
 # timing

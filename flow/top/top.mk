@@ -7,9 +7,8 @@ LEVEL_VIEWS = $(PARTITION_VIEWS)/frb_partition.lef $(PARTITION_VIEWS)/frb_partit
 	$(PARTITION_VIEWS)/frb_partition_fast.lib $(PARTITION_VIEWS)/frb_partition_typ.lib
 
 # clock tree
-# The partition's views carry its own clock insertion once its tree is built. Until then the tree
-# stages read them with the insertion by estimate, from the partition's tree at 1.05 to 1.20 ns
-# (slow) and 0.49 to 0.57 ns (fast), and the pin loading one buffer.
+# Until the partition's tree is built, the tree stages read its views with an insertion estimated
+# from that tree at each corner, and one buffer's load on the pin.
 CTS_SCRIPT = flow/top/cts.tcl
 CTS_SHIFT_SCRIPT = flow/top/shift_hold.tcl
 PARTITION_INSERTION = slow=1.13 fast=0.53 typ=0.72
