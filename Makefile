@@ -271,17 +271,32 @@ layout-top:
 
 # A level's step passes only on SIGNOFF PASS. SIGNOFF OPEN exits 0 but signs nothing off, and run 34
 # ended 'every step passed' with the top OPEN on its pending row.
+# SIGNOFF_RUN_ARGS=--record renews runs/signoff.csv from the run
+SIGNOFF_RUN_ARGS ?=
+
 signoff-partition:
-	$(SIGNOFF) run $(SIGNOFF_PARTITION) -j $(SIGNOFF_FULL_CORES) --out build/signoff-partition \
+	$(SIGNOFF) run $(SIGNOFF_PARTITION) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_RUN_ARGS) --out build/signoff-partition \
 	    > build/signoff-partition.log 2>&1; status=$$?; cat build/signoff-partition.log; \
 	    [ $$status -eq 0 ] && tail -n 1 build/signoff-partition.log | grep -q '^SIGNOFF PASS '
 
 signoff-top:
-	$(SIGNOFF) run $(SIGNOFF_TOP) -j $(SIGNOFF_FULL_CORES) --out build/signoff-top \
+	$(SIGNOFF) run $(SIGNOFF_TOP) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_RUN_ARGS) --out build/signoff-top \
 	    > build/signoff-top.log 2>&1; status=$$?; cat build/signoff-top.log; \
 	    [ $$status -eq 0 ] && tail -n 1 build/signoff-top.log | grep -q '^SIGNOFF PASS '
 
 own-checks: $(OWN_CHECKS)
+
+# the release bars on a level already built and signed off by make signoff, nothing open
+.PHONY: release-partition release-top
+release-partition:
+	$(SIGNOFF) run $(SIGNOFF_PARTITION) --release -j $(SIGNOFF_FULL_CORES) --out build/release-partition \
+	    > build/release-partition.log 2>&1; status=$$?; cat build/release-partition.log; \
+	    [ $$status -eq 0 ] && tail -n 1 build/release-partition.log | grep -q '^SIGNOFF PASS '
+
+release-top:
+	$(SIGNOFF) run $(SIGNOFF_TOP) --release -j $(SIGNOFF_FULL_CORES) --out build/release-top \
+	    > build/release-top.log 2>&1; status=$$?; cat build/release-top.log; \
+	    [ $$status -eq 0 ] && tail -n 1 build/release-top.log | grep -q '^SIGNOFF PASS '
 
 # the chip's DRC with the kit's extra rules as well, outside make signoff, which keeps the release
 # setting

@@ -553,14 +553,60 @@ module frb_tb;
 
   // Each port's event waits past the newest span until the end span is written at ring entry 240, the first of a
   // coarse segment. The coarse pick taken a cycle earlier still ends at the segment before, whose last span must not
-  // be taken for the event's. The events arrive 15, 30 and 45 spans ahead of the end span, at four core cycles a span,
-  // so the window's base still lies far behind.
+  // be taken for the event's. The events arrive 15, 30 and 45 spans ahead of the end span. A waiting event lets its
+  // window walk towards the newest span at a span a cycle, so an event that came much earlier would meet a window that
+  // has caught up. The arrival is therefore timed from the span rate and start latency that probes on port A measure,
+  // not from a fixed delay.
   task automatic end_at_segment();
+    realtime started;
+    realtime seen [2];
+    realtime span_ns;
+    realtime delay;
+    realtime latency;
+    int      probe_spans [2] = '{60, 180};
+    int      first;
+    int      found;
+    int      serial;
+    bench.define_program(240, 1);
+    bench.add_span(I_VEC, 'h3C000, 16);
+
+    // a probe waits until the span after its own is written, so its record dates that span
+    fresh_run(32'h0100_0000);
+    started = $realtime;
+    first = bench.record_ports.size();
+    foreach (probe_spans[k])
+      bench.send_event(0, probe_spans[k] * 16 + 8, bench.random_mask(), 0);
+    wait_all_sent();
+    wait_records();
+    found = 0;
+    for (int i = first; i < bench.record_ports.size() && found < 2; i++) begin
+      if (bench.record_ports[i] == 0) begin
+        seen[found] = bench.record_times[i] - started;
+        found++;
+      end
+    end
+    if (found != 2)
+      bench.fail($sformatf("%0d records of the span probes on port A", found));
+    span_ns = (seen[1] - seen[0]) / (probe_spans[1] - probe_spans[0]);
+    if (span_ns <= 0.0)
+      bench.fail("the span probes gave no span rate");
+
+    // a window hit times the way in and out of the chip, which both the probe records and the events carry
+    first = bench.record_ports.size();
+    serial = bench.next_serial;
+    bench.send_event(0, probe_spans[1] * 16 + 12, bench.random_mask(), 0);
+    wait_all_sent();
+    wait_records();
+    if (bench.record_ports.size() != first + 1 || !bench.sent_time.exists(serial))
+      bench.fail("no record of the window hit on port A");
+    latency = bench.record_times[first] - bench.sent_time[serial];
+    bench.note($sformatf("span %0d seen %0.1f ns into the run, one span per %0.2f ns, %0.1f ns from frame to record",
+                         probe_spans[0] + 1, seen[0], span_ns, latency));
+
     for (int ahead = 15; ahead <= 45; ahead += 15) begin
-      bench.define_program(240, 1);
-      bench.add_span(I_VEC, 'h3C000, 16);
       fresh_run(32'h0100_0000);
-      wait_ns((233 - ahead) * 4 * core_period);
+      delay = seen[0] + (240 - ahead - 1 - probe_spans[0]) * span_ns - latency;
+      wait_ns(delay > 0.0 ? delay : 0.0);
       for (int p = 0; p < 4; p++)
         bench.send_event(p, 240 * 16 + 5 + p, bench.random_mask(), 0, CONTEXT_NONE);
       wait_all_sent();

@@ -14,8 +14,33 @@ options.lefdef_config.lef_files = lefs.split(",")
 options.lefdef_config.macro_resolution_mode = 2
 layout = pya.Layout()
 layout.read(placed, options)
+
+
+# A cell that a file brings and the layout already holds with shapes (a via of the DEF, a kit cell
+# inside a hardened block's GDS) takes every shape a second time, and sign-off's DRC of the chip
+# then lost some of the doubled via pads inside the partitions (M2.d, minimum Metal2 area).
+def drop_repeats(cell):
+    for index in layout.layer_indexes():
+        seen = set()
+        repeats = []
+        for shape in cell.shapes(index).each():
+            key = str(shape)
+            if key in seen:
+                repeats.append(shape)
+            else:
+                seen.add(key)
+        for shape in repeats:
+            cell.shapes(index).erase(shape)
+
+
 for name in layouts.split(","):
+    filled = {cell.name for cell in layout.each_cell() if not cell.is_empty()}
+    incoming = pya.Layout()
+    incoming.read(name)
+    shared = [cell.name for cell in incoming.each_cell() if cell.name in filled]
     layout.read(name)
+    for cell_name in shared:
+        drop_repeats(layout.cell(cell_name))
 
 chip = pya.Layout()
 chip.dbu = layout.dbu

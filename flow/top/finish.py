@@ -35,6 +35,8 @@ LAYERS = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Me
           "TopMetal1": 126, "TopMetal2": 134}
 SMALL = ((1.45, 1.45), (1.0, 1.0))
 GRID = 0.005
+# the kit's least space between fill shapes on Metal1 to Metal5 (MxFil.b), with a grid step to spare
+FILL_SPACING = 0.43
 FILLS = {
     "device": dict(clearance=2.0, device=True, passes=[((5.44, 5.44), {"Activ": (4.2, 4.2), "GatPoly": (4.6, 4.6)})]),
     "Metal1": dict(clearance=0.45, passes=[((5.0, 2.4), {"Metal1": (4.0, 1.9)}), (SMALL[0], {"Metal1": SMALL[1]})]),
@@ -353,9 +355,14 @@ def fill(name, spec, fillable):
         inner = pya.Box(die_box.left + ix * step, die_box.bottom + iy * step,
                         die_box.left + (ix + 1) * step, die_box.bottom + (iy + 1) * step).enlarged(-(edge // 2 + 1), -(edge // 2 + 1))
         remaining[ix, iy] = region.merged() & pya.Region(inner)
-    for shape, footprint, pitch_x, pitch_y, _ in passes:
+    for number, (shape, footprint, pitch_x, pitch_y, _) in enumerate(passes):
         margin = pya.Vector(pitch_x - footprint.width(), pitch_y - footprint.height())
         for key, region in remaining.items():
+            # What a pass leaves over falls apart into pieces that may touch or nearly touch, and
+            # each piece takes its own array, so the next pass keeps half the fill spacing off
+            # every piece's edge.
+            if number:
+                region = region.sized(-round(FILL_SPACING / 2 / dbu))
             partly, unfilled = pya.Region(), pya.Region()
             holder.fill_region(region, shape.cell_index(), footprint, pya.Vector(pitch_x, 0), pya.Vector(0, pitch_y),
                                None, partly, margin, unfilled, pya.Box())

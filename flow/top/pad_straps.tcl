@@ -16,6 +16,10 @@ set via_margin [ord::microns_to_dbu 0.95]
 set via_clearance [ord::microns_to_dbu 0.2]
 set strap_clearance [ord::microns_to_dbu 3.0]
 set pad_margin [ord::microns_to_dbu 8.0]
+# strap pieces under the 30 um that the kit lets metal run without a slit, apart by the wide
+# metal spacing of TopMetal2
+set strap_piece [ord::microns_to_dbu 20.0]
+set strap_gap [ord::microns_to_dbu 5.0]
 
 # rail positions in the pad's own frame, measured from its bond side
 set rail_depth {VDD {142.0 156.0} VSS {160.0 178.0}}
@@ -161,14 +165,27 @@ foreach {net master other} {VDD sg13g2_IOPadVdd VSS VSS sg13g2_IOPadVss VDD} {
         if {$span eq "" || [lindex $span 1] - [lindex $span 0] < [ord::microns_to_dbu 10.0]} {
             fail "no room for a $net strap into [$inst getName]"
         }
-        odb::dbSBox_create $swire [$tech findLayer $layer] {*}$strap STRIPE
 
-        # cuts to the ring where it lies on the other layer, and to the pad's TopMetal1 rail under a TopMetal2 strap
-        if {[[$ring_box getTechLayer] getName] ne $layer} {
-            via_field $swire [overlap $strap [box_of $ring_box]] $vias
-        }
-        if {$net eq "VSS" && $layer eq "TopMetal2"} {
-            via_field $swire [overlap $strap $rail] $vias
+        # The strap goes in as parallel pieces no wider than the kit's slit rule allows unslit (Slt.c).
+        set width [expr {[lindex $span 1] - [lindex $span 0]}]
+        set count [expr {int(ceil(double($width + $strap_gap) / ($strap_piece + $strap_gap)))}]
+        set piece [expr {($width - ($count - 1) * $strap_gap) / $count / 10 * 10}]
+        for {set index 0} {$index < $count} {incr index} {
+            set low [expr {[lindex $span 0] + $index * ($piece + $strap_gap)}]
+            if {$horizontal} {
+                set part [list [lindex $strap 0] $low [lindex $strap 2] [expr {$low + $piece}]]
+            } else {
+                set part [list $low [lindex $strap 1] [expr {$low + $piece}] [lindex $strap 3]]
+            }
+            odb::dbSBox_create $swire [$tech findLayer $layer] {*}$part STRIPE
+
+            # cuts to the ring where it lies on the other layer, and to the pad's TopMetal1 rail under a TopMetal2 strap
+            if {[[$ring_box getTechLayer] getName] ne $layer} {
+                via_field $swire [overlap $part [box_of $ring_box]] $vias
+            }
+            if {$net eq "VSS" && $layer eq "TopMetal2"} {
+                via_field $swire [overlap $part $rail] $vias
+            }
         }
     }
 }
