@@ -167,24 +167,24 @@ foreach {net master other} {VDD sg13g2_IOPadVdd VSS VSS sg13g2_IOPadVss VDD} {
         }
 
         # The strap goes in as parallel pieces no wider than the kit's slit rule allows unslit (Slt.c).
-        set width [expr {[lindex $span 1] - [lindex $span 0]}]
-        set count [expr {int(ceil(double($width + $strap_gap) / ($strap_piece + $strap_gap)))}]
-        set piece [expr {($width - ($count - 1) * $strap_gap) / $count / 10 * 10}]
-        for {set index 0} {$index < $count} {incr index} {
-            set low [expr {[lindex $span 0] + $index * ($piece + $strap_gap)}]
+        set pieces_width [expr {[lindex $span 1] - [lindex $span 0]}]
+        set piece_count [expr {int(ceil(double($pieces_width + $strap_gap) / ($strap_piece + $strap_gap)))}]
+        set piece_size [expr {($pieces_width - ($piece_count - 1) * $strap_gap) / $piece_count / 10 * 10}]
+        for {set piece_index 0} {$piece_index < $piece_count} {incr piece_index} {
+            set piece_low [expr {[lindex $span 0] + $piece_index * ($piece_size + $strap_gap)}]
             if {$horizontal} {
-                set part [list [lindex $strap 0] $low [lindex $strap 2] [expr {$low + $piece}]]
+                set piece_box [list [lindex $strap 0] $piece_low [lindex $strap 2] [expr {$piece_low + $piece_size}]]
             } else {
-                set part [list $low [lindex $strap 1] [expr {$low + $piece}] [lindex $strap 3]]
+                set piece_box [list $piece_low [lindex $strap 1] [expr {$piece_low + $piece_size}] [lindex $strap 3]]
             }
-            odb::dbSBox_create $swire [$tech findLayer $layer] {*}$part STRIPE
+            odb::dbSBox_create $swire [$tech findLayer $layer] {*}$piece_box STRIPE
 
             # cuts to the ring where it lies on the other layer, and to the pad's TopMetal1 rail under a TopMetal2 strap
             if {[[$ring_box getTechLayer] getName] ne $layer} {
-                via_field $swire [overlap $part [box_of $ring_box]] $vias
+                via_field $swire [overlap $piece_box [box_of $ring_box]] $vias
             }
             if {$net eq "VSS" && $layer eq "TopMetal2"} {
-                via_field $swire [overlap $part $rail] $vias
+                via_field $swire [overlap $piece_box $rail] $vias
             }
         }
     }
