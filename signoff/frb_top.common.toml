@@ -49,10 +49,12 @@ gds = "build/frb_partition/6_final.gds"
 report = "build/signoff-partition/report.json"
 lib = { slow = "$partition_views/frb_partition_slow.lib", typical = "$partition_views/frb_partition_typ.lib", fast = "$partition_views/frb_partition_fast.lib" }
 
-# the core's supply enters where the ring's straps reach each VDD and VSS pad, as printed by flow/top/supply_sources.tcl
+# the core's supply enters where the ring's straps reach each VDD and VSS pad, one point a pad on the
+# piece of its strap that overlaps the pad most, as printed by flow/top/supply_sources.tcl on the
+# final database (LEVEL=frb_top LEVEL_DIR=flow/top BUILD=build/frb_top STAGE=6_final openroad ...)
 [power]
-sources.VDD = [["TopMetal2", 3040.00, 537.50], ["TopMetal2", 3040.00, 1704.50], ["TopMetal2", 471.00, 3040.00], ["TopMetal2", 2879.00, 3040.00], ["TopMetal2", 831.00, 301.00], ["TopMetal2", 2513.00, 301.00], ["TopMetal2", 301.00, 1437.50], ["TopMetal2", 301.00, 2559.50]]
-sources.VSS = [["TopMetal2", 3031.00, 446.65], ["TopMetal2", 3031.00, 1773.65], ["TopMetal1", 533.60, 3031.00], ["TopMetal1", 2791.60, 3031.00], ["TopMetal1", 751.00, 310.00], ["TopMetal1", 2593.00, 310.00], ["TopMetal2", 310.00, 384.65], ["TopMetal2", 310.00, 1506.65]]
+sources.VDD = [["TopMetal2", 3040.00, 546.00], ["TopMetal2", 3040.00, 1713.00], ["TopMetal2", 494.00, 3040.00], ["TopMetal2", 2902.00, 3040.00], ["TopMetal2", 854.00, 301.00], ["TopMetal2", 2536.00, 301.00], ["TopMetal2", 301.00, 1446.00], ["TopMetal2", 301.00, 2568.00]]
+sources.VSS = [["TopMetal2", 3031.00, 446.65], ["TopMetal2", 3031.00, 1773.65], ["TopMetal1", 542.15, 3031.00], ["TopMetal1", 2809.65, 3031.00], ["TopMetal1", 774.00, 310.00], ["TopMetal1", 2616.00, 310.00], ["TopMetal2", 310.00, 384.65], ["TopMetal2", 310.00, 1506.65]]
 
 [[mode]]
 name = "func"
