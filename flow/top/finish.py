@@ -39,9 +39,9 @@ GRID = 0.005
 FILL_SPACING = 0.43
 FILLS = {
     "device": dict(clearance=2.0, device=True, passes=[((5.44, 5.44), {"Activ": (4.2, 4.2), "GatPoly": (4.6, 4.6)})]),
-    "Metal1": dict(clearance=0.45, passes=[((5.0, 2.4), {"Metal1": (4.0, 1.9)}), (SMALL[0], {"Metal1": SMALL[1]})]),
-    "Metal2": dict(clearance=0.45, passes=[((5.0, 5.0), {"Metal2": (4.0, 4.0)}), (SMALL[0], {"Metal2": SMALL[1]})]),
-    **{f"Metal{n}": dict(clearance=0.45, passes=[((5.0, 5.0), {f"Metal{n}": (3.5, 3.5)}), (SMALL[0], {f"Metal{n}": SMALL[1]})])
+    "Metal1": dict(clearance=0.45, spacing=FILL_SPACING, passes=[((5.0, 2.4), {"Metal1": (4.0, 1.9)}), (SMALL[0], {"Metal1": SMALL[1]})]),
+    "Metal2": dict(clearance=0.45, spacing=FILL_SPACING, passes=[((5.0, 5.0), {"Metal2": (4.0, 4.0)}), (SMALL[0], {"Metal2": SMALL[1]})]),
+    **{f"Metal{n}": dict(clearance=0.45, spacing=FILL_SPACING, passes=[((5.0, 5.0), {f"Metal{n}": (3.5, 3.5)}), (SMALL[0], {f"Metal{n}": SMALL[1]})])
        for n in range(3, 6)},
     **{f"TopMetal{n}": dict(clearance=3.1, passes=[((8.1, 13.1), {f"TopMetal{n}": (5.0, 10.0)})]) for n in (1, 2)},
 }
@@ -329,6 +329,47 @@ def shares(box):
                 yield (ix, iy), cut.area() / box.area()
 
 
+# What a pass leaves over falls apart into pieces, and each piece takes an array of its own from
+# its own corner, so two arrays can stand closer than the fill spacing where pieces nearly touch
+# (run 46: M2Fil.b 29, M3Fil.b 71, M4Fil.b 8, M5Fil.b 1). Keeping half the spacing off every piece
+# instead cost the second pass so much that Metal2 fell to 22.9% in one window (run 52). Each shape
+# closer than the spacing to another fill shape is taken out of its array here.
+def drop_close(holder, spacing):
+    space = round(spacing / dbu)
+    doomed = pya.Region()
+    for index in layout.layer_indexes():
+        squares = pya.Region(holder.begin_shapes_rec(index))
+        if squares.is_empty():
+            continue
+        close = squares.space_check(space)
+        if not close.is_empty():
+            doomed += squares.interacting(close.polygons(1))
+    hits = []
+    for polygon in doomed.each():
+        box = polygon.bbox()
+        for instance in holder.each_overlapping_inst(box):
+            outline = layout.cell(instance.cell_index).bbox()
+            for place in instance.cell_inst.each_trans():
+                if outline.transformed(place) == box:
+                    for entry in hits:
+                        if entry[0] == instance:
+                            entry[1].append(place)
+                            break
+                    else:
+                        hits.append((instance, [place]))
+    dropped = 0
+    for instance, places in hits:
+        cell_index = instance.cell_index
+        kept = [place for place in instance.cell_inst.each_trans() if place not in places]
+        instance.delete()
+        for place in kept:
+            holder.insert(pya.CellInstArray(cell_index, place))
+        dropped += len(places)
+    if dropped != doomed.count():
+        fail(f"{doomed.count()} fill shapes closer than {spacing} um to another, {dropped} found in their arrays")
+    print(f"finish: {dropped} fill shapes closer than {spacing} um to another taken out", flush=True)
+
+
 # fill cells, one a pass, each pass in what the one before left over
 # A pass places its shapes wherever they fit in the fill area, at the clearance from drawn shapes,
 # and steps them by its pitch. Each tile's area gives up half a spacing along the tile's edges, so
@@ -355,14 +396,9 @@ def fill(name, spec, fillable):
         inner = pya.Box(die_box.left + ix * step, die_box.bottom + iy * step,
                         die_box.left + (ix + 1) * step, die_box.bottom + (iy + 1) * step).enlarged(-(edge // 2 + 1), -(edge // 2 + 1))
         remaining[ix, iy] = region.merged() & pya.Region(inner)
-    for number, (shape, footprint, pitch_x, pitch_y, _) in enumerate(passes):
+    for shape, footprint, pitch_x, pitch_y, _ in passes:
         margin = pya.Vector(pitch_x - footprint.width(), pitch_y - footprint.height())
         for key, region in remaining.items():
-            # What a pass leaves over falls apart into pieces that may touch or nearly touch, and
-            # each piece takes its own array, so the next pass keeps half the fill spacing off
-            # every piece's edge.
-            if number:
-                region = region.sized(-round(FILL_SPACING / 2 / dbu))
             partly, unfilled = pya.Region(), pya.Region()
             holder.fill_region(region, shape.cell_index(), footprint, pya.Vector(pitch_x, 0), pya.Vector(0, pitch_y),
                                None, partly, margin, unfilled, pya.Box())
@@ -380,6 +416,8 @@ def fill(name, spec, fillable):
         if snapped != disp:
             array.trans = pya.Trans(snapped)
             instance.cell_inst = array
+    if spec.get("spacing"):
+        drop_close(holder, spec["spacing"])
     chip.insert(pya.CellInstArray(holder.cell_index(), pya.Trans()))
 
     shape_areas = {shape.cell_index(): areas for shape, _, _, _, areas in passes}
