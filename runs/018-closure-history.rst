@@ -276,10 +276,25 @@ Before and after
      - 0.827 ns (run 44)
      - 0.727 ns (run 45)
      - fa9541f
+   * - Capture-link window, least of the four margins
+     - +0.002 ns (run 45)
+     - +0.039 ns (run 52)
+     - cc7b297, fc883a5
+   * - Extra DRC rules, slits at the pad straps (Slt.c)
+     - 7 (run 46)
+     - none (run 52)
+     - 6cc8770
+   * - Extra DRC rules, fill spacing (MxFil.b)
+     - 109 (run 46)
+     - none (run 53)
+     - 1e28b1c
+   * - Density windows, Metal2 and Metal3
+     - 22.9% and 24.1% (run 52)
+     - 26.0% and 27.9% (run 53)
+     - 1e28b1c
 
-Not yet checked
+The closing run
 ---------------
 
-The top's sign-off with the corrected limits has not been run, so the top is not signed off. The
-partition's sign-off runs (41 and 46) came before its die area goal, which no sign-off run has
-judged yet.
+Runs 50 to 53 took both levels through ``make signoff``'s steps from a clean clone on the corrected
+limits, with both die area goals met: the run record The closing run and release 1.0.

@@ -885,6 +885,97 @@ its two SRAMs over its core.
      - 17,125
      - n/a
      - :doc:`017-top-on-signed-partition`
+   * - 47
+     - cc7b297
+     - top
+     - closing round on run 46's routing, cap_clk trail (46 settings)
+     - +0.054
+     - 0.0
+     - +0.049
+     - n/a
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`019-closing-run`
+   * - 50
+     - 6cc8770
+     - both
+     - make signoff, clean clone: partition through its views; top stopped at its floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`019-closing-run`
+   * - 51
+     - 6cc8770
+     - both
+     - CI rehearsal, make ci passed in 324 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`019-closing-run`
+   * - 52
+     - d7e4d1f
+     - partition
+     - sign-off (PASS, 29) and release bars (PASS, 30)
+     - +0.175
+     - 0.0
+     - +0.092
+     - n/a
+     - 0
+     - 297,511
+     - 15,827
+     - 52.1%
+     - :doc:`019-closing-run`
+   * - 52
+     - d7e4d1f
+     - top
+     - final, cap_clk trail (166 settings)
+     - +0.054
+     - 0.0
+     - +0.049 (shift +0.021)
+     - n/a
+     - 0
+     - n/a
+     - 17,125
+     - n/a
+     - :doc:`019-closing-run`
+   * - 52
+     - d7e4d1f
+     - top
+     - sign-off (fail: density M2Fil.h, M3Fil.h)
+     - +0.030
+     - 0.0
+     - +0.035
+     - n/a
+     - 2
+     - 514,600
+     - 17,125
+     - n/a
+     - :doc:`019-closing-run`
+   * - 53
+     - 1e28b1c
+     - top
+     - release bars (PASS, 31); extra DRC rules (pass)
+     - +0.030
+     - 0.0
+     - +0.035
+     - n/a
+     - 0
+     - 514,600
+     - 17,125
+     - n/a
+     - :doc:`019-closing-run`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.

@@ -15,17 +15,17 @@ frb_partition,timed_endpoints,13767
 frb_partition,wire_length_um,901831
 frb_top,bench_event_core_cycles,3
 frb_top,bench_link_mrecords_per_s,25
-frb_top,cell_area_um2,514515
+frb_top,cell_area_um2,514602
 frb_top,core_area_um2,6.92153e+06
 frb_top,die_area_um2,1.11658e+07
 frb_top,excepted_endpoints,716
 frb_top,exceptions,22
-frb_top,hold_slack_ns,0.015649
+frb_top,hold_slack_ns,0.034671
 frb_top,max_delays_ns,24.695
 frb_top,multicycles,-1
 frb_top,period_ns,8.695
-frb_top,power_mw,200.502
-frb_top,setup_slack_ns,0.049374
+frb_top,power_mw,200.546
+frb_top,setup_slack_ns,0.029938
 frb_top,synth_cells,17198
 frb_top,timed_endpoints,30478
-frb_top,wire_length_um,2.57349e+06
+frb_top,wire_length_um,2.57345e+06
