@@ -321,6 +321,7 @@ had written with ``--record`` from the same database (its timing, power and area
 markers inside the partitions' black boxes are back at run 46's counts (M2.d 1,307, M3.d 151, M4.d
 22) and are not counted, for the cause given above.
 
-Not done in this round: ``make signoff``'s own ``signoff-top`` step on 1e28b1c (killed), and the
-hand-off folders of 1e28b1c's chip (run 52's hand-off was built before the fill fix). The top's
-release run on 1e28b1c is its SIGNOFF PASS.
+``make LEVEL=frb_partition handoff`` and ``make LEVEL=frb_top handoff`` then ran on run 53's build
+at 390511d (documents only since 1e28b1c) in 57 s, each MANIFEST naming 390511d with no local
+change (15 and 16 files). Not done in this round: ``make signoff``'s own ``signoff-top`` step on
+1e28b1c (killed). The top's release run on 1e28b1c is its SIGNOFF PASS.

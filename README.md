@@ -92,7 +92,8 @@ Pad.fR in 1,426 places, which sign-off notes and does not count.
 - The capture-link window's margins: the closing round sets `cap_clk`'s trail on the routed
   extraction so that the least of the four margins is largest (+0.039 ns, from -0.003 ns).
 - The slit rule at the pad straps and the fill spacing of the chip's fill.
-- Hand-off views of both levels (`make LEVEL=<level> handoff`) and the pinout as built
+- Hand-off views of both levels (`make LEVEL=<level> handoff`, built on run 53's build at 390511d,
+  each folder's MANIFEST with its checksums and commit) and the pinout as built
   (doc/pinout.csv, held to the build by `make pinout-check`).
 
 The run records Closed items and how they were closed and The closing run and release 1.0 give
@@ -132,8 +133,6 @@ each item's runs and commits.
 - `make signoff`'s own top step did not run to its end on 1e28b1c: the kernel killed it for memory
   with three sign-off runs at once (run 53). The release run on the same build passed, and run
   52's top step, on the same database with the earlier fill, failed only density.
-- The hand-off folders were built from run 52 (d7e4d1f), before the fill fix; `make
-  LEVEL=frb_top handoff` on 1e28b1c has not been run.
 - The hand-off's Liberty views of the chip are timed on the nominal parasitics at every corner, and
   the fast SRAM model is characterized at -55 C for -40 C: those figures are estimates (each
   hand-off folder's README lists them).
