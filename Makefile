@@ -220,7 +220,7 @@ SIGNOFF_PARTITION = signoff/frb_partition.toml
 SIGNOFF_TOP = signoff/frb_top.toml
 TOP_EARLY_INPUT ?= build/frb_top/1_synth.v
 
-.PHONY: signoff-design signoff-design-partition signoff-design-top signoff-early early-partition early-top
+.PHONY: signoff-design signoff-design-partition signoff-design-top signoff-design-eco1 signoff-early early-partition early-top
 
 # both levels side by side, each with half the machine for its mutant runs
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
@@ -233,6 +233,10 @@ signoff-design-partition:
 
 signoff-design-top:
 	$(SIGNOFF) run $(SIGNOFF_TOP) --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/signoff-top-design
+
+# ECO 1's patched RTL and bench, after the two levels, with the whole machine
+signoff-design-eco1: eco1-sources
+	$(SIGNOFF) run signoff/frb_top_eco1.toml --only $(SIGNOFF_FUNCTION) -j 14 --out build/signoff-eco1-design
 
 early-partition: build/frb_partition/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_PARTITION) --early build/frb_partition/3_place.odb --out build/signoff-partition-early
@@ -248,15 +252,14 @@ signoff-early: early-partition early-top
 # It runs outside CI. Every step runs even when one before it fails, and the failed steps listed
 # at the end are the next work.
 SIGNOFF_FULL_CORES ?= 8
-# each level's flow at the thread count of its recorded runs (run 16 and run 32 for the partition,
-# runs 31 to 33 for the top), since the flow repeats exactly only at a fixed count
+# each level's flow at a fixed thread count, since the flow repeats exactly only at one count
 PARTITION_THREADS ?= 8
 TOP_THREADS ?= 12
 OWN_CHECKS ?= scan-shift-partition scan-shift-top four-state-partition four-state-top flat-timing \
 	clock-trees floorplan-figures pinout-check routed-layers
-SIGNOFF_STEPS = layout-partition layout-top signoff-partition signoff-top $(OWN_CHECKS)
+SIGNOFF_STEPS = layout-partition layout-top signoff-partition signoff-chips $(OWN_CHECKS) $(ECO1_CHECKS)
 
-.PHONY: signoff layout-partition layout-top signoff-partition signoff-top own-checks
+.PHONY: signoff layout-partition layout-top signoff-partition signoff-top own-checks signoff-chips eco1-signoff-chain
 
 signoff:
 	@failed=; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
@@ -269,8 +272,7 @@ layout-partition:
 layout-top:
 	$(MAKE) -k LEVEL=frb_top THREADS=$(TOP_THREADS) final timing-6_final interface-reports
 
-# A level's step passes only on SIGNOFF PASS. SIGNOFF OPEN exits 0 but signs nothing off, and run 34
-# ended 'every step passed' with the top OPEN on its pending row.
+# A level's step passes only on SIGNOFF PASS, since SIGNOFF OPEN exits 0 but signs nothing off.
 # SIGNOFF_RUN_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_RUN_ARGS ?=
 
@@ -285,6 +287,15 @@ signoff-top:
 	    [ $$status -eq 0 ] && tail -n 1 build/signoff-top.log | grep -q '^SIGNOFF PASS '
 
 own-checks: $(OWN_CHECKS)
+
+# the released chip's sign-off beside ECO 1's layout and sign-off, so that two sign-off runs share
+# the machine at most
+signoff-chips:
+	$(MAKE) --no-print-directory -k -j2 signoff-top eco1-signoff-chain
+
+eco1-signoff-chain:
+	$(MAKE) --no-print-directory layout-eco1
+	$(MAKE) --no-print-directory signoff-eco1
 
 # the release bars on a level already built and signed off by make signoff, nothing open
 .PHONY: release-partition release-top
@@ -320,12 +331,16 @@ build/frb_top/%: FORCE
 	@$(MAKE) --no-print-directory LEVEL=frb_top $@
 endif
 
+# ECO 1 on the released chip
+include flow/eco1/eco1.mk
+
 # continuous integration
 .PHONY: ci ci-check-floorplan
 
 # CI stops at placement, so the top's early check reads the partition's placed views
 ci:
 	$(MAKE) -j2 signoff-design
+	$(MAKE) signoff-design-eco1
 	$(MAKE) LEVEL=frb_partition timing check-floorplan
 	$(MAKE) ci-check-floorplan
 	$(MAKE) signoff-early VIEW_STAGE=3_place

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed twice. Each review worked concrete cases
 through the plan and recomputed its budgets, and reported only faults that it could
 show with a failing case. Findings 1 to 13 come from the first review and R1 to R6
-from the second. Every fix below is in the Design plan and the Interface
+from the second. E1 is not a review finding: it is the case in which release 1.1's change
+(ECO 1) meets another request on one register, listed with the outcome that the Interface
+specification gives. Every fix below is in the Design plan and the Interface
 specification. Tests are runs of the top-level testbench ``tb/frb_tb.sv``, selected
 by ``+test=NAME``.
 
@@ -184,3 +186,12 @@ by ``+test=NAME``.
      - The write pointer passed to the read side is held back for that event until
        the read side acknowledges the notice.
      - ``+test=overflow`` (FIFOs drained empty before the next event)
+   * - E1
+     - Release 1.1's back-pressure flag meets a status load on one register.
+     - Back-pressure comes in the core cycle in which a STATUS request loads the status record.
+       Copying and clearing the flag in that cycle would lose that cycle's back-pressure, and
+       setting it would report back-pressure that came after the load.
+     - moderate
+     - The record takes the flag as it was before that cycle, and the flag is set again for the
+       next status record (Interface specification, Records and Order of requests).
+     - the bench's back-pressure cases on the patched RTL (eco/eco1/tb.patch)

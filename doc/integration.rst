@@ -9,37 +9,38 @@ also delivered with views of its own. The formats, registers and reset behaviour
 the pins are given in the Interface specification, and the sizes and budgets are
 derived in the Design plan.
 
-The figures below are those of the chip as built. Run 46 rebuilt both levels at
-33ddd19 with every file the same as run 41's partition and run 45's top, so a
-figure named for run 46 also holds for those runs. Figures at the fast corner that
-pass through an SRAM rest on the kit's fast SRAM model, which is characterized at
--55 C in place of -40 C, and are estimates.
+The figures below are those of release 1.0, whose design is commit 1e28b1c and
+whose release commit is 8cbb4a6. The layout and the flow's figures are from run 52
+(d7e4d1f). Run 53 kept run 52's database, netlist and parasitics and rebuilt only
+the chip's GDS with the corrected fill at 1e28b1c, and the chip's sign-off is run
+53's. The partition of run 52 gives the sign-off figures of run 41 to the last
+digit. The clean ``make signoff`` of 8cbb4a6, from a clean clone with an empty
+build folder, rebuilt both levels and passed every step with the same figures.
+Figures at the fast corner that pass through an SRAM rest on the kit's fast SRAM
+model, which is characterized at -55 C in place of -40 C, and are estimates.
 
 Die and pad ring
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 50 50
 
    * - Item
      - Size (um)
-     - Run
    * - die
      - 3341.52 x 3341.52
-     - run 18, unchanged to run 46
    * - core, from (355.20, 355.32)
      - 2630.88 x 2630.88
-     - run 46
    * - seal ring and its spacing
      - 70
-     - run 46
    * - bond pad, outside its I/O cell
      - 70 x 70
-     - run 46
    * - I/O cell, corner cell
      - 80 x 180, 180 x 180
-     - run 46
+
+Sign-off counts a die area of 11,165,756 um2 against its goal of 11,166,000 um2
+and a core of 6.92 mm2 (runs 52 and 53).
 
 The ring has 107 pads, 71 for signals and 36 for supplies. Inputs use
 ``sg13g2_IOPadIn``, the capture link's outputs ``sg13g2_IOPadOut30mA`` and the scan
@@ -47,8 +48,8 @@ outputs ``sg13g2_IOPadOut16mA``. Every chip pin is the TopMetal2 shape of its bo
 pad, and the LEF abstract of the chip has only those pins. Each ``IOVDD`` pad
 stands 1 um clear of the pads on both sides, because the kit's ``IOVdd`` cell
 breaks Cnt.b and TV2.b where it abuts a ``Vdd`` cell, and the ring's filler closes
-the gaps. The main DRC deck marks Pad.fR at 1,426 places where the kit's bond pad
-meets its I/O cell, which sign-off notes and does not count (run 27).
+the gaps. Where the kit's bond pad meets its I/O cell the kit's DRC marks Pad.fR,
+which sign-off notes and does not count (see DRC, fill and density).
 
 Pinout
 ------
@@ -59,9 +60,12 @@ direction, cell, side, position in its side's order and bond pad centre. Positio
 are counted from the south end of the west and east sides and from the west end of
 the north and south sides. ``make pinout-check``, which ``make signoff`` runs,
 fails when the committed table differs from the one built from the final database
-or breaks the floorplan's sides and order. The committed table is run 46's.
+or breaks the floorplan's sides and order, and it also holds the keep-out's size
+and corner. The committed table was written on run 46's layout, and ``make
+pinout-check`` passed on the released layout in the clean ``make signoff`` of
+8cbb4a6.
 
-.. list-table:: Pads by side (run 46)
+.. list-table:: Pads by side
    :header-rows: 1
    :widths: 10 8 8 74
 
@@ -113,10 +117,15 @@ Supplies
      - 10 each, two on the west, east and south sides and four on the north
 
 The core is fed by a ``VDD`` and ``VSS`` ring of 10 um each, 5 um apart, inside the
-pad ring, with a grid on TopMetal1 and TopMetal2. The I/O supplies serve the pad
-ring only. The static IR drop limit of 3% per rail is shared as 2.0% in the top and
-1.0% in each partition. The top drops 0.50% on ``VDD`` and 0.44% on ``VSS`` at
-200.50 mW (run 45), and the partition 0.07% (run 41).
+pad ring, with a grid on TopMetal1 and TopMetal2. The straps from the core ring
+into the ``VDD`` and ``VSS`` pads are drawn as pieces of at most 20 um, 5 um apart,
+because the kit's slit rule (Slt.c) marks TopMetal1 and TopMetal2 wider than 30 um.
+Sign-off's supply sources at the chip lie on those pieces. The I/O supplies serve
+the pad ring only.
+
+The static IR drop limit of 3% per rail is shared as 2.0% in the top and 1.0% in
+each partition. The top drops 0.52% on ``VDD`` and 0.45% on ``VSS`` at 200.55 mW
+(run 52), and the partition 0.07% (run 41).
 
 Clocks
 ------
@@ -126,7 +135,7 @@ another, so the chip needs no fixed phase between any two of them. Each ``fclk_x
 and ``mclk`` passes a clock mux at its root, which selects ``core_clk`` while
 ``test_mode`` is 1.
 
-.. list-table:: Insertion from the pin over both levels, slow corner (run 45)
+.. list-table:: Insertion from the pin, slow corner (run 52)
    :header-rows: 1
    :widths: 18 18 26 20 18
 
@@ -166,11 +175,19 @@ and ``mclk`` passes a clock mux at its root, which selects ``core_clk`` while
      - 3.5
      -
 
-At the fast corner ``core_clk`` reaches its registers within 1.197 to 1.597 ns,
-0.401 ns of skew (run 46). ``cap_clk`` is ``mclk`` inverted by one cell and returned
-to the capture memory controller. The lanes launch ahead of it, since its branch
-carries a chain of delay stages, so that they switch about its falling edge at the
-pins.
+The ``core_clk`` figures are those of the top's registers. The flat clock check
+over both levels (``make clock-trees``) holds the partitions' registers to the same
+limits, and it passed in the clean ``make signoff`` of 8cbb4a6.
+
+``cap_clk`` is ``mclk`` inverted by one cell and returned to the capture memory
+controller. The lanes launch ahead of it, since its branch carries a chain of eight
+delay stages, so that they switch about its falling edge at the pins. The closing
+round times 166 settings of that chain on the routed extraction, at the slow and
+fast corners, and keeps the setting whose least margin of the link's window is
+largest. The hold step then holds the chain as set. In run 52 the chosen setting
+has a ``sg13g2_buf_2`` first stage and ``sg13g2_buf_8`` in stages 1 to 7. It
+raised the least margin from -0.003 ns as routed to the figures given under Port
+budgets at the pins.
 
 Port budgets at the pins
 ------------------------
@@ -186,23 +203,25 @@ Port budgets at the pins
      - valid from 4.5 ns before to 2.5 ns after the rising ``fclk_x`` at the pins,
        9 lanes of a port spread within 0.4 ns at both corners
      - spread at the slow corner A 0.114, B 0.144, C 0.049, D 0.118 ns, at the fast
-       corner at most 0.088 ns (A), run 45. The least setup slack of an fclk is
-       +0.054 ns (``fclk_a``, run 46)
+       corner at most 0.088 ns (A), run 52. The least setup slack of an fclk is
+       +0.054 ns (``fclk_a``, run 52)
    * - capture link
      - ``cap_data`` and ``cap_valid`` switch within 0.8 ns of the falling
        ``cap_clk`` at the pins, 10 pF on each pin, both corners
-     - margins at the slow corner +0.089 ns late and +0.002 ns early, at the fast
-       corner +0.041 ns late and +0.474 ns early, run 45
+     - margins at the slow corner +0.050 ns late (``cap_data[3]``) and +0.062 ns
+       early (``cap_data[11]``), at the fast corner +0.039 ns late
+       (``cap_data[3]``) and +0.490 ns early (``cap_data[11]``), run 52. Output
+       setup and hold are met at sign-off at every corner, run 53
    * - scan
      - 15 ns input and output delay at 25 MHz against ``core_clk``
-     - shift setup +15.461 ns, hold +0.014 ns at the fast corner in the flow and
-       +0.031 ns at sign-off, run 45
+     - shift setup +15.461 ns and hold +0.021 ns at the fast corner in the flow,
+       run 52, and met at sign-off, run 53
    * - ``rst_n``
      - 5.0 ns from the pin to its synchronizers, no hold requirement
-     - met at sign-off, run 45
+     - met at sign-off, run 53
    * - Gray pointers
      - bits of one code within 1 ns at their first stages
-     - at most 0.526 ns (port A's read pointer, slow corner), run 45
+     - at most 0.526 ns (port A's read pointer, slow corner), run 52
 
 Every input is timed as driven by the kit's 16 mA output pad, which stands for the
 PE devices, the capture memory controller and the tester. The output pads'
@@ -238,7 +257,7 @@ requested by configuration frames and need nothing from the board.
 The chip has four scan chains. Chain k runs from ``scan_in[k]`` through the top's
 flops nearest partition k, then through partition k's own chain, to
 ``scan_out[k]``, with ports A to D numbered 0 to 3. A chain holds 2,881 to 2,941
-flops (run 45), so one load takes at most 2,941 shift cycles, 118 us at 25 MHz.
+flops (run 52), so one load takes at most 2,941 shift cycles, 118 us at 25 MHz.
 Scan inputs are sampled, and scan outputs change, on the rising edge of
 ``core_clk``. Where a chain passes from one clock tree to another it does so through
 a lock-up latch.
@@ -329,28 +348,34 @@ its README lists the files and the figures in them that are estimates.
      - ``make pinout``'s script
 
 The kit's extraction rules hold one corner, so the slow and fast parasitics scale
-the nominal extraction through the SPEF's ``C_UNIT``, as sign-off forms its own. On
-run 46's layouts the three files of each level are the same as sign-off's, line for
-line, but for the date. The timing models of every corner are timed on the nominal
-parasitics, so they differ slightly from sign-off's corner timing. The SDC files are
-written by the timer from the project's constraints, in which each exception has
-its reason, and they need no script of the project. Every arc of the fast timing
-models that passes an SRAM, and every ``scan_out`` arc of the chip's models, which
-reaches the end of a chain through the partition's timing model, is an estimate.
+the nominal extraction through the SPEF's ``C_UNIT``, as sign-off forms its own.
+The three files of each level were compared with sign-off's on run 46's layouts,
+where they were the same line for line but for the date. That comparison has not
+been repeated on the released layouts. The timing models of every corner are timed
+on the nominal parasitics, so they differ slightly from sign-off's corner timing.
+The SDC files are written by the timer from the project's constraints, in which
+each exception has its reason, and they need no script of the project. Every arc
+of the fast timing models that passes an SRAM, and every ``scan_out`` arc of the
+chip's models, which reaches the end of a chain through the partition's timing
+model, is an estimate.
 No view rests on a typical-only model.
 
-From run 46's build the partition's hand-off takes about 30 s and the chip's about
-45 s, once the chip's timing views exist (about 45 s more).
+The release 1.0 folders were written on run 53's build at 390511d, which differs
+from 1e28b1c in documents only. The two took 57 s, and each MANIFEST names
+390511d with no local change (15 files for the partition, 16 for the chip).
 
 The partition as a hardened block
 ---------------------------------
 
 ``frb_partition`` is one port's record builder, clocked by ``core_clk``. Its
-outline is 732.48 x 1084.86 um, with a core of 722.88 x 1077.30 um that holds two
-RM_IHPSG13_2P_256x32 SRAMs along its north (R0) and south (MX) edges and 20,568
-placed cells (run 41). It is signed off on its own (SIGNOFF PASS, runs 41 and 46).
+outline is 732.48 x 1084.86 um (794,638 um2 as sign-off counts it, against a goal
+of 794,700 um2), with a core of 722.88 x 1077.30 um that holds two
+RM_IHPSG13_2P_256x32 SRAMs along its north (R0) and south (MX) edges and
+297,511 um2 of standard cells (run 52). It is signed off on its own with SIGNOFF
+PASS (29 checks, and 30 on the release bars) in run 52, and again with 29 checks in
+the clean ``make signoff`` of 8cbb4a6.
 
-.. list-table:: Placements in the chip (run 46)
+.. list-table:: Placements in the chip
    :header-rows: 1
 
    * - Instance
@@ -378,7 +403,7 @@ A and B lie 25.20 um apart, as do C and D. The block is placed only in R0 or MY 
 must never be rotated, since its pins, SRAMs and grid assume a vertical long side.
 ``part_id[1:0]`` is tied to the port number at each instance.
 
-.. list-table:: Pins in R0 (run 46)
+.. list-table:: Pins in R0
    :header-rows: 1
    :widths: 22 38 40
 
@@ -412,23 +437,22 @@ TopMetal1 straps, so no top signal crosses a partition.
    * - port timing, function
      - every port registered inside. The top takes 5.0 ns of the 8.695 ns period
        from its register to the pin, and the partition the rest.
-     - least setup slack over both levels into a partition +1.566 ns (C) and out of
-       one +0.610 ns (D) at the slow corner, least hold slack +0.058 ns (into B) at
-       the fast corner, run 46
+     - met over both levels in the flat timing check in both modes at both
+       corners, in the clean ``make signoff`` of 8cbb4a6
    * - port timing, shift
      - the top takes 20 ns of the 40 ns period
-     - hold at least +0.058 ns into and out of every partition at the fast corner,
-       run 46
+     - met over both levels in the same check
    * - clock
      - ``core_clk`` only, its insertion inside the block given in its Liberty
-     - 1.025 to 1.259 ns at the slow corner in the timing model. Over both levels
-       its registers see 2.757 to 2.929 ns from the chip's pin, run 46
+     - within the chip's insertion and skew limits over both levels in the flat
+       clock check, in the clean ``make signoff`` of 8cbb4a6
    * - reset
      - ``rst_n`` already synchronized to ``core_clk`` by the top
      -
    * - scan
      - one chain, ``scan_in`` to ``scan_out``, clocked by ``core_clk``
-     - shifts its pattern through in the chip's final netlist, run 45
+     - shifts its pattern through in the chip's final netlist, in the clean
+       ``make signoff`` of 8cbb4a6
    * - IR drop
      - 1.0% from its supply pins to its cells
      - 0.07%, run 41
@@ -439,11 +463,111 @@ Process monitor keep-out
 A keep-out of 250 x 250 um at the core's south-east corner, from (2736.08, 355.32)
 to (2986.08, 605.32) um in die coordinates, is reserved for the process monitor that
 product test places at tape-out. It is a hard placement blockage with routing
-obstructions on Metal1 to Metal5, and it is free of cells and signal wires (run 18).
-The monitor itself is not part of the design, and nothing is wired to it. No signal
-pad faces the keep-out. The east side's ``VSS`` and ``VDD`` pads at positions 1 and
-2 stand beside it, and port D's pads start above it at y 765 um. The pinout check
-fails on a signal pad whose I/O cell faces it.
+obstructions on Metal1 to Metal5, and it was found free of cells and signal wires
+in run 18. The monitor itself is not part of the design, and nothing is wired to
+it. No signal pad faces the keep-out. The east side's ``VSS`` and ``VDD`` pads at
+positions 1 and 2 stand beside it, and port D's pads start above it at y 765 um.
+The pinout check fails on a signal pad whose I/O cell faces it.
+
+Sign-off
+--------
+
+Sign-off is the machine's ``signoff`` command, configured in signoff/ for each
+level. Only its SIGNOFF PASS signs a level off. Both levels of release 1.0 are
+signed off, and signoff/pending is empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 38 30
+
+   * - Level
+     - Commit
+     - Run
+     - Result
+   * - ``frb_partition``
+     - d7e4d1f
+     - run 52, sign-off and release bars
+     - SIGNOFF PASS, 29 and 30 checks
+   * - ``frb_top``
+     - 1e28b1c
+     - run 53, release bars
+     - SIGNOFF PASS, 31 checks
+   * - both
+     - 8cbb4a6
+     - the clean ``make signoff`` of 8cbb4a6, uninterrupted, on a 15-core machine
+       with nothing else running, 1 hour 39 minutes
+     - SIGNOFF PASS, 29 checks (partition) and 30 checks (chip, its DRC with
+       density in 2,429 s), and the project's checks passed
+
+Sign-off's least slacks at the chip, over every mode and corner, are +0.030 ns in
+setup and +0.035 ns in hold (runs 52 and 53, and the same in the clean ``make
+signoff`` of 8cbb4a6). The locked limits give the chip ``routing.top_layer``
+TopMetal2, since sign-off counts its ports on their TopMetal2 bond pads. The
+Design plan, Routing layers, keeps the top's signals and clocks on Metal5 and
+below, and the project's ``make routed-layers`` holds the routed chip to that rule.
+
+DRC, fill and density
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC of the chip runs the kit's main and density rules, and leaves the
+extra rules out, as at a release of over 10,000 cells. ``make drc-extra-top`` runs
+the chip's DRC with the extra rules as well. On run 53's chip it passed with 863
+rules, density included.
+
+.. list-table:: Extra DRC rules on the released chip (run 53)
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Rule
+     - Markers
+     - Judgement
+   * - M2.d, M3.d, M4.d (minimum metal area)
+     - 1,307, 151, 22
+     - not counted. Every one lies inside a partition in sign-off's checked copy,
+       where a partition is a black box that keeps its wires but none of its vias,
+       so the via pads that complete a wire end are missing. The partition's own
+       DRC with the extra rules (862 rules, run 52) marks none.
+   * - Pad.fR
+     - 1,426
+     - not counted. The kit's bond pad meets its I/O cell.
+   * - MxFil.b (fill spacing)
+     - 0
+     -
+   * - Slt.c.TM1, Slt.c.TM2 (slits)
+     - 0
+     -
+   * - M2Fil.h, M3Fil.h (density)
+     - 0
+     -
+
+The chip's finishing step adds the density fill. After each metal layer's fill
+passes it checks every fill shape at 0.43 um, the kit's fill spacing of 0.42 um with
+a grid step to spare, and takes both shapes of each close pair out of their arrays.
+On the released layout that took out 74 shapes on Metal2, 112 on Metal3, 18 on
+Metal4 and 2 on Metal5, with the densities below against the kit's limits of 35% to
+60% over the chip and 25% to 75% in any 800 x 800 um window (run 53).
+
+.. list-table:: Metal density with fill (run 53)
+   :header-rows: 1
+
+   * - Layer
+     - Drawn
+     - With fill
+     - Least window, at (800, 1600) um
+   * - Metal2
+     - 17.0%
+     - 36.6%
+     - 26.0%
+   * - Metal3
+     - 31.2%
+     - 46.9%
+     - 27.9%
+   * - Metal4
+     - 30.3%
+     - 48.0%
+     - 29.8%
+
+The least windows, from (800, 1600) to (1600, 2400) um, lie mostly over partition A.
 
 Open items and items left out
 -----------------------------
@@ -454,19 +578,10 @@ Open items and items left out
 
    * - Item
      - Reason
-   * - ``frb_top`` is not signed off
-     - Run 46's sign-off ended SIGNOFF OPEN on routing's top layer row alone, with
-       the limit then locked at Metal5, below the bond pads' TopMetal2 pins. Under
-       the corrected limit of TopMetal2, routing passes on run 46's layout and the
-       row is no longer pending, but no full sign-off run has passed since.
-   * - capture link, early side
-     - +0.002 ns at the slow corner (run 45) is the thinnest margin of the chip. The
-       lanes' cells are matched by hand at the tree stage and held through the
-       repairs.
-   * - DRC extra rules at the top
-     - Left out, as at a release of over 10,000 cells. Their first pass found M2.d
-       (1,738), M3.d (156) and Slt.c on the top metals (7), which have not been
-       judged since.
+   * - capture link at the typical corner
+     - The closing round times the ``cap_clk`` trail at the slow and fast corners
+       only. Sign-off's least setup slack (see Sign-off) is the link's output
+       setup at the typical corner.
    * - simultaneous switching of the capture link
      - Not analysed. The north side's four ``IOVDD`` and ``IOVSS`` pairs for the 18
        outputs into 10 pF remain the plan's estimate.

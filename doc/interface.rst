@@ -339,7 +339,9 @@ in a span of kind end.
      - program error
    * - 51
      - configuration error
-   * - 50:48
+   * - 50
+     - link back-pressure (release 1.1, below); 0 in release 1.0
+   * - 49:48
      - 0
    * - 47:16
      - dropped-frame counters, 8 bits each, ports D to A
@@ -348,6 +350,16 @@ in a span of kind end.
 
 Counters wrap. A port's stream is idle when its event FIFO is empty and its
 partition holds no event. The counters are cleared by the chip reset only.
+
+Link back-pressure is a change of release 1.1 (ECO 1). The flag is set in every
+core cycle in which the arbiter has a record to write, from any partition or the
+status request, and the record FIFO has no room. Loading a status record copies the
+flag into bit 50 and clears it, so bit 50 reads 1 when back-pressure was seen since
+the previous status record was loaded, or since the chip reset. Back-pressure in the
+cycle of the load sets the flag again for the next status record. A STATUS request
+that arrives while the previous status record still waits for the arbiter sends no
+record of its own and loads nothing. The chip reset clears the flag, and the soft
+resets leave it as they leave the counters.
 
 Capture link
 ------------
@@ -447,6 +459,9 @@ Order of requests
 - A STATUS request and the records of the partitions meet at the arbiter, which
   serves its five sources in round-robin order. The status record may come before
   or after records of events that were received before the request.
+- Back-pressure and a status load can meet in one core cycle. The record being
+  loaded then holds the flag as it was before that cycle, and the flag is 1 again
+  for the next status record (release 1.1).
 - The records of one port leave in the order of its events. The order between
   ports is free.
 

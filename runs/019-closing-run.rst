@@ -97,7 +97,7 @@ the bench or the RTL.
 Since 6cc8770 the coarse-pick case measures the sequencer's span rate and start latency first and
 times its events from them, so it catches the coarse-pick bit held at 1 whatever the rate or
 start latency. The other survivors, and why no test of the Interface specification can tell them
-from the design, are in the README's open items.
+from the design, are in the closure notes (doc/closure.rst), Mutants.
 
 Runs 48 to 50: the machine was replaced
 ---------------------------------------

@@ -330,10 +330,9 @@ def shares(box):
 
 
 # What a pass leaves over falls apart into pieces, and each piece takes an array of its own from
-# its own corner, so two arrays can stand closer than the fill spacing where pieces nearly touch
-# (run 46: M2Fil.b 29, M3Fil.b 71, M4Fil.b 8, M5Fil.b 1). Keeping half the spacing off every piece
-# instead cost the second pass so much that Metal2 fell to 22.9% in one window (run 52). Each shape
-# closer than the spacing to another fill shape is taken out of its array here.
+# its own corner, so two arrays can stand closer than the fill spacing where pieces nearly touch.
+# Each shape closer than the spacing to another fill shape is taken out of its array. Shrinking
+# every piece by half the spacing instead costs the second pass too much density on Metal2.
 def drop_close(holder, spacing):
     space = round(spacing / dbu)
     doomed = pya.Region()
