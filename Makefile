@@ -341,6 +341,7 @@ include flow/eco1/eco1.mk
 ci:
 	$(MAKE) -j2 signoff-design
 	$(MAKE) signoff-design-eco1
+	$(MAKE) eco1-bench-on-release
 	$(MAKE) LEVEL=frb_partition timing check-floorplan
 	$(MAKE) ci-check-floorplan
 	$(MAKE) signoff-early VIEW_STAGE=3_place

@@ -200,7 +200,20 @@ one, so the count follows the machine's load.
 
 Since 6cc8770 the coarse-pick case measures the sequencer's span rate and start
 latency first and times its events from them, so it catches the coarse-pick bit
-held at 1 whatever the rate or start latency. Each survivor below is given with the
+held at 1 whatever the rate or start latency.
+
+Top mutant 98 (``head_retire`` held at 0 in the coarse pick's guard) survived release
+1.0 on an argument that only a retired event could reach the guard, which needs a ring
+of 256 held spans. The path is reachable through a time marker. Behind a backlog of
+history hits, a marker and the next event are taken on consecutive core cycles, so the
+event becomes the head in the cycle after the marker retires, while the registered
+coarse pick is still the marker's. With the mutant the event's search starts from that
+pick, which ends at the marker's segment 24 spans beyond the window, and the event is
+given the last span of that segment. The case ``markers_before_search`` of
+``+test=history`` drives this path on all four ports with backlogs of 12 and 20 hits
+and checks every record. It passes on the released RTL and fails on the mutant as the
+mutants check builds it (port B: record ``1000401320f06c00`` where ``1000421200007c01``
+is expected). The RTL was not changed. Each remaining survivor below is given with the
 reason that no test of the Interface specification can tell it from the design.
 
 .. list-table::
@@ -223,11 +236,6 @@ reason that no test of the Interface specification can tell it from the design.
      - A history hit comes about two core cycles later, inside the 12-cycle bound
        of the Interface specification, Partition interface. The drain run reads
        11.005 cycles at its worst backlog with the design as it is.
-   * - top 98
-     - ``head_retire`` held at 0 in the coarse pick's guard
-     - No bench run reaches the guard just after a retirement. The one path found
-       to it needs a ring of 256 held spans. The mutant is argued unreachable but
-       not proven so.
    * - top 108
      - the selected record's dropped flag loaded in every cycle
      - The flag is read only in a cycle in which a record is pushed, where both

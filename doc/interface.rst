@@ -358,8 +358,9 @@ flag into bit 50 and clears it, so bit 50 reads 1 when back-pressure was seen si
 the previous status record was loaded, or since the chip reset. Back-pressure in the
 cycle of the load sets the flag again for the next status record. A STATUS request
 that arrives while the previous status record still waits for the arbiter sends no
-record of its own and loads nothing. The chip reset clears the flag, and the soft
-resets leave it as they leave the counters.
+record of its own and loads nothing. While the capture link is in soft reset the record
+FIFO has no room, so a record that waits then sets the flag. The chip reset clears the
+flag, and the soft resets leave it as they leave the counters.
 
 Capture link
 ------------

@@ -1,8 +1,12 @@
 # release 1.1: release 1.0's chip with ECO 1, status record bit 50 (link back-pressure)
 include = ["signoff/frb_top_eco1.limits.toml", "signoff/frb_top.chip.toml"]
 name = "frb_top_eco1"
-design = "designs/frb_top_eco1.json"
+design = "$eco1_design"
 patience = 4
+
+# the patched bench is also run on the released RTL (make eco1-bench-on-release)
+[vars]
+eco1_design = "designs/frb_top_eco1.json"
 
 # synth is the patched RTL's synthesis, which equiv compares with the ECO'd netlist
 [files]

@@ -471,6 +471,7 @@ module frb_tb;
     coarse_segments();
     coarse_boundaries();
     end_at_segment();
+    markers_before_search();
   endtask
 
   // port A jumps into every coarse segment of its full, wrapped ring in three sweeps of five, one and eleven
@@ -613,6 +614,46 @@ module frb_tb;
       wait_records();
     end
     check_counters("after an end span at a coarse segment");
+  endtask
+
+  // History hits seven spans apart take longer than the frames that bring them, so a backlog builds behind them. Two
+  // time markers 24 spans past the last hit and an event 40 spans past it wait in that backlog, and the event becomes
+  // the head in the cycle in which the second marker leaves. The coarse pick taken for that marker ends at the
+  // marker's segment, so a search bounded by it would give the event the last span of that segment.
+  task automatic markers_before_search();
+    longint cycle;
+    longint marker;
+    int     hits [2] = '{12, 20};
+    foreach (hits[k]) begin
+      bench.short_program();
+      fresh_run(32'h0100_0000);
+      bench.align_cycles(0);
+      cycle = bench.cycle_in_span(0, 2);
+      for (int p = 0; p < 4; p++)
+        bench.send_event(p, cycle, bench.random_mask(), 0);
+      wait_all_sent();
+      wait_records();
+
+      // the ring fills before the backlog starts
+      wait_ns(5000.0);
+      for (int i = 0; i < hits[k]; i++) begin
+        cycle = bench.cycle_in_span(cycle, 7);
+        for (int p = 0; p < 4; p++)
+          bench.send_event(p, cycle, bench.random_mask(), 0);
+      end
+      marker = bench.span_start(cycle, 24);
+      for (int p = 0; p < 4; p++) begin
+        bench.send_marker(p, marker, 0);
+        bench.send_marker(p, marker + 1, 0);
+      end
+      cycle = bench.span_start(cycle, 40) + 1;
+      for (int p = 0; p < 4; p++)
+        bench.send_event(p, cycle, bench.random_mask(), 0);
+      bench.align_cycles(cycle);
+      wait_all_sent();
+      wait_records(20000.0);
+    end
+    check_counters("after markers ahead of a search");
   endtask
 
   task automatic long_spans(logic [31:0] lag = 32'h0100_0000);

@@ -94,7 +94,7 @@ layout-eco1:
 
 # sign-off of the ECO'd chip, and its release bars
 SIGNOFF_ECO1 = signoff/frb_top_eco1.toml
-.PHONY: signoff-eco1 release-eco1 handoff-eco1
+.PHONY: signoff-eco1 release-eco1 handoff-eco1 eco1-bench-on-release
 
 signoff-eco1:
 	$(SIGNOFF) run $(SIGNOFF_ECO1) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_RUN_ARGS) --out build/signoff-eco1 \
@@ -135,3 +135,18 @@ pinout-check-eco1:
 # hand-off of the ECO'd chip, from its final database as the ECO left it
 handoff-eco1: $(ECO1)/6_final.odb
 	$(MAKE) --no-print-directory LEVEL=frb_top BUILD=$(ECO1) HANDOFF=build/handoff/frb_top_eco1 -o $(ECO1)/6_final.odb handoff
+
+# the patched bench on the released RTL, where the back-pressure cases must fail
+ECO1_RELEASE_RTL = $(ECO1)/release_rtl
+eco1-bench-on-release:
+	rm -rf $(ECO1_RELEASE_RTL)
+	mkdir -p $(ECO1_RELEASE_RTL)
+	cp -r rtl tb $(ECO1_RELEASE_RTL)/
+	patch -s -p1 -d $(ECO1_RELEASE_RTL) < eco/eco1/tb.patch
+	sed 's|$(ECO1)/src/|$(ECO1_RELEASE_RTL)/|' $(ECO1_JSON) > $(ECO1_RELEASE_RTL).json
+	scripts/expect_failure "link back-pressure bit" $(SIGNOFF) run $(SIGNOFF_ECO1) -D eco1_design=$(ECO1_RELEASE_RTL).json \
+	    --only design,bench -j 12 --out build/signoff-eco1-release-rtl
+	for run in overflow chip_reset soft_reset; do \
+	    grep -q "BENCH FAIL" build/signoff-eco1-release-rtl/bench/run.test=$$run.log \
+	        || { echo "eco1-bench-on-release: test=$$run passed on the released RTL"; exit 1; }; \
+	done

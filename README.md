@@ -71,7 +71,7 @@ folder on a 15-core machine and passed every step in 1 hour 39 minutes, with the
 
 - Simultaneous switching of the capture link's 18 outputs is not analysed.
 - The `cap_clk` trail is timed at the slow and fast corners, while sign-off's least setup (+0.030 ns) is at the typical corner.
-- Five mutants survive (four at the top, one in the partition), each argued in doc/closure.rst.
+- Four mutants of release 1.0 survive (three at the top, one in the partition), each argued in doc/closure.rst. Top mutant 98 is now caught by a bench case.
 - The hold step's shift session judges its tap trims before their nets are extracted.
 - About 190 nets run round a partition, because the port registers moved into their strips without their logic.
 - The fast views, the scaled parasitics and the chip's `scan_out` arcs in the hand-off are estimates.
