@@ -332,7 +332,11 @@ build/frb_top/%: FORCE
 endif
 
 # ECO 1 on the released chip
+# The ECO'd chip's hand-off runs the level's own rules on its build folder, where the ECO's rules
+# for the same files stand aside.
+ifeq ($(filter build/frb_top_eco1%,$(BUILD)),)
 include flow/eco1/eco1.mk
+endif
 
 # continuous integration
 .PHONY: ci ci-check-floorplan

@@ -7,12 +7,13 @@ patience = 4
 # the patched bench is also run on the released RTL (make eco1-bench-on-release)
 [vars]
 eco1_design = "designs/frb_top_eco1.json"
+eco1_build = "build/frb_top_eco1"
 
 # synth is the patched RTL's synthesis, which equiv compares with the ECO'd netlist
 [files]
-synth = "build/frb_top_eco1/1_synth.v"
-odb = "build/frb_top_eco1/6_final.odb"
-gds = "build/frb_top_eco1/6_final.gds"
+synth = "$eco1_build/1_synth.v"
+odb = "$eco1_build/6_final.odb"
+gds = "$eco1_build/6_final.gds"
 
 [decks]
 extra_rules = false

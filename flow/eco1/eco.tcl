@@ -45,13 +45,59 @@ proc expect_master {inst pattern} {
     return $inst
 }
 
+# A net that feeds new loads is taken from the buffer tree of the signal that it carries: the
+# tree's net nearest to the place that still keeps within the fanout limit after the new loads.
+set fanout_limit 8
+proc tree_nets {net} {
+    while 1 {
+        set source [driver $net]
+        if {![string match sg13g2_buf_* [[$source getMaster] getName]]} break
+        set net [pin_net $source A]
+    }
+    set nets {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                lappend pending [pin_net $load X]
+            }
+        }
+    }
+    return $nets
+}
+
+proc spare_net {net extra place} {
+    global fanout_limit
+    lassign $place x y
+    set best {}
+    set best_distance {}
+    foreach candidate [tree_nets $net] {
+        set loads [expr {[$candidate getITermCount] - 1}]
+        if {$loads + $extra > $fanout_limit} continue
+        lassign [[driver $candidate] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        fail "eco: no net of [$net getName]'s tree can take $extra more loads"
+    }
+    puts "eco1: [$best getName] takes $extra more loads for [$net getName], [um $best_distance] um away"
+    return $best
+}
+
 # the released logic that the change reads
 # Each net is found from a register by the gates that synthesis made of it, and each gate is checked
 # before its net is used.
 set record_51 [expect_master [find_inst {u_config_decoder.status_record\[51\]}] sg13g2_sdfrbpq_*]
 set record_51_mux [expect_master [driver [pin_net $record_51 D]] sg13g2_o21ai_1]
 # status load: the select of the status record's hold mux, load ? field : record
-set status_load [pin_net $record_51_mux A2]
+set status_load [spare_net [pin_net $record_51_mux A2] 1 [$record_51 getLocation]]
 
 set status_valid_reg [expect_master [find_inst u_config_decoder.status_valid] sg13g2_sdfrbpq_*]
 set status_valid [pin_net $status_valid_reg Q]
@@ -133,13 +179,13 @@ new_cell eco1_ao_seen_next sg13g2_a21o_1 [list A1 $seen A2 $load_low B1 $backpre
 # status record bit 50
 set record_50_q [new_net {status_record\[50\]}]
 set record_50_next [new_net eco1_record_50_next]
-new_cell eco1_mux_record_50 sg13g2_mux2_1 [list A0 $record_50_q A1 $seen S $status_load X $record_50_next]
+new_cell eco1_mux_record_50 sg13g2_mux2_1 [list A0 $seen A1 $record_50_q S $load_low X $record_50_next]
 
 # the flag's and bit 50's registers, clocked, reset and scan-enabled as status_record[51], and
 # stitched into its chain after it
-set flop_pins {}
-foreach pin {CLK RESET_B SCE} {
-    lappend flop_pins $pin [pin_net $record_51 $pin]
+set flop_pins [list CLK [pin_net $record_51 CLK]]
+foreach pin {RESET_B SCE} {
+    lappend flop_pins $pin [spare_net [pin_net $record_51 $pin] 2 [$record_51 getLocation]]
 }
 new_cell u_config_decoder.backpressure_seen sg13g2_sdfrbpq_1 [list D $seen_next Q $seen SCD $record_51_q {*}$flop_pins]
 $chain_next disconnect

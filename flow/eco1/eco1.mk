@@ -134,7 +134,8 @@ pinout-check-eco1:
 
 # hand-off of the ECO'd chip, from its final database as the ECO left it
 handoff-eco1: $(ECO1)/6_final.odb
-	$(MAKE) --no-print-directory LEVEL=frb_top BUILD=$(ECO1) HANDOFF=build/handoff/frb_top_eco1 -o $(ECO1)/6_final.odb handoff
+	$(MAKE) --no-print-directory LEVEL=frb_top BUILD=$(ECO1) HANDOFF=build/handoff/frb_top_eco1 \
+	    HANDOFF_README=scripts/handoff/frb_top_eco1.readme -o $(ECO1)/6_final.odb handoff
 
 # the patched bench on the released RTL, where the back-pressure cases must fail
 ECO1_RELEASE_RTL = $(ECO1)/release_rtl

@@ -4,7 +4,8 @@
 HANDOFF ?= build/handoff/$(LEVEL)
 HANDOFF_FINAL = $(addprefix $(BUILD)/6_final,.odb .def .v .spef .gds)
 HANDOFF_VIEWS = $(BUILD)/views/$(LEVEL).lef $(foreach corner,slow typ fast,$(BUILD)/views/$(LEVEL)_$(corner).lib)
-HANDOFF_SCRIPTS = scripts/handoff/handoff.tcl scripts/handoff/$(LEVEL).readme
+HANDOFF_README ?= scripts/handoff/$(LEVEL).readme
+HANDOFF_SCRIPTS = scripts/handoff/handoff.tcl $(HANDOFF_README)
 handoff_step = HANDOFF=$(HANDOFF) HANDOFF_STEP=$(1) MODE=$(2) $(OPENROAD) scripts/handoff/handoff.tcl
 
 # the chip's hand-off carries its pinout as built
@@ -22,7 +23,7 @@ handoff: $(HANDOFF_FINAL) $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS)
 	cp $(BUILD)/6_final.def $(HANDOFF)/$(LEVEL).def
 	cp $(BUILD)/6_final.v $(HANDOFF)/$(LEVEL).v
 	cp $(HANDOFF_VIEWS) $(HANDOFF)/
-	cp scripts/handoff/$(LEVEL).readme $(HANDOFF)/README
+	cp $(HANDOFF_README) $(HANDOFF)/README
 	$(call stage,handoff.netlist,$(call handoff_step,netlist))
 	$(call stage,handoff.func,$(call handoff_step,sdc,func))
 	$(call stage,handoff.shift,$(call handoff_step,sdc,shift))
