@@ -196,7 +196,11 @@ partition 30 of 30 (3 proved equivalent) and 19 of 20. The partition's count had
 read 28 and 29 of 30 in two earlier runs of the same RTL and bench. The bench's seed
 is fixed and its runs repeat, but the command's equivalence proof of mutants 1, 24
 and 109 takes 14 to 17 s on an idle machine and reached its time limit on a full
-one, so the count follows the machine's load.
+one, so the count follows the machine's load. In run 55 (257c7b2) the top caught 29 of
+30 and 18 of 20 with mutant 98 caught, ``frb_top_eco1`` the same draw at 29 of 30 and
+17 of 20 (mutant 102, set aside at the top, stayed a survivor there because the
+set-aside analysis did not finish), and the partition 28 of 30 and 19 of 20, with the
+proofs of mutants 1 and 24 undecided.
 
 Since 6cc8770 the coarse-pick case measures the sequencer's span rate and start
 latency first and times its events from them, so it catches the coarse-pick bit

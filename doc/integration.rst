@@ -569,6 +569,51 @@ Metal4 and 2 on Metal5, with the densities below against the kit's limits of 35%
 
 The least windows, from (800, 1600) to (1600, 2400) um, lie mostly over partition A.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which adds status record bit 50, link
+back-pressure (Interface specification, Records). The pins, pad ring, die, pinout,
+floorplan and every released cell's place are those of release 1.0. Nine cells stand
+in the fill of the released layout, and the two new flops extend scan chain 1 from
+2,941 to 2,943 flops. The hand-off of the changed chip is built by ``make
+handoff-eco1`` into ``build/handoff/frb_top_eco1`` with the same files as release
+1.0's, and its figures are those of run 55 (runs/020-eco1-release-1-1.rst). Every
+timing, interface and power figure above stays within its limit, and the figures
+that moved are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Limit
+   * - sign-off hold, shift mode, fast corner
+     - +0.035 ns
+     - +0.033 ns
+     - >= 0
+   * - the flow's hold, ``core_clk`` in shift mode
+     - +0.021 ns
+     - +0.019 ns
+     - >= 0
+   * - ``core_clk`` skew at registers, slow and fast corners
+     - 0.727 and 0.400 ns
+     - 0.728 and 0.401 ns
+     - 0.8 ns
+   * - power on the bench workload
+     - 200.55 mW
+     - 200.56 mW
+     -
+   * - scan chain 1
+     - 2,941 flops
+     - 2,943 flops
+     -
+
+Status record bit 50 is the only change seen at the pins. Software that ran on release
+1.0 reads bit 50 as 0 there and can read it as link back-pressure from release 1.1 on.
+
 Open items and items left out
 -----------------------------
 

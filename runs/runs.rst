@@ -976,6 +976,71 @@ its two SRAMs over its core.
      - 17,125
      - n/a
      - :doc:`019-closing-run`
+   * - 54
+     - 5b509c2
+     - top ECO 1
+     - sign-off on run 53's build (fail: electrical fanout, record)
+     - +0.030
+     - 0.0
+     - +0.033
+     - n/a
+     - 0
+     - 514,809
+     - 17,171
+     - n/a
+     - :doc:`020-eco1-release-1-1`
+   * - 55
+     - 257c7b2
+     - partition
+     - make signoff from a clean clone (PASS, 29)
+     - +0.175
+     - 0.0
+     - +0.092
+     - n/a
+     - 0
+     - 297,511
+     - 15,827
+     - 52.1%
+     - :doc:`020-eco1-release-1-1`
+   * - 55
+     - 257c7b2
+     - top
+     - make signoff (PASS, 30), release 1.0 rebuilt
+     - +0.030
+     - 0.0
+     - +0.035
+     - n/a
+     - 0
+     - 514,602
+     - 17,198
+     - n/a
+     - :doc:`020-eco1-release-1-1`
+   * - 55
+     - 257c7b2
+     - top ECO 1
+     - ECO 1 and make signoff (PASS, 31)
+     - +0.030
+     - 0.0
+     - +0.033
+     - n/a
+     - 0
+     - 514,809
+     - 17,171
+     - n/a
+     - :doc:`020-eco1-release-1-1`
+   * - 56
+     - 257c7b2
+     - all three
+     - release bars (partition PASS 30, top PASS 31, ECO 1 31 passed with record failed, run again)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`020-eco1-release-1-1`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.
