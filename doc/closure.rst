@@ -4,9 +4,9 @@ Closure and sign-off
 Release 1.0 of Boomslang-FRB is the design at commit 1e28b1c, and its release
 commit is 8cbb4a6. The commits between them change documents only. The partition
 ``frb_partition`` is signed off by run 52 and the chip ``frb_top`` by the release
-bars of run 53, both with SIGNOFF PASS. An uninterrupted ``make signoff`` from a
-clean clone of 8cbb4a6 (the clean ``make signoff`` of 8cbb4a6) then passed every
-step. The reports' own lines and the diagnoses are in the run
+bars of run 53, both with SIGNOFF PASS. Run 55, an uninterrupted ``make signoff``
+from a clean clone of 257c7b2, which holds the same design and release 1.1's ECO, then
+passed every step (the run record ECO 1 and release 1.1). The reports' own lines and the diagnoses are in the run
 records The closing run and release 1.0 and Closed items and how they were closed.
 
 Sign-off runs of release 1.0
@@ -47,23 +47,23 @@ lost. The runs that built and judged the release follow.
      - release bars SIGNOFF PASS (31 checks), and the extra DRC rules passed (863
        rules, 6,132 s). The kernel killed ``signoff-top`` for memory after its
        mutants check.
-   * - clean ``make signoff``
-     - 8cbb4a6
+   * - 55
+     - 257c7b2
      - ``make signoff`` from a clean clone with an empty build folder, with nothing
        else running on a 15-core machine
-     - every step passed in 1 hour 39 minutes. Partition SIGNOFF PASS (29 checks),
-       chip SIGNOFF PASS (30 checks, DRC with density in 2,429 s), and every check
-       of the project.
+     - every step passed in 2 hours 27 minutes. Partition SIGNOFF PASS (29 checks),
+       chip SIGNOFF PASS (30 checks), ``frb_top_eco1`` SIGNOFF PASS (31 checks), and
+       every check of the project on both chips.
 
 Run 53 changed only the chip's GDS. Its database, netlist and parasitics are run
 52's, so the release bars' record check held run 53 to the figures that run 52
-wrote in runs/signoff.csv. The clean ``make signoff`` of 8cbb4a6 reproduced the
+wrote in runs/signoff.csv. Run 55 reproduced the
 chip's sign-off figures (setup +0.030 ns, hold +0.035 ns, 200.55 mW) and the flow's
 slacks, insertion, lane spread and Gray skew to the last digit.
 
 In run 53 ``make signoff``'s own top step did not run to its end, which left the
-top's ``make signoff`` step open on 1e28b1c. The clean ``make signoff`` of 8cbb4a6
-closes that item, since 8cbb4a6 holds the design of 1e28b1c.
+top's ``make signoff`` step open on 1e28b1c. Run 55 closes that item, since 257c7b2
+holds the design of 1e28b1c and its top rebuilt to the same database.
 
 The hand-off folders of both levels were written on run 53's build at 390511d
 (documents only since 1e28b1c) in 57 s, each MANIFEST naming 390511d with no local
@@ -297,7 +297,7 @@ Closure by round
        pad straps, the fill spacing and density, and the release bars at both
        levels
    * - release
-     - clean ``make signoff`` of 8cbb4a6
+     - 55
      - ``make signoff``'s own top step on the released design
 
 RTL freeze

@@ -14,7 +14,7 @@ whose release commit is 8cbb4a6. The layout and the flow's figures are from run 
 (d7e4d1f). Run 53 kept run 52's database, netlist and parasitics and rebuilt only
 the chip's GDS with the corrected fill at 1e28b1c, and the chip's sign-off is run
 53's. The partition of run 52 gives the sign-off figures of run 41 to the last
-digit. The clean ``make signoff`` of 8cbb4a6, from a clean clone with an empty
+digit. Run 55, a ``make signoff`` from a clean clone of 257c7b2 with an empty
 build folder, rebuilt both levels and passed every step with the same figures.
 Figures at the fast corner that pass through an SRAM rest on the kit's fast SRAM
 model, which is characterized at -55 C in place of -40 C, and are estimates.
@@ -62,8 +62,7 @@ the north and south sides. ``make pinout-check``, which ``make signoff`` runs,
 fails when the committed table differs from the one built from the final database
 or breaks the floorplan's sides and order, and it also holds the keep-out's size
 and corner. The committed table was written on run 46's layout, and ``make
-pinout-check`` passed on the released layout in the clean ``make signoff`` of
-8cbb4a6.
+pinout-check`` passed on the released layout in run 55.
 
 .. list-table:: Pads by side
    :header-rows: 1
@@ -177,7 +176,7 @@ and ``mclk`` passes a clock mux at its root, which selects ``core_clk`` while
 
 The ``core_clk`` figures are those of the top's registers. The flat clock check
 over both levels (``make clock-trees``) holds the partitions' registers to the same
-limits, and it passed in the clean ``make signoff`` of 8cbb4a6.
+limits, and it passed in run 55.
 
 ``cap_clk`` is ``mclk`` inverted by one cell and returned to the capture memory
 controller. The lanes launch ahead of it, since its branch carries a chain of eight
@@ -372,8 +371,7 @@ outline is 732.48 x 1084.86 um (794,638 um2 as sign-off counts it, against a goa
 of 794,700 um2), with a core of 722.88 x 1077.30 um that holds two
 RM_IHPSG13_2P_256x32 SRAMs along its north (R0) and south (MX) edges and
 297,511 um2 of standard cells (run 52). It is signed off on its own with SIGNOFF
-PASS (29 checks, and 30 on the release bars) in run 52, and again with 29 checks in
-the clean ``make signoff`` of 8cbb4a6.
+PASS (29 checks, and 30 on the release bars) in run 52, and again in runs 55 and 56.
 
 .. list-table:: Placements in the chip
    :header-rows: 1
@@ -438,21 +436,20 @@ TopMetal1 straps, so no top signal crosses a partition.
      - every port registered inside. The top takes 5.0 ns of the 8.695 ns period
        from its register to the pin, and the partition the rest.
      - met over both levels in the flat timing check in both modes at both
-       corners, in the clean ``make signoff`` of 8cbb4a6
+       corners, in run 55
    * - port timing, shift
      - the top takes 20 ns of the 40 ns period
      - met over both levels in the same check
    * - clock
      - ``core_clk`` only, its insertion inside the block given in its Liberty
      - within the chip's insertion and skew limits over both levels in the flat
-       clock check, in the clean ``make signoff`` of 8cbb4a6
+       clock check, in run 55
    * - reset
      - ``rst_n`` already synchronized to ``core_clk`` by the top
      -
    * - scan
      - one chain, ``scan_in`` to ``scan_out``, clocked by ``core_clk``
-     - shifts its pattern through in the chip's final netlist, in the clean
-       ``make signoff`` of 8cbb4a6
+     - shifts its pattern through in the chip's final netlist, in run 55
    * - IR drop
      - 1.0% from its supply pins to its cells
      - 0.07%, run 41
@@ -492,16 +489,15 @@ signed off, and signoff/pending is empty.
      - 1e28b1c
      - run 53, release bars
      - SIGNOFF PASS, 31 checks
-   * - both
-     - 8cbb4a6
-     - the clean ``make signoff`` of 8cbb4a6, uninterrupted, on a 15-core machine
-       with nothing else running, 1 hour 39 minutes
-     - SIGNOFF PASS, 29 checks (partition) and 30 checks (chip, its DRC with
-       density in 2,429 s), and the project's checks passed
+   * - both, and the ECO'd chip
+     - 257c7b2
+     - run 55, ``make signoff`` from a clean clone, uninterrupted, on a 15-core
+       machine with nothing else running, 2 hours 27 minutes
+     - SIGNOFF PASS, 29 checks (partition), 30 checks (chip) and 31 checks
+       (``frb_top_eco1``), and the project's checks passed on both chips
 
 Sign-off's least slacks at the chip, over every mode and corner, are +0.030 ns in
-setup and +0.035 ns in hold (runs 52 and 53, and the same in the clean ``make
-signoff`` of 8cbb4a6). The locked limits give the chip ``routing.top_layer``
+setup and +0.035 ns in hold (runs 52 and 53, and the same in run 55). The locked limits give the chip ``routing.top_layer``
 TopMetal2, since sign-off counts its ports on their TopMetal2 bond pads. The
 Design plan, Routing layers, keeps the top's signals and clocks on Metal5 and
 below, and the project's ``make routed-layers`` holds the routed chip to that rule.

@@ -201,8 +201,11 @@ Release bars (run 56)
 The ECO'd chip's first release run failed only its record check. Its rows, written by
 run 55's ``--record``, had been taken out of the checkout (``git checkout
 runs/signoff.csv``, to build the hand-off from a clean tree) while the run was still
-going. Every other check passed, with DRC in 3,325 s. With the rows put back, the
-release bars of ``frb_top_eco1`` ran again, and that run had not ended when this record was written.
+going. Every other check passed, with DRC in 3,325 s. A second release run with the rows
+put back was stopped unfinished, so the release bars of ``frb_top_eco1`` stay open with
+31 of 32 checks passed. Run 55's own sign-off of the same build passed its record check
+with ``--record``, and the rows are now committed, so the next ``make release-eco1`` on
+a build of 257c7b2 reads them.
 
 Tests and what they leave unchecked
 -----------------------------------

@@ -1031,7 +1031,7 @@ its two SRAMs over its core.
    * - 56
      - 257c7b2
      - all three
-     - release bars (partition PASS 30, top PASS 31, ECO 1 31 passed with record failed, run again)
+     - release bars (partition PASS 30, top PASS 31, ECO 1 31 of 32 passed, record failed)
      - n/a
      - n/a
      - n/a

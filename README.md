@@ -26,8 +26,8 @@ Release 1.1 is release 1.0 with ECO 1, which adds status record bit 50 (link
 back-pressure, Interface specification, Records). The RTL and bench changes are the
 patches in eco/eco1/, which `make` applies to a copy, and the layout change is
 flow/eco1/eco.tcl on release 1.0's routed chip: nine cells in the fill, no released
-cell moved, 24 nets routed again. Release 1.0's RTL and scripts are unchanged, and `make`
-still rebuilds its databases byte for byte. runs/020-eco1-release-1-1.rst gives the ECO's
+cell moved, 24 nets routed again by the script (31 by sign-off's count). Release 1.0's RTL and
+scripts are unchanged, and run 55 rebuilt its chip's final database byte for byte. runs/020-eco1-release-1-1.rst gives the ECO's
 cells, nets and before-and-after figures.
 
 Release 1.0's layout and flow figures are from run 52 and its chip sign-off from run 53, both on
@@ -73,7 +73,7 @@ of runs in runs/runs.rst lists every run and its record.
 |---|---|---|---|
 | `frb_partition` | 257c7b2 | run 55, `make signoff`; run 56, release bars | SIGNOFF PASS, 29 checks; release bars PASS, 30 checks |
 | `frb_top` (release 1.0) | 257c7b2 | run 55, `make signoff`; run 56, release bars | SIGNOFF PASS, 30 checks; release bars PASS, 31 checks |
-| `frb_top_eco1` (release 1.1) | 257c7b2 | run 55, `make signoff`; run 56, release bars | SIGNOFF PASS, 31 checks; release bars 31 passed, record failed in the first run and runs again (run 56) |
+| `frb_top_eco1` (release 1.1) | 257c7b2 | run 55, `make signoff`; run 56, release bars | SIGNOFF PASS, 31 checks; release bars open: 31 of 32 passed, record failed (run 56) |
 
 Run 55 is one uninterrupted `make signoff` from a clean clone of 257c7b2 with an empty build
 folder and nothing else on the machine. It rebuilt release 1.0's levels, whose databases and
@@ -88,6 +88,7 @@ passed every own check on both chips, in 2 hours 27 minutes. `make drc-extra-top
 - Mutant survivors (run 55: top 23, 92, 108, partition 109, and partition 1 and 24 whose proofs stayed undecided), each argued in doc/closure.rst. Top mutant 98 is now caught by a bench case.
 - ECO 1: back-pressure in the very cycle of a status load cannot be isolated at the pins, so that rule rests on the RTL and equivalence (runs/020-eco1-release-1-1.rst).
 - The kit's extra DRC rules were not run on the ECO'd chip.
+- `frb_top_eco1`'s release bars failed only the record check, whose rows had been taken out of the run's checkout during the run, and a second run was stopped unfinished (run 56).
 - The hold step's shift session judges its tap trims before their nets are extracted.
 - About 190 nets run round a partition, because the port registers moved into their strips without their logic.
 - The fast views, the scaled parasitics and the chip's `scan_out` arcs in the hand-off are estimates.
