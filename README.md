@@ -20,10 +20,11 @@ south-east corner.
 | Release | Design commit | Release commit | State |
 |---|---|---|---|
 | 1.0 | 1e28b1c | 8cbb4a6 | signed off at both levels |
-| 1.1 | 257c7b2 | the commit that records runs 55 and 56 | release 1.0 with ECO 1, signed off at all three configurations (run 55) |
+| 1.1 | 257c7b2 | da1f915 | release 1.0 with ECO 1, signed off at all three configurations (run 55) |
 
-Release 1.1 is release 1.0 with ECO 1, which adds status record bit 50 (link
-back-pressure, Interface specification, Records). The RTL and bench changes are the
+Release 1.1 is release 1.0 with ECO 1, which adds status record bit 50 (link back-pressure,
+Interface specification, Records). Its design commit is 257c7b2, and its release commit da1f915
+holds the records of runs 55 and 56 and the commit after it names it here. The RTL and bench changes are the
 patches in eco/eco1/, which `make` applies to a copy, and the layout change is
 flow/eco1/eco.tcl on release 1.0's routed chip: nine cells in the fill, no released
 cell moved, 24 nets routed again by the script (31 by sign-off's count). Release 1.0's RTL and
