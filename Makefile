@@ -220,7 +220,7 @@ SIGNOFF_PARTITION = signoff/frb_partition.toml
 SIGNOFF_TOP = signoff/frb_top.toml
 TOP_EARLY_INPUT ?= build/frb_top/1_synth.v
 
-.PHONY: signoff-design signoff-design-partition signoff-design-top signoff-design-eco1 signoff-early early-partition early-top
+.PHONY: signoff-design signoff-design-partition signoff-design-top signoff-early early-partition early-top
 
 # both levels side by side, each with half the machine for its mutant runs
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
@@ -233,10 +233,6 @@ signoff-design-partition:
 
 signoff-design-top:
 	$(SIGNOFF) run $(SIGNOFF_TOP) --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/signoff-top-design
-
-# ECO 1's patched RTL and bench, after the two levels, with the whole machine
-signoff-design-eco1: eco1-sources
-	$(SIGNOFF) run signoff/frb_top_eco1.toml --only $(SIGNOFF_FUNCTION) -j 14 --out build/signoff-eco1-design
 
 early-partition: build/frb_partition/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_PARTITION) --early build/frb_partition/3_place.odb --out build/signoff-partition-early
@@ -257,9 +253,9 @@ PARTITION_THREADS ?= 8
 TOP_THREADS ?= 12
 OWN_CHECKS ?= scan-shift-partition scan-shift-top four-state-partition four-state-top flat-timing \
 	clock-trees floorplan-figures pinout-check routed-layers
-SIGNOFF_STEPS = layout-partition layout-top signoff-partition signoff-chips $(OWN_CHECKS) $(ECO1_CHECKS)
+SIGNOFF_STEPS = layout-partition layout-top signoff-partition signoff-top $(OWN_CHECKS)
 
-.PHONY: signoff layout-partition layout-top signoff-partition signoff-top own-checks signoff-chips eco1-signoff-chain
+.PHONY: signoff layout-partition layout-top signoff-partition signoff-top own-checks
 
 signoff:
 	@failed=; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
@@ -287,15 +283,6 @@ signoff-top:
 	    [ $$status -eq 0 ] && tail -n 1 build/signoff-top.log | grep -q '^SIGNOFF PASS '
 
 own-checks: $(OWN_CHECKS)
-
-# the released chip's sign-off beside ECO 1's layout and sign-off, so that two sign-off runs share
-# the machine at most
-signoff-chips:
-	$(MAKE) --no-print-directory -k -j2 signoff-top eco1-signoff-chain
-
-eco1-signoff-chain:
-	$(MAKE) --no-print-directory layout-eco1
-	$(MAKE) --no-print-directory signoff-eco1
 
 # the release bars on a level already built and signed off by make signoff, nothing open
 .PHONY: release-partition release-top
@@ -331,21 +318,12 @@ build/frb_top/%: FORCE
 	@$(MAKE) --no-print-directory LEVEL=frb_top $@
 endif
 
-# ECO 1 on the released chip
-# The ECO'd chip's hand-off runs the level's own rules on its build folder, where the ECO's rules
-# for the same files stand aside.
-ifeq ($(filter build/frb_top_eco1%,$(BUILD)),)
-include flow/eco1/eco1.mk
-endif
-
 # continuous integration
 .PHONY: ci ci-check-floorplan
 
 # CI stops at placement, so the top's early check reads the partition's placed views
 ci:
 	$(MAKE) -j2 signoff-design
-	$(MAKE) signoff-design-eco1
-	$(MAKE) eco1-bench-on-release
 	$(MAKE) LEVEL=frb_partition timing check-floorplan
 	$(MAKE) ci-check-floorplan
 	$(MAKE) signoff-early VIEW_STAGE=3_place

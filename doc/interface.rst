@@ -340,7 +340,7 @@ in a span of kind end.
    * - 51
      - configuration error
    * - 50
-     - link back-pressure (release 1.1, below); 0 in release 1.0
+     - link back-pressure (below)
    * - 49:48
      - 0
    * - 47:16
@@ -351,16 +351,17 @@ in a span of kind end.
 Counters wrap. A port's stream is idle when its event FIFO is empty and its
 partition holds no event. The counters are cleared by the chip reset only.
 
-Link back-pressure is a change of release 1.1 (ECO 1). The flag is set in every
-core cycle in which the arbiter has a record to write, from any partition or the
-status request, and the record FIFO has no room. Loading a status record copies the
-flag into bit 50 and clears it, so bit 50 reads 1 when back-pressure was seen since
-the previous status record was loaded, or since the chip reset. Back-pressure in the
-cycle of the load sets the flag again for the next status record. A STATUS request
-that arrives while the previous status record still waits for the arbiter sends no
-record of its own and loads nothing. While the capture link is in soft reset the record
-FIFO has no room, so a record that waits then sets the flag. The chip reset clears the
-flag, and the soft resets leave it as they leave the counters.
+Link back-pressure is part of the design from release 1.1 on (release 1.0 sends 0 in
+bit 50). The flag is set in every core cycle in which the arbiter has a record to
+write, from any partition or the status request, and the record FIFO has no room.
+Loading a status record copies the flag into bit 50 and clears it, so bit 50 reads 1
+when back-pressure was seen since the previous status record was loaded, or since
+the chip reset. Back-pressure in the cycle of the load sets the flag again for the
+next status record. A STATUS request that arrives while the previous status record
+still waits for the arbiter sends no record of its own and loads nothing. While the
+capture link is in soft reset the record FIFO has no room, so a record that waits
+then sets the flag. The chip reset clears the flag, and the soft resets leave it as
+they leave the counters.
 
 Capture link
 ------------

@@ -55,6 +55,7 @@ package frb_tb_pkg;
   localparam logic [11:0] REG_LAG = 12'h001;
 
   localparam int DROPPED_BIT = 58;
+  localparam int BACKPRESSURE_BIT = 50;
   localparam int MAX_ERRORS = 12;
 
   localparam logic [63:0] CARE_IDLE = 64'h03C0_0000_0000_0000;
@@ -65,8 +66,8 @@ package frb_tb_pkg;
   localparam logic [63:0] CARE_COUNTERS = 64'h0000_FFFF_FFFF_FFFF;
 
   function automatic logic [63:0] status_word(logic [3:0] idle, bit running, bit program_error, bit config_error,
-                                              logic [31:0] dropped, logic [15:0] nocontext);
-    return {2'd2, 4'd0, idle, running, program_error, config_error, 3'd0, dropped, nocontext};
+                                              logic [31:0] dropped, logic [15:0] nocontext, bit backpressure = 1'b0);
+    return {2'd2, 4'd0, idle, running, program_error, config_error, backpressure, 2'd0, dropped, nocontext};
   endfunction
 
   function automatic logic [63:0] instruction(int opcode, int vector, int count, int target);

@@ -11,6 +11,7 @@ module config_decoder (
   input  logic [3:0]  stream_idle,
   input  logic [31:0] dropped_counts,
   input  logic [15:0] nocontext_counts,
+  input  logic        backpressure,
 
   output logic [3:0]  port_enable,
   output logic [31:0] lag,
@@ -52,6 +53,8 @@ module config_decoder (
   logic [3:0]  stream_idle_q;
   logic [31:0] program_low;
   logic        config_error;
+  logic        status_load;
+  logic        backpressure_seen;
 
   assign opcode  = frame[47:44];
   assign address = frame[43:32];
@@ -152,16 +155,30 @@ module config_decoder (
 
   // status record
   // a request while one is still waiting for the arbiter is merged into it
+  assign status_load = frame_valid && opcode == STATUS && (!status_valid || status_taken);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_valid  <= 1'b0;
       status_record <= '0;
-    end else if (frame_valid && opcode == STATUS && (!status_valid || status_taken)) begin
+    end else if (status_load) begin
       status_valid  <= 1'b1;
-      status_record <= {2'd2, 4'd0, stream_idle_q, running, program_error, config_error, 3'd0,
-                        dropped_counts, nocontext_counts};
+      status_record <= {2'd2, 4'd0, stream_idle_q, running, program_error, config_error,
+                        backpressure_seen, 2'd0, dropped_counts, nocontext_counts};
     end else if (status_taken) begin
       status_valid <= 1'b0;
+    end
+  end
+
+  // link back-pressure since the last status load
+  // Back-pressure in the cycle of a load is kept for the next record.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      backpressure_seen <= 1'b0;
+    end else if (status_load) begin
+      backpressure_seen <= backpressure;
+    end else if (backpressure) begin
+      backpressure_seen <= 1'b1;
     end
   end
 

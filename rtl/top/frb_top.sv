@@ -197,6 +197,7 @@ module frb_top (
 
   // record path
   logic        fifo_room;
+  logic        link_backpressure;
   logic        fifo_reserve;
   logic        fifo_write;
   logic [63:0] fifo_data;
@@ -627,6 +628,7 @@ module frb_top (
     .stream_idle      (stream_idle),
     .dropped_counts   ({dropped_count_d, dropped_count_c, dropped_count_b, dropped_count_a}),
     .nocontext_counts ({nocontext_count_d, nocontext_count_c, nocontext_count_b, nocontext_count_a}),
+    .backpressure     (link_backpressure),
     .port_enable      (port_enable),
     .lag              (lag),
     .program_write    (program_write),
@@ -688,6 +690,7 @@ module frb_top (
     .status_record (status_record),
     .status_taken  (status_taken),
     .fifo_room     (fifo_room),
+    .backpressure  (link_backpressure),
     .fifo_reserve  (fifo_reserve),
     .fifo_write    (fifo_write),
     .fifo_data     (fifo_data)

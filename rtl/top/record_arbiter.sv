@@ -14,6 +14,7 @@ module record_arbiter (
   output logic        status_taken,
 
   input  logic        fifo_room,
+  output logic        backpressure,
   output logic        fifo_reserve,
   output logic        fifo_write,
   output logic [63:0] fifo_data
@@ -75,6 +76,9 @@ module record_arbiter (
   end
 
   assign fifo_reserve = |grant;
+
+  // a record waits on a full record FIFO
+  assign backpressure = |request && !fifo_room;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
