@@ -1,6 +1,7 @@
 {
   "top": "frb_partition",
   "files": [
+    "rtl/lib/clock_gate.sv",
     "rtl/lib/sram_2p_256x32.sv",
     "rtl/partition/span_window.sv",
     "rtl/partition/span_history.sv",
@@ -24,6 +25,7 @@
   "bench": {
     "top": "frb_tb",
     "files": [
+      "rtl/lib/clock_gate.sv",
       "rtl/lib/bit_synchronizer.sv",
       "rtl/lib/clock_mux.sv",
       "rtl/lib/reset_synchronizer.sv",

@@ -1,6 +1,7 @@
 {
   "top": "frb_top",
   "files": [
+    "rtl/lib/clock_gate.sv",
     "rtl/lib/bit_synchronizer.sv",
     "rtl/lib/clock_mux.sv",
     "rtl/lib/reset_synchronizer.sv",
@@ -70,6 +71,7 @@
   "bench": {
     "top": "frb_tb",
     "files": [
+      "rtl/lib/clock_gate.sv",
       "tb/frb_tb_pkg.sv",
       "tb/frb_tb.sv"
     ],
