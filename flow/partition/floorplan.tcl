@@ -11,13 +11,7 @@ set site_width 0.48
 set row_height 3.78
 set core_width [expr {ceil(($sram_width + 2 * $macro_side_halo) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-# The outline stays as frozen, since the chip's floorplan is built round it, and the utilization
-# follows the cells.
-if {[info exists frozen_core_height]} {
-    set core_height $frozen_core_height
-    puts [format "floorplan: core height %.2f um as frozen, utilization %.1f%%" $core_height \
-        [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
-}
+puts [format "floorplan: core %.2f x %.2f um" $core_width $core_height]
 lassign $core_margin margin_x margin_y
 initialize_floorplan -site $kit_site \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \

@@ -22,7 +22,6 @@ set key_paths {
 
 # floorplan
 set utilization 0.52
-set frozen_core_height 1077.30
 set core_margin {4.8 3.78}
 set north_sram u_history.u_start_ram.u_macro
 set south_sram u_history.u_body_ram.u_macro
