@@ -36,6 +36,9 @@ set kit_scan_data SCD
 set kit_scan_enable SCE
 set kit_lockup_latch sg13g2_dllrq_1
 
+# the RTL's clock gate with test enable
+set kit_clock_gate sg13g2_slgcp_1
+
 # clock tree and port buffers, filler without decap, antenna diode
 set kit_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set kit_clock_root sg13g2_buf_16

@@ -17,10 +17,20 @@ proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# a gated register shifts on the tree of its gate's clock, since scan_en opens every gate
 proc clock_net_of {inst} {
+    global kit_clock_gate
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL"} {
         fail "[$inst getName] has no clock"
+    }
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $kit_clock_gate} {
+        set net [[[$driver getInst] findITerm CLK] getNet]
+        if {$net eq "NULL"} {
+            fail "clock gate [[$driver getInst] getName] has no clock"
+        }
+        set driver [$net getFirstOutput]
     }
     return [$net getName]
 }
