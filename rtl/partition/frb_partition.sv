@@ -42,7 +42,7 @@ module frb_partition #(
 
   // verilator lint_off UNUSEDSIGNAL
   logic scan_unused;
-  assign scan_unused = test_mode ^ scan_en ^ scan_in;
+  assign scan_unused = test_mode ^ scan_in;
   // verilator lint_on UNUSEDSIGNAL
 
   // input registers
@@ -442,6 +442,7 @@ module frb_partition #(
   context_unit u_context (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (selected_valid),
     .in_nocontext  (selected_nocontext),
     .in_dropped    (selected_dropped),
@@ -461,6 +462,7 @@ module frb_partition #(
   record_packer u_packer (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .port                (part_id_q),
     .in_valid            (context_valid),
     .in_nocontext        (context_nocontext),

@@ -3,6 +3,7 @@ module record_packer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  port,
 
   input  logic        in_valid,
@@ -62,7 +63,9 @@ module record_packer #(
   end
 
   // record queue
+  // verilator lint_off MULTIDRIVEN
   logic [63:0]             queue [DEPTH];
+  // verilator lint_on MULTIDRIVEN
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS:0]   fill;
@@ -100,13 +103,26 @@ module record_packer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+  // queue entries
+  for (genvar i = 0; i < DEPTH; i++) begin : entry
+    logic write;
+    logic entry_clk;
+
+    assign write = push && write_pointer == POINTER_BITS'(i);
+
+    clock_gate u_gate_queue (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
         queue[i] <= '0;
+      end else begin
+        queue[i] <= packed_record;
       end
-    end else if (push) begin
-      queue[write_pointer] <= packed_record;
     end
   end
 
@@ -115,20 +131,35 @@ module record_packer #(
       holding <= 1'b0;
       offered <= 1'b0;
       record_valid <= 1'b0;
-      record_data <= '0;
       nocontext_count <= '0;
     end else begin
       holding <= holding_after || load_output;
       offered <= record_valid;
       record_valid <= (holding_after || load_output) && !record_valid;
-      if (load_direct) begin
-        record_data <= packed_record;
-      end else if (pop) begin
-        record_data <= queue[read_pointer];
-      end
       if (taken && record_data[59]) begin
         nocontext_count <= nocontext_count + 4'd1;
       end
+    end
+  end
+
+  // output data
+  logic output_clk;
+
+  clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (load_output),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  // a load that is not direct is a pop
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_data <= '0;
+    end else if (load_direct) begin
+      record_data <= packed_record;
+    end else begin
+      record_data <= queue[read_pointer];
     end
   end
 
