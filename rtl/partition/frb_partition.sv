@@ -357,6 +357,7 @@ module frb_partition #(
   span_history u_history (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .clear         (run_start_q),
     .abort         (port_reset_q),
     .span_write    (span_valid_q),

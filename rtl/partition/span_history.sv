@@ -1,6 +1,7 @@
 module span_history (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        abort,
 
@@ -51,7 +52,9 @@ module span_history (
   logic [8:0] count;
 
   // coarse index
+  // verilator lint_off MULTIDRIVEN
   logic [31:0] coarse [16];
+  // verilator lint_on MULTIDRIVEN
   logic        pick_found;
   logic        pick_bounded;
   logic [3:0]  pick_index;
@@ -108,7 +111,7 @@ module span_history (
     end
   end
 
-  // newest span and coarse entries
+  // newest span
   logic [7:0] write_address;
 
   assign write_address = clear ? 8'd0 : head;
@@ -117,17 +120,34 @@ module span_history (
     if (!rst_n) begin
       newest_start <= '0;
       newest_kind <= '0;
-      for (int b = 0; b < 16; b++) begin
-        coarse[b] <= '0;
-      end
     end else if (clear && !span_write) begin
       newest_start <= '0;
       newest_kind <= '0;
     end else if (span_write) begin
       newest_start <= span_data[63:32];
       newest_kind <= span_data[1:0];
-      if (write_address[3:0] == 4'd0) begin
-        coarse[write_address[7:4]] <= span_data[63:32];
+    end
+  end
+
+  // coarse entries, each written with the first span of its 16
+  for (genvar b = 0; b < 16; b++) begin : coarse_entry
+    logic write;
+    logic entry_clk;
+
+    assign write = span_write && write_address == {4'(b), 4'd0};
+
+    clock_gate u_gate_coarse (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        coarse[b] <= '0;
+      end else begin
+        coarse[b] <= span_data[63:32];
       end
     end
   end
@@ -279,44 +299,104 @@ module span_history (
 
   assign read_address = probe_before ? address_before : address_after;
 
+  // search control
+  logic search_stop;
+  logic range_load;
+  logic step_load;
+  logic result_load;
+
+  assign search_stop = clear || abort;
+  assign range_load = !search_stop && !active && search_start;
+  assign step_load = !search_stop && (active || search_start);
+  assign result_load = !search_stop && active && step == 2'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      step <= '0;
-      search_base <= '0;
-      offset_kept <= '0;
-      offset_taken <= '0;
       decided_before <= 1'b0;
-      limit <= '0;
       restart_pending <= 1'b0;
-      bounded <= 1'b0;
-      result_before <= '0;
-      result_after <= '0;
-    end else if (clear || abort) begin
+    end else if (search_stop) begin
       active <= 1'b0;
       restart_pending <= 1'b0;
     end else if (active) begin
-      offset_kept <= low_offset;
-      offset_taken <= offset_after;
       decided_before <= probe_before;
-      step <= step - 2'd1;
       if (step == 2'd0) begin
         active <= 1'b0;
         restart_pending <= 1'b1;
-        result_before <= address_before;
-        result_after <= address_after;
       end
     end else if (search_start) begin
       active <= 1'b1;
-      step <= 2'd3;
-      search_base <= range_base;
-      offset_kept <= '0;
-      offset_taken <= '0;
-      limit <= range_limit;
-      bounded <= pick_found && pick_bounded && ({1'b0, pick_age} < count);
       restart_pending <= 1'b0;
     end else begin
       restart_pending <= 1'b0;
+    end
+  end
+
+  // search bounds
+  logic range_clk;
+
+  clock_gate u_gate_range (
+    .clk         (clk),
+    .enable      (range_load),
+    .test_enable (scan_en),
+    .gated_clk   (range_clk)
+  );
+
+  always_ff @(posedge range_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_base <= '0;
+      limit <= '0;
+      bounded <= 1'b0;
+    end else begin
+      search_base <= range_base;
+      limit <= range_limit;
+      bounded <= pick_found && pick_bounded && ({1'b0, pick_age} < count);
+    end
+  end
+
+  // search steps
+  logic step_clk;
+
+  clock_gate u_gate_step (
+    .clk         (clk),
+    .enable      (step_load),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+      offset_kept <= '0;
+      offset_taken <= '0;
+    end else if (active) begin
+      step <= step - 2'd1;
+      offset_kept <= low_offset;
+      offset_taken <= offset_after;
+    end else begin
+      step <= 2'd3;
+      offset_kept <= '0;
+      offset_taken <= '0;
+    end
+  end
+
+  // search result
+  logic result_clk;
+
+  clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_before <= '0;
+      result_after <= '0;
+    end else begin
+      result_before <= address_before;
+      result_after <= address_after;
     end
   end
 
