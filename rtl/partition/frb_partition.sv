@@ -144,30 +144,61 @@ module frb_partition #(
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      head_cycle <= '0;
-      head_mask <= '0;
-      head_dropped <= 1'b0;
       pending_valid <= 1'b0;
-      pending_cycle <= '0;
-      pending_mask <= '0;
-      pending_dropped <= 1'b0;
       event_ready <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       pending_valid <= pending_valid_next;
-      if (head_load) begin
-        head_cycle <= next_cycle;
-        head_mask <= next_mask;
-        head_dropped <= next_dropped;
-      end
-      if (take && (pending_valid || !head_free)) begin
-        pending_cycle <= event_cycle_q;
-        pending_mask <= event_mask_q;
-        pending_dropped <= event_dropped_q;
-      end
       // room for the event now in flight and one more
       event_ready <= !port_reset_q
                      && ({1'b0, head_valid_next} + {1'b0, pending_valid_next} + {1'b0, event_ready} <= 2'd1);
+    end
+  end
+
+  // head event
+  logic head_clk;
+
+  clock_gate u_gate_head (
+    .clk         (core_clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_cycle <= '0;
+      head_mask <= '0;
+      head_dropped <= 1'b0;
+    end else begin
+      head_cycle <= next_cycle;
+      head_mask <= next_mask;
+      head_dropped <= next_dropped;
+    end
+  end
+
+  // waiting event
+  logic pending_load;
+  logic pending_clk;
+
+  assign pending_load = take && (pending_valid || !head_free);
+
+  clock_gate u_gate_pending (
+    .clk         (core_clk),
+    .enable      (pending_load),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_cycle <= '0;
+      pending_mask <= '0;
+      pending_dropped <= 1'b0;
+    end else begin
+      pending_cycle <= event_cycle_q;
+      pending_mask <= event_mask_q;
+      pending_dropped <= event_dropped_q;
     end
   end
 
@@ -413,6 +444,22 @@ module frb_partition #(
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       selected_valid <= 1'b0;
+    end else begin
+      selected_valid <= retire;
+    end
+  end
+
+  logic selected_clk;
+
+  clock_gate u_gate_selected (
+    .clk         (core_clk),
+    .enable      (retire),
+    .test_enable (scan_en),
+    .gated_clk   (selected_clk)
+  );
+
+  always_ff @(posedge selected_clk or negedge rst_n) begin
+    if (!rst_n) begin
       selected_nocontext <= 1'b0;
       selected_dropped <= 1'b0;
       selected_cycle <= '0;
@@ -420,15 +467,12 @@ module frb_partition #(
       selected_body <= '0;
       selected_mask <= '0;
     end else begin
-      selected_valid <= retire;
-      if (retire) begin
-        selected_nocontext <= retire_nocontext;
-        selected_dropped <= head_dropped || dropped_waiting;
-        selected_cycle <= head_cycle;
-        selected_start <= retire_start;
-        selected_body <= retire_body;
-        selected_mask <= head_mask;
-      end
+      selected_nocontext <= retire_nocontext;
+      selected_dropped <= head_dropped || dropped_waiting;
+      selected_cycle <= head_cycle;
+      selected_start <= retire_start;
+      selected_body <= retire_body;
+      selected_mask <= head_mask;
     end
   end
 
