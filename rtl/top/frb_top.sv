@@ -648,6 +648,7 @@ module frb_top (
   shadow_sequencer u_sequencer (
     .clk             (core_clk_in),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en_in),
     .program_write   (program_write),
     .program_address (program_address),
     .program_data    (program_data),

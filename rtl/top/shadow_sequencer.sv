@@ -1,6 +1,7 @@
 module shadow_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        program_write,
   input  logic [8:0]  program_address,
@@ -177,6 +178,7 @@ module shadow_sequencer (
   ) u_loop_stack (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (run_start),
     .push        (loop_push),
     .pop         (loop_pop),
@@ -193,6 +195,7 @@ module shadow_sequencer (
   ) u_repeat_stack (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (run_start),
     .push        (repeat_push),
     .pop         (repeat_pop),
@@ -209,6 +212,7 @@ module shadow_sequencer (
   ) u_call_stack (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (run_start),
     .push        (call_push),
     .pop         (call_pop),
