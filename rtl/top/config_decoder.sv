@@ -2,6 +2,7 @@ module config_decoder (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        frame_valid,
   input  logic [47:0] frame,
@@ -55,6 +56,15 @@ module config_decoder (
   logic        config_error;
   logic        status_load;
   logic        backpressure_seen;
+  logic        register_write;
+  logic        lag_write;
+  logic        program_low_write;
+  logic        program_high_seen;
+  logic        lag_clk;
+  logic        program_low_clk;
+  logic        program_clk;
+  logic        start_address_clk;
+  logic        status_record_clk;
 
   assign opcode  = frame[47:44];
   assign address = frame[43:32];
@@ -74,53 +84,102 @@ module config_decoder (
   end
 
   // registers
+  assign register_write = frame_valid && opcode == WRITE_REGISTER && !run_active;
+  assign lag_write      = register_write && address == LAG_ADDRESS;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_enable <= 4'hf;
-      lag         <= 32'd64;
-    end else if (frame_valid && opcode == WRITE_REGISTER && !run_active) begin
-      if (address == PORT_ENABLE_ADDRESS) begin
-        port_enable <= data[3:0];
-      end
-      if (address == LAG_ADDRESS) begin
-        lag <= data;
-      end
+    end else if (register_write && address == PORT_ENABLE_ADDRESS) begin
+      port_enable <= data[3:0];
+    end
+  end
+
+  clock_gate u_gate_lag (
+    .clk         (clk),
+    .enable      (lag_write),
+    .test_enable (scan_en),
+    .gated_clk   (lag_clk)
+  );
+
+  always_ff @(posedge lag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag <= 32'd64;
+    end else begin
+      lag <= data;
     end
   end
 
   // flow program writes
+  assign program_low_write = frame_valid && opcode == PROGRAM_LOW && !run_active;
+  assign program_high_seen = frame_valid && opcode == PROGRAM_HIGH;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      program_low     <= '0;
-      program_write   <= 1'b0;
+      program_write <= 1'b0;
+    end else begin
+      program_write <= program_high_seen && !run_active;
+    end
+  end
+
+  clock_gate u_gate_program_low (
+    .clk         (clk),
+    .enable      (program_low_write),
+    .test_enable (scan_en),
+    .gated_clk   (program_low_clk)
+  );
+
+  always_ff @(posedge program_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      program_low <= '0;
+    end else begin
+      program_low <= data;
+    end
+  end
+
+  // address and data load on every PROGRAM_HIGH, while program_write alone is held off in a run
+  clock_gate u_gate_program (
+    .clk         (clk),
+    .enable      (program_high_seen),
+    .test_enable (scan_en),
+    .gated_clk   (program_clk)
+  );
+
+  always_ff @(posedge program_clk or negedge rst_n) begin
+    if (!rst_n) begin
       program_address <= '0;
       program_data    <= '0;
     end else begin
-      program_write <= frame_valid && opcode == PROGRAM_HIGH && !run_active;
-      if (frame_valid && opcode == PROGRAM_LOW && !run_active) begin
-        program_low <= data;
-      end
-      if (frame_valid && opcode == PROGRAM_HIGH) begin
-        program_address <= address[8:0];
-        program_data    <= {data, program_low};
-      end
+      program_address <= address[8:0];
+      program_data    <= {data, program_low};
     end
   end
 
   // run control and soft resets
+  clock_gate u_gate_start_address (
+    .clk         (clk),
+    .enable      (start_accepted),
+    .test_enable (scan_en),
+    .gated_clk   (start_address_clk)
+  );
+
+  always_ff @(posedge start_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_address <= '0;
+    end else begin
+      start_address <= address[8:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_start       <= 1'b0;
-      start_address   <= '0;
       run_stop        <= 1'b0;
       port_soft_reset <= '0;
       link_soft_reset <= 1'b0;
     end else begin
       run_start <= start_accepted;
-      if (start_accepted) begin
-        start_address <= address[8:0];
-      end
-      run_stop <= frame_valid && opcode == STOP && running;
+      run_stop  <= frame_valid && opcode == STOP && running;
       // soft resets stay off in test mode, where every reset follows the pin
       port_soft_reset <= (frame_valid && opcode == SOFT_RESET && !test_mode) ? data[3:0] : 4'd0;
       link_soft_reset <= frame_valid && opcode == SOFT_RESET && !test_mode && data[4];
@@ -159,14 +218,27 @@ module config_decoder (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_valid  <= 1'b0;
-      status_record <= '0;
+      status_valid <= 1'b0;
     end else if (status_load) begin
-      status_valid  <= 1'b1;
-      status_record <= {2'd2, 4'd0, stream_idle_q, running, program_error, config_error,
-                        backpressure_seen, 2'd0, dropped_counts, nocontext_counts};
+      status_valid <= 1'b1;
     end else if (status_taken) begin
       status_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_gate_status_record (
+    .clk         (clk),
+    .enable      (status_load),
+    .test_enable (scan_en),
+    .gated_clk   (status_record_clk)
+  );
+
+  always_ff @(posedge status_record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_record <= '0;
+    end else begin
+      status_record <= {2'd2, 4'd0, stream_idle_q, running, program_error, config_error,
+                        backpressure_seen, 2'd0, dropped_counts, nocontext_counts};
     end
   end
 

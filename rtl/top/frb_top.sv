@@ -621,6 +621,7 @@ module frb_top (
     .clk              (core_clk_in),
     .rst_n            (core_rst_n),
     .test_mode        (test_mode_in),
+    .scan_en          (scan_en_in),
     .frame_valid      (config_valid),
     .frame            (config_frame),
     .running          (running),
