@@ -682,6 +682,7 @@ module frb_top (
   record_arbiter u_arbiter (
     .clk           (core_clk_in),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en_in),
     .record_valid  (record_valid),
     .record_data_a (record_data_a),
     .record_data_b (record_data_b),

@@ -1,6 +1,7 @@
 module record_arbiter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [3:0]  record_valid,
   input  logic [63:0] record_data_a,
@@ -41,6 +42,7 @@ module record_arbiter (
     record_queue u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (record_valid[p]),
       .in_data   (incoming[p]),
       .in_ready  (record_ready[p]),

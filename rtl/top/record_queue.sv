@@ -3,6 +3,7 @@ module record_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
@@ -17,30 +18,61 @@ module record_queue #(
   logic [WIDTH-1:0] tail_data;
   logic             head_next;
   logic             tail_next;
+  logic             head_load;
+  logic             tail_load;
+  logic             head_clk;
+  logic             tail_clk;
 
   // two entries, so the ready can be registered and still take one record per cycle
   assign push      = in_valid && in_ready;
   assign pop       = out_valid && out_take;
+  assign head_load = !out_valid || pop;
+  assign tail_load = push && (tail_valid || (out_valid && !pop));
   assign head_next = tail_valid || push || (out_valid && !pop);
-  assign tail_next = (tail_valid && !pop) || (push && (tail_valid || (out_valid && !pop)));
+  assign tail_next = (tail_valid && !pop) || tail_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
-      out_data   <= '0;
       tail_valid <= 1'b0;
-      tail_data  <= '0;
       in_ready   <= 1'b0;
     end else begin
       out_valid  <= head_next;
       tail_valid <= tail_next;
       in_ready   <= !tail_next;
-      if (!out_valid || pop) begin
-        out_data <= tail_valid ? tail_data : in_data;
-      end
-      if (push && (tail_valid || (out_valid && !pop))) begin
-        tail_data <= in_data;
-      end
+    end
+  end
+
+  // head entry, the record bus register at the spine
+  // An empty head follows in_data in every cycle, and its gate closes only while a record waits.
+  clock_gate u_gate_out_data (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else begin
+      out_data <= tail_valid ? tail_data : in_data;
+    end
+  end
+
+  // tail entry
+  clock_gate u_gate_tail_data (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_data <= '0;
+    end else begin
+      tail_data <= in_data;
     end
   end
 
