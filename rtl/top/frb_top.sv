@@ -709,6 +709,7 @@ module frb_top (
     .write_room    (fifo_room),
     .read_clk      (mclk_root),
     .read_rst_n    (mclk_rst_n),
+    .scan_en       (scan_en_in),
     .record_valid  (link_record_valid),
     .record_data   (link_record_data),
     .record_take   (link_record_take),

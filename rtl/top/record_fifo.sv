@@ -9,6 +9,7 @@ module record_fifo (
 
   input  logic        read_clk,
   input  logic        read_rst_n,
+  input  logic        scan_en,
   output logic        record_valid,
   output logic [63:0] record_data,
   input  logic        record_take,
@@ -36,6 +37,8 @@ module record_fifo (
   logic        fetch;
   logic        fetch_pending;
   logic [63:0] read_data;
+  logic        record_load;
+  logic        record_clk;
 
   function automatic logic [9:0] gray_to_binary(input logic [9:0] gray);
     logic [9:0] binary;
@@ -167,7 +170,6 @@ module record_fifo (
       read_gray     <= '0;
       fetch_pending <= 1'b0;
       record_valid  <= 1'b0;
-      record_data   <= '0;
     end else if (read_hold) begin
       read_pointer  <= '0;
       read_gray     <= '0;
@@ -181,10 +183,27 @@ module record_fifo (
       end
       if (fetch_pending) begin
         record_valid <= 1'b1;
-        record_data  <= read_data;
       end else if (record_take) begin
         record_valid <= 1'b0;
       end
+    end
+  end
+
+  // read register, loaded on fetch_pending because the SRAM output comes a cycle after the fetch
+  assign record_load = fetch_pending && !read_hold;
+
+  clock_gate u_gate_record_data (
+    .clk         (read_clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      record_data <= '0;
+    end else begin
+      record_data <= read_data;
     end
   end
 
