@@ -416,6 +416,7 @@ module frb_top (
   ) u_port_a (
     .clk                (fclk_a_root),
     .rst_n              (fclk_a_rst_n),
+    .scan_en            (scan_en_in),
     .rx_data            (rx_a_data_in),
     .rx_frame           (rx_a_frame_in),
     .fifo_write_enable  (write_enable_a),
@@ -464,6 +465,7 @@ module frb_top (
   port_receiver u_port_b (
     .clk                (fclk_b_root),
     .rst_n              (fclk_b_rst_n),
+    .scan_en            (scan_en_in),
     .rx_data            (rx_b_data_in),
     .rx_frame           (rx_b_frame_in),
     .fifo_write_enable  (write_enable_b),
@@ -512,6 +514,7 @@ module frb_top (
   port_receiver u_port_c (
     .clk                (fclk_c_root),
     .rst_n              (fclk_c_rst_n),
+    .scan_en            (scan_en_in),
     .rx_data            (rx_c_data_in),
     .rx_frame           (rx_c_frame_in),
     .fifo_write_enable  (write_enable_c),
@@ -560,6 +563,7 @@ module frb_top (
   port_receiver u_port_d (
     .clk                (fclk_d_root),
     .rst_n              (fclk_d_rst_n),
+    .scan_en            (scan_en_in),
     .rx_data            (rx_d_data_in),
     .rx_frame           (rx_d_frame_in),
     .fifo_write_enable  (write_enable_d),

@@ -3,6 +3,7 @@ module port_receiver #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [7:0]  rx_data,
   input  logic        rx_frame,
@@ -43,6 +44,12 @@ module port_receiver #(
   logic [7:0]  high_byte;
   logic [15:0] word;
   logic [31:0] config_words;
+  logic        high_byte_clk;
+  logic        config_high_clk;
+  logic        config_low_clk;
+  logic        config_frame_clk;
+  logic        fifo_write_load;
+  logic        fifo_write_clk;
 
   logic [9:0]  read_gray_sync;
   logic [9:0]  read_pointer;
@@ -101,10 +108,17 @@ module port_receiver #(
 
   assign word = {high_byte, lane_data};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_high_byte (
+    .clk         (clk),
+    .enable      (beat_valid && !beat[0]),
+    .test_enable (scan_en),
+    .gated_clk   (high_byte_clk)
+  );
+
+  always_ff @(posedge high_byte_clk or negedge rst_n) begin
     if (!rst_n) begin
       high_byte <= '0;
-    end else if (beat_valid && !beat[0]) begin
+    end else begin
       high_byte <= lane_data;
     end
   end
@@ -185,13 +199,33 @@ module port_receiver #(
     end
   end
 
-  // configuration frames
-  always_ff @(posedge clk or negedge rst_n) begin
+  // configuration words
+  clock_gate u_gate_config_high (
+    .clk         (clk),
+    .enable      (beat_valid && beat == 3'd1),
+    .test_enable (scan_en),
+    .gated_clk   (config_high_clk)
+  );
+
+  always_ff @(posedge config_high_clk or negedge rst_n) begin
     if (!rst_n) begin
-      config_words <= '0;
-    end else if (beat_valid && beat == 3'd1) begin
+      config_words[31:16] <= '0;
+    end else begin
       config_words[31:16] <= word;
-    end else if (beat_valid && beat == 3'd3) begin
+    end
+  end
+
+  clock_gate u_gate_config_low (
+    .clk         (clk),
+    .enable      (beat_valid && beat == 3'd3),
+    .test_enable (scan_en),
+    .gated_clk   (config_low_clk)
+  );
+
+  always_ff @(posedge config_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_words[15:0] <= '0;
+    end else begin
       config_words[15:0] <= word;
     end
   end
@@ -200,33 +234,59 @@ module port_receiver #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_write <= 1'b0;
-      config_frame <= '0;
     end else begin
       config_write <= CONFIG_PORT && beat_valid && beat == 3'd5 && frame_config && !config_full;
-      if (beat_valid && beat == 3'd5) begin
-        config_frame <= {config_words, word};
-      end
+    end
+  end
+
+  clock_gate u_gate_config_frame (
+    .clk         (clk),
+    .enable      (beat_valid && beat == 3'd5),
+    .test_enable (scan_en),
+    .gated_clk   (config_frame_clk)
+  );
+
+  always_ff @(posedge config_frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_frame <= '0;
+    end else begin
+      config_frame <= {config_words, word};
     end
   end
 
   // event words into the SRAM
+  assign fifo_write_load = beat_valid && beat[0] && !reset_hold;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_write_enable  <= 1'b0;
+      fifo_write_enable <= 1'b0;
+    end else if (!fifo_write_load) begin
+      fifo_write_enable <= 1'b0;
+    end else if (beat == 3'd1) begin
+      fifo_write_enable <= frame_open && !lane_frame && room;
+    end else begin
+      fifo_write_enable <= frame_accepted;
+    end
+  end
+
+  clock_gate u_gate_fifo_write (
+    .clk         (clk),
+    .enable      (fifo_write_load),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_write_clk)
+  );
+
+  always_ff @(posedge fifo_write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fifo_write_address <= '0;
       fifo_write_data    <= '0;
     end else begin
-      fifo_write_enable <= 1'b0;
-      if (beat_valid && beat[0] && !reset_hold) begin
-        if (beat == 3'd1) begin
-          fifo_write_enable  <= frame_open && !lane_frame && room;
-          fifo_write_address <= commit_pointer[8:0];
-        end else begin
-          fifo_write_enable  <= frame_accepted;
-          fifo_write_address <= commit_pointer[8:0] + {7'd0, beat[2:1]};
-        end
-        fifo_write_data <= word;
+      if (beat == 3'd1) begin
+        fifo_write_address <= commit_pointer[8:0];
+      end else begin
+        fifo_write_address <= commit_pointer[8:0] + {7'd0, beat[2:1]};
       end
+      fifo_write_data <= word;
     end
   end
 
