@@ -416,6 +416,7 @@ module frb_top (
   ) u_port_a (
     .clk                (fclk_a_root),
     .rst_n              (fclk_a_rst_n),
+    .scan_en            (scan_en_in),
     .rx_data            (rx_a_data_in),
     .rx_frame           (rx_a_frame_in),
     .fifo_write_enable  (write_enable_a),
@@ -464,6 +465,7 @@ module frb_top (
   port_receiver u_port_b (
     .clk                (fclk_b_root),
     .rst_n              (fclk_b_rst_n),
+    .scan_en            (scan_en_in),
     .rx_data            (rx_b_data_in),
     .rx_frame           (rx_b_frame_in),
     .fifo_write_enable  (write_enable_b),
@@ -512,6 +514,7 @@ module frb_top (
   port_receiver u_port_c (
     .clk                (fclk_c_root),
     .rst_n              (fclk_c_rst_n),
+    .scan_en            (scan_en_in),
     .rx_data            (rx_c_data_in),
     .rx_frame           (rx_c_frame_in),
     .fifo_write_enable  (write_enable_c),
@@ -560,6 +563,7 @@ module frb_top (
   port_receiver u_port_d (
     .clk                (fclk_d_root),
     .rst_n              (fclk_d_rst_n),
+    .scan_en            (scan_en_in),
     .rx_data            (rx_d_data_in),
     .rx_frame           (rx_d_frame_in),
     .fifo_write_enable  (write_enable_d),
@@ -621,6 +625,7 @@ module frb_top (
     .clk              (core_clk_in),
     .rst_n            (core_rst_n),
     .test_mode        (test_mode_in),
+    .scan_en          (scan_en_in),
     .frame_valid      (config_valid),
     .frame            (config_frame),
     .running          (running),
@@ -648,6 +653,7 @@ module frb_top (
   shadow_sequencer u_sequencer (
     .clk             (core_clk_in),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en_in),
     .program_write   (program_write),
     .program_address (program_address),
     .program_data    (program_data),
@@ -680,6 +686,7 @@ module frb_top (
   record_arbiter u_arbiter (
     .clk           (core_clk_in),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en_in),
     .record_valid  (record_valid),
     .record_data_a (record_data_a),
     .record_data_b (record_data_b),
@@ -706,6 +713,7 @@ module frb_top (
     .write_room    (fifo_room),
     .read_clk      (mclk_root),
     .read_rst_n    (mclk_rst_n),
+    .scan_en       (scan_en_in),
     .record_valid  (link_record_valid),
     .record_data   (link_record_data),
     .record_take   (link_record_take),
