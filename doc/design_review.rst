@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice. Each review worked concrete cases
+The plan was reviewed three times. Each review worked concrete cases
 through the plan and recomputed its budgets, and reported only faults that it could
-show with a failing case. Findings 1 to 13 come from the first review and R1 to R6
-from the second. E1 is not a review finding: it is the case in which release 1.1's change
+show with a failing case. Findings 1 to 13 come from the first review, R1 to R6
+from the second and G1 to G4 from the review of release 1.2's clock gating and
+placed strips. E1 is not a review finding: it is the case in which release 1.1's change
 (ECO 1) meets another request on one register, listed with the outcome that the Interface
 specification gives. Every fix below is in the Design plan and the Interface
 specification. Tests are runs of the top-level testbench ``tb/frb_tb.sv``, selected
@@ -194,4 +195,49 @@ by ``+test=NAME``.
      - moderate
      - The record takes the flag as it was before that cycle, and the flag is set again for the
        next status record (Interface specification, Records and Order of requests).
-     - the bench's back-pressure cases on the patched RTL (eco/eco1/tb.patch)
+     - ``+test=overflow``, ``+test=chip_reset`` and ``+test=soft_reset`` (back-pressure
+       set, cleared by the load, kept across soft resets)
+   * - G1
+     - Stack entries gated on push lose every loop update and every pop.
+     - LOOP 3, VEC, ENDLOOP, HALT. ENDLOOP writes the remaining count into entry 0
+       by an update, so a push-only gate stays shut, the loop never ends and every
+       span carries iteration 0. A count of 1 also loses the pop.
+     - serious
+     - A group's enable is the OR of every branch that assigns it, and each gated
+       module is proved equivalent to its release 1.1 text.
+     - ``make equiv``, seen to fail on a stack gate without the update
+       (``make equiv-bad``), and ``+test=flow``, ``+test=cases``
+   * - G2
+     - The capture link's beat register and the record FIFO's read register were
+       gated on the record's take.
+     - The beat register shifts in each ``mclk`` cycle after the take, so a record
+       1234_5678_9ABC_DEF0 leaves as 1234, 5678, 5678, 5678. The read register
+       loads a cycle after the fetch, so gated on the take it reloads the old SRAM
+       output.
+     - serious
+     - The beat register stays ungated, and the read register is enabled on
+       ``fetch_pending``.
+     - ``make equiv``, ``+test=workload`` and ``+test=drain`` against the model
+   * - G3
+     - Partition stages gated on the valid of the stage before miss loads from their
+       queues.
+     - Under back-pressure the arbiter takes R1 in a cycle with no new context and
+       the packer moves R2 out of the skid buffer. An output gate on the context
+       valid stays shut, so R1 is sent twice and R2 is lost. The head loads from
+       the waiting register with the input idle.
+     - serious
+     - The record output is enabled on ``load_output``, the head on ``head_load``
+       and each skid entry on its own write.
+     - ``make equiv``, ``+test=history`` and ``+test=drain``
+   * - G4
+     - Strip regions that leave out the cells which release 1.0 moved after
+       placement.
+     - Placement put each port's dropped-frame counter, its Gray copy, its
+       ``fclk_x`` reset synchronizer and a core synchronizer 0.9 to 1.3 mm away in
+       the spine, and ``fclk_a`` insertion read 3.656 ns against 3.5 ns.
+     - serious
+     - Each strip region also holds those cells and the ``core_clk`` synchronizer
+       stages of the port's crossings.
+     - the chip's floorplan check after global placement (``make
+       check-strips``), seen to fail on a register outside its strip, and the
+       insertion and shift hold reports

@@ -266,6 +266,68 @@ flop is clocked from the ``core_clk`` pad at 40 ns through a clock mux at the ro
 of each ``fclk_x`` and ``mclk`` tree. ``scan_en`` stays free in ``shift``, so
 capture at 25 MHz is timed in that mode too.
 
+Clock gating
+~~~~~~~~~~~~
+
+From release 1.2 a register group of one domain with one enable, 8 bits or more,
+that does not load in most cycles is clocked through a ``clock_gate`` instance
+(``sg13g2_slgcp_1``) placed in the module that holds it, and its registers have no
+hold multiplexer. The enable is the OR of every branch of the RTL that assigns the
+group, synchronous clears included, and each gated module is proved sequentially
+equivalent to its release 1.1 text (``make equiv``). The gate's test enable is
+``scan_en``, so every gate is open in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - Group (gates)
+     - Enable
+   * - partition, ``core_clk``
+     - coarse index entries (16, 32 bits each)
+     - write of the entry's ring slot
+   * - partition, ``core_clk``
+     - history search bounds, steps and result (3)
+     - search start, active step, last step, each held off by clear and abort
+   * - partition, ``core_clk``
+     - event head, waiting event and selected span (3, 49 to 102 bits)
+     - ``head_load``, the take into the waiting register, ``retire``
+   * - partition, ``core_clk``
+     - context stage (1, 60 bits)
+     - the selected span's valid, a cycle after ``retire``
+   * - partition, ``core_clk``
+     - record output and the four skid entries (5, 64 bits each)
+     - ``load_output``, the write of the entry
+   * - top, ``core_clk``
+     - flow stack entries (24, 9 to 43 bits)
+     - push or pop, and the update of the top entry
+   * - top, ``core_clk``
+     - lag, program words, start address, status record (5)
+     - the configuration write, ``status_load``
+   * - top, ``core_clk``
+     - record queue head and tail entry of each partition (8, 64 bits each)
+     - head load, tail load
+   * - top, ``fclk_x``
+     - high byte, configuration words and frame, FIFO write address and data (5 a port)
+     - the beat that writes them
+   * - top, ``mclk``
+     - record FIFO read register (1, 64 bits)
+     - ``fetch_pending`` outside the link reset
+
+The window slots stay on the free-running clock. Their load terms pass through the
+restart decision and the frame arithmetic and would reach a gate about 7 ns into the
+8.695 ns cycle, and no earlier register holds the same condition. The lane flops,
+the capture link's beat register and launch flops, the ``cap_clk`` cell, every
+synchronizer, Gray pointer and reset synchronizer, the span bus, the horizon
+registers, the clock muxes and the SRAM clock pins are not gated, because the lane
+spread, the link window and the Gray skew are measured at their clock pins or
+because they load in every cycle.
+
+A gate's clock pin is earlier than its flops by the tree below it, so the enables
+are formed from registers and checked by the gating setup and hold checks in both
+modes at every corner. The clock tree builder balances the gated branches with the
+free ones, and the ``core_clk`` insertion and skew budgets include the gate stage.
+
 Test
 ----
 
