@@ -323,6 +323,7 @@ endif
 
 # CI stops at placement, so the top's early check reads the partition's placed views
 ci:
+	$(MAKE) equiv equiv-bad
 	$(MAKE) -j2 signoff-design
 	$(MAKE) LEVEL=frb_partition timing check-floorplan
 	$(MAKE) ci-check-floorplan

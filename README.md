@@ -99,7 +99,11 @@ passed every own check on both chips, in 2 hours 27 minutes. `make drc-extra-top
 `make ci` is the test command (run by `.ci/run`). It runs sign-off's lock, design, bench,
 coverage, mutant and early checks on both levels and on ECO 1's patched RTL and bench, the
 patched bench on the released RTL, the partition's flow through placement with its constraint
-checks, and the floorplan check with its failing case. `make` builds both levels through
+checks, and the floorplan check with its failing case. It also runs `make equiv`, which proves
+every RTL module whose text differs from release 1.1's sequentially equivalent to that text at
+its ports, from reset and with `scan_en` held at 0, and `make equiv-bad`, where the proof must fail
+on a stack gate that leaves out `update` and on gates that it cannot map. Release 1.1's RTL is kept
+in tests/cases/equiv/release_1_1, written by scripts/equiv/save_reference. `make` builds both levels through
 placement, and a stage runs again only when the content of one of its inputs has changed.
 
 `make signoff` rebuilds both levels from the sources to GDS, applies ECO 1 to the routed chip
