@@ -293,9 +293,6 @@ equivalent to its release 1.1 text (``make equiv``). The gate's test enable is
      - event head, waiting event and selected span (3, 49 to 102 bits)
      - ``head_load``, the take into the waiting register, ``retire``
    * - partition, ``core_clk``
-     - context stage (1, 60 bits)
-     - the selected span's valid, a cycle after ``retire``
-   * - partition, ``core_clk``
      - record output and the four skid entries (5, 64 bits each)
      - ``load_output``, the write of the entry
    * - top, ``core_clk``
@@ -314,7 +311,10 @@ equivalent to its release 1.1 text (``make equiv``). The gate's test enable is
      - record FIFO read register (1, 64 bits)
      - ``fetch_pending`` outside the link reset
 
-The window slots stay on the free-running clock. Their load terms pass through the
+The context stage loads in every cycle in release 1.1's text. A gate on its input
+valid would be exact only inside the partition, where its inputs change one cycle
+before the valid, so it would not prove alone and stays ungated. The window slots
+also stay on the free-running clock. Their load terms pass through the
 restart decision and the frame arithmetic and would reach a gate about 7 ns into the
 8.695 ns cycle, and no earlier register holds the same condition. The lane flops,
 the capture link's beat register and launch flops, the ``cap_clk`` cell, every

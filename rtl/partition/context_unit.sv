@@ -1,7 +1,6 @@
 module context_unit (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic        in_nocontext,
@@ -54,29 +53,12 @@ module context_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else begin
-      out_valid <= in_valid;
-    end
-  end
-
-  // The stage loads only with a new event. Its inputs come from registers that change only in the cycle
-  // before in_valid, so in any other cycle the stage would load what it already holds.
-  logic stage_clk;
-
-  clock_gate u_gate_context (
-    .clk         (clk),
-    .enable      (in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk)
-  );
-
-  always_ff @(posedge stage_clk or negedge rst_n) begin
-    if (!rst_n) begin
       out_nocontext <= 1'b0;
       out_dropped <= 1'b0;
       out_mask <= '0;
       out_context <= '0;
     end else begin
+      out_valid <= in_valid;
       out_nocontext <= in_nocontext;
       out_dropped <= in_dropped;
       out_mask <= in_mask;

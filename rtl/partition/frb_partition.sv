@@ -487,7 +487,6 @@ module frb_partition #(
   context_unit u_context (
     .clk           (core_clk),
     .rst_n         (rst_n),
-    .scan_en       (scan_en),
     .in_valid      (selected_valid),
     .in_nocontext  (selected_nocontext),
     .in_dropped    (selected_dropped),

@@ -223,6 +223,11 @@ class Netlist:
                     raise ProofError(f"{self.side}: gated clock of {name} clocks {reader} on its falling edge")
                 flops.append(reader)
             if not flops:
+                # a gate whose registers nothing reads goes with them, as in synthesis
+                if gated_clock not in readers:
+                    mapped[name] = (self.net_name(clock), 0)
+                    del self.cells[name]
+                    continue
                 raise ProofError(f"{self.side}: clock gate {name} clocks no flop")
 
             # The gate latches its enable while the clock is low, so the flops below it load exactly
@@ -333,7 +338,10 @@ def prepare(top, reference_json, design_json, folder):
         if tied:
             notes.append(f"{netlist.side}: {', '.join(tied)} held at 0 (function mode)")
         for gate_name, (clock, count) in sorted(netlist.map_clock_gates().items()):
-            notes.append(f"{netlist.side}: clock gate {gate_name} mapped to enables of {count} flops on {clock}")
+            if count:
+                notes.append(f"{netlist.side}: clock gate {gate_name} mapped to enables of {count} flops on {clock}")
+            else:
+                notes.append(f"{netlist.side}: clock gate {gate_name} clocks only unread registers, removed with them")
 
     gold_cuts, gate_cuts = gold.cut(), gate.cut()
     if gold_cuts != gate_cuts:
@@ -424,6 +432,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--only", nargs="*", default=[], help="prove only these of the changed modules")
     arguments = parser.parse_args()
 
     reference = module_texts(arguments.reference)
@@ -444,6 +453,13 @@ def main():
         else:
             print(f"  {name:24} changed")
             changed.append(name)
+    if arguments.only:
+        missing = set(arguments.only) - set(changed)
+        if missing:
+            print(f"equiv: FAIL, not among the changed modules: {' '.join(sorted(missing))}")
+            return 1
+        changed = [name for name in changed if name in arguments.only]
+        print(f"equiv: proving only {' '.join(changed)}")
     if not changed:
         print(f"equiv: no module differs from the reference, {len(design)} compared, nothing to prove")
         return 0

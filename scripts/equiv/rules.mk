@@ -24,7 +24,7 @@ equiv-demo:
 	$(call equiv_case,gated)
 	$(call equiv_case_proof,gated)
 
-# the stack's gate without update (design review R1), a gated clock read as data, a gate clocked by
+# the stack's gate without update (design review R1), on the demo and on the design's own stack, a gated clock read as data, a gate clocked by
 # another, an output that the reference lacks, and a new register without a reset, which only the
 # reset check sees
 equiv-bad: equiv-demo
@@ -38,3 +38,8 @@ equiv-bad: equiv-demo
 	scripts/expect_failure "ports differ from the reference: almost_full" $(call equiv_case_proof,extra_output)
 	$(call equiv_case,unreset_register,unreset_register.patch)
 	scripts/expect_failure "reset check: the two sides differ" $(call equiv_case_proof,unreset_register)
+	rm -rf $(EQUIV_BUILD)/rtl_stack_without_update
+	mkdir -p $(EQUIV_BUILD)/rtl_stack_without_update
+	cp -r rtl $(EQUIV_BUILD)/rtl_stack_without_update/design
+	patch -s -p1 -d $(EQUIV_BUILD)/rtl_stack_without_update/design < $(EQUIV_CASES)/rtl_stack_without_update.patch
+	scripts/expect_failure "points unproven: u_loop_stack.top" $(call equiv_case_proof,rtl_stack_without_update) --only shadow_sequencer
