@@ -75,7 +75,7 @@ set repair_at_global_route 1
 set eco_stage 1
 set eco_cap_margin 15
 set eco_hold_margin 0.08
-set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # timing
 set timing_excluded_ports {}
