@@ -225,12 +225,20 @@ set tree_nets [list [$core_root getName] {*}[lmap net $strip_nets {$net getName}
 foreach {mux clock} $clock_muxes {
     lappend tree_nets [[[[$block findInst $mux] findITerm X] getNet] getName]
 }
+# Each gated clock gets a tree of its own, which the tool counts into its gate's clock pin as an
+# insertion delay, so that the gated registers arrive with the free ones. The names keep their
+# escaped brackets and go to the tool as one string.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $kit_clock_gate} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
 set_wire_rc -clock -layers $clock_rc_layers
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -distance_between_buffers $clock_buffer_distance -apply_ndr none -no_insertion_delay \
-    -clk_nets $tree_nets
+    -distance_between_buffers $clock_buffer_distance -apply_ndr none \
+    -clk_nets [join $tree_nets]
 set_propagated_clock [all_clocks]
 
 # leaf repeaters
