@@ -73,3 +73,8 @@ input_ns = [0.2, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# release 1.2's power target: 25% below release 1.1's 20.798 mW on the same workload (run 57)
+[[goal]]
+figure = "power_mw"
+max = 15.60
