@@ -270,3 +270,46 @@ proc place_pin_column {names edge y_middle pitch layer} {
         set y [expr {$y - $pitch}]
     }
 }
+
+# clock fanout
+# On a gated clock's small tree the tool can leave a branch point driving more than the kit's
+# fanout limit of 8. Such a driver's loads are split by position into groups of at most 8, each
+# behind a clock buffer at its centre, so every load of the net gets the same extra stage.
+proc split_clock_fanout {master limit} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] <= $limit} continue
+        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+        set ordered [lsort -integer -index 1 [lmap iterm $loads {
+            lassign [$iterm getAvgXY] - x y
+            list $iterm $x $y
+        }]]
+        set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+            set group [lrange $ordered $first [expr {$first + $size - 1}]]
+            set xs 0
+            set ys 0
+            foreach item $group {
+                incr xs [lindex $item 1]
+                incr ys [lindex $item 2]
+            }
+            set name clkfanout_$count
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            set out [odb::dbNet_create $block ${name}_net]
+            $out setSigType CLOCK
+            foreach item $group {
+                [lindex $item 0] disconnect
+                [lindex $item 0] connect $out
+            }
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $out
+            $inst setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
+            $inst setPlacementStatus PLACED
+            incr count
+        }
+    }
+    puts "clock fanout: $count buffers on nets over $limit loads"
+}

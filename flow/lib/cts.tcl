@@ -13,6 +13,7 @@ clock_tree_synthesis -buf_list $kit_clock_buffers -root_buf $kit_clock_root \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
     -repair_clock_nets
+split_clock_fanout $kit_clock_root 8
 detailed_placement
 
 # the port budgets now count from the tree's mean arrival
