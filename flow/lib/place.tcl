@@ -14,6 +14,9 @@ if {[file exists $level_dir/place.tcl]} {
 }
 
 global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
+if {[llength [info procs after_global_placement]]} {
+    after_global_placement
+}
 
 # scan chain by location
 if {[info exists scan_chains] && $scan_chains} {
@@ -23,13 +26,21 @@ free_test_inputs
 estimate_parasitics -placement
 
 repair_design
-detailed_placement
+# the level's own steps ahead of legalisation
+if {[llength [info procs before_legalisation]]} {
+    before_legalisation
+}
+set displacement_args [expr {[info exists place_max_displacement] ? [list -max_displacement $place_max_displacement] : {}}]
+detailed_placement {*}$displacement_args
 estimate_parasitics -placement
 
 # setup repair at the slow corner, before the clock tree
 if {$repair_setup} {
     repair_timing -setup -repair_tns 100
-    detailed_placement
+    if {[llength [info procs before_legalisation]]} {
+        before_legalisation
+    }
+    detailed_placement {*}$displacement_args
 }
 optimize_mirroring
 check_placement -verbose

@@ -85,6 +85,27 @@ set scan_chains 1
 set repair_free_inputs {scan_en u_pad_scan_en/p2c test_mode}
 set repair_free_nets {u_pad_test_mode/p2c 0}
 set repair_setup 0
+# Each port's strip holds the port's own modules, and on port A the configuration FIFO, whose write
+# side runs on fclk_a. The event FIFO goes whole, since its SRAM stands in the strip and its read
+# side feeds the partition's outer edge. Every sink of the port's clock joins the strip besides.
+set strip_modules {
+    a {u_port_a u_event_fifo_a u_fclk_a_reset u_config_fifo}
+    b {u_port_b u_event_fifo_b u_fclk_b_reset}
+    c {u_port_c u_event_fifo_c u_fclk_c_reset}
+    d {u_port_d u_event_fifo_d u_fclk_d_reset}
+}
+# spine registers that serve one partition alone, by the start of their names: its record queue, its
+# horizon and its idle flag
+set edge_registers {
+    a {u_arbiter.g_queue[0].u_queue. u_horizon.horizon_a[ u_config_decoder.stream_idle_q[0]}
+    b {u_arbiter.g_queue[1].u_queue. u_horizon.horizon_b[ u_config_decoder.stream_idle_q[1]}
+    c {u_arbiter.g_queue[2].u_queue. u_horizon.horizon_c[ u_config_decoder.stream_idle_q[2]}
+    d {u_arbiter.g_queue[3].u_queue. u_horizon.horizon_d[ u_config_decoder.stream_idle_q[3]}
+}
+set edge_region_utilization 0.4
+# A cell that global placement leaves over a partition beside a strip must leave it through the
+# spine or a channel, since the strip is a fence, so the legaliser searches up to 600 um.
+set place_max_displacement 600
 
 # clock tree
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
