@@ -36,11 +36,9 @@ COMMON = flow/lib/common.tcl $(KIT) $(LEVEL_DIR)/setup.tcl $(wildcard $(LEVEL_DI
 # each stage's own steps at a level
 FLOORPLAN_HOOKS = flow/lib/scan_replace.tcl $(wildcard $(addprefix $(LEVEL_DIR)/,floorplan.tcl pads.tcl macros.tcl power.tcl pad_straps.tcl))
 PLACE_HOOKS = flow/lib/scan_stitch.tcl $(wildcard $(addprefix $(LEVEL_DIR)/,place.tcl scan_stitch.tcl))
-ROUTE_HOOKS = $(wildcard $(LEVEL_DIR)/pre_route.tcl $(LEVEL_DIR)/detours.tcl)
-# a level's session after global routing that leads nets routed across a partition round it
-GRT_DETOUR_SCRIPT = $(wildcard $(LEVEL_DIR)/grt_detours.tcl)
+ROUTE_HOOKS = $(wildcard $(LEVEL_DIR)/pre_route.tcl)
 FINAL_HOOKS = $(wildcard $(LEVEL_DIR)/finish.tcl $(LEVEL_DIR)/finish.py)
-ECO_HOOKS = $(wildcard $(LEVEL_DIR)/eco_edits.tcl $(LEVEL_DIR)/eco_checks.tcl $(LEVEL_DIR)/detours.tcl)
+ECO_HOOKS = $(wildcard $(LEVEL_DIR)/eco_edits.tcl $(LEVEL_DIR)/eco_checks.tcl)
 # a level's hold repair in function and in shift on the closing round's layout as extracted, in
 # sessions of its own after the round
 ECO_HOLD_SCRIPT = $(wildcard $(LEVEL_DIR)/eco_hold.tcl)
@@ -58,7 +56,8 @@ define stage
 	echo "$(LEVEL): $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all synth floorplan place timing views picture doc-pictures check-floorplan clean-level FORCE
+.PHONY: all synth floorplan place timing views picture doc-pictures check-floorplan check-strips check-strips-bad \
+	clean-level FORCE
 
 # every level through placement, the partition's views before the top that reads them
 all:
@@ -126,10 +125,9 @@ $(BUILD)/4_cts.odb: $(STAMPS)/4_cts
 	$(call stage,4_cts,$(OPENROAD) $(CTS_SCRIPT))
 	$(if $(CTS_SHIFT_SCRIPT),$(call stage,4_cts.shift_hold,$(OPENROAD) $(CTS_SHIFT_SCRIPT)))
 
-inputs_5_1_grt = $(BUILD)/4_cts.odb $(GLOBAL_ROUTE_SCRIPT) $(ROUTE_HOOKS) $(GRT_DETOUR_SCRIPT) $(COMMON) $(SDC)
+inputs_5_1_grt = $(BUILD)/4_cts.odb $(GLOBAL_ROUTE_SCRIPT) $(ROUTE_HOOKS) $(COMMON) $(SDC)
 $(BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt
 	$(call stage,5_1_grt,$(OPENROAD) $(GLOBAL_ROUTE_SCRIPT))
-	$(if $(GRT_DETOUR_SCRIPT),$(call stage,5_1_grt.detours,$(OPENROAD) $(GRT_DETOUR_SCRIPT)))
 	@grep -A9 "Final congestion report" $(BUILD)/logs/5_1_grt.log | tail -8
 	@cat $(BUILD)/5_1_grt.congestion
 
@@ -211,6 +209,18 @@ CHECK_FLOORPLAN = ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.t
 
 check-floorplan: $(BUILD)/3_place.odb
 	$(CHECK_FLOORPLAN)
+
+# the top's strips and partition edges on its placed database
+CHECK_STRIPS = LEVEL=frb_top LEVEL_DIR=flow/top BUILD=build/frb_top $(OPENROAD) scripts/check_strips.tcl
+STRIPS_CASE = build/frb_top/case_sink_outside_strip.odb
+
+check-strips: build/frb_top/3_place.odb
+	ODB=build/frb_top/3_place.odb $(CHECK_STRIPS)
+
+# a copy of the placed top with one fclk_b sink moved into the spine
+check-strips-bad: build/frb_top/3_place.odb
+	ODB=build/frb_top/3_place.odb COPY=$(STRIPS_CASE) $(OPENROAD) tests/cases/floorplan/sink_outside_strip.tcl
+	scripts/expect_failure "FAIL fclk_b sinks" ODB=$(STRIPS_CASE) $(CHECK_STRIPS)
 
 clean-level:
 	rm -rf $(BUILD)
@@ -321,12 +331,14 @@ endif
 # continuous integration
 .PHONY: ci ci-check-floorplan
 
-# CI stops at placement, so the top's early check reads the partition's placed views
+# CI stops at placement, so the top's early check and placement read the partition's placed views
 ci:
 	$(MAKE) -j2 signoff-design
 	$(MAKE) LEVEL=frb_partition timing check-floorplan
 	$(MAKE) ci-check-floorplan
 	$(MAKE) signoff-early VIEW_STAGE=3_place
+	$(MAKE) check-strips VIEW_STAGE=3_place
+	$(MAKE) check-strips-bad VIEW_STAGE=3_place
 
 ci-check-floorplan: build/frb_partition/3_place.odb
 	SETTINGS=tests/cases/floorplan/wrong_top_layer.tcl scripts/expect_failure "FAIL routing top layer" $(CHECK_FLOORPLAN)

@@ -160,35 +160,7 @@ for {set round 1} {$round <= $reroute_rounds && $markers > 0 && [llength $marker
     puts "eco: reroute round $round, $markers markers on [llength $marker_nets] nets: [join $marker_nets]"
     remove_fillers
     global_route -start_incremental {*}$incremental_args
-    # A level may lead a net that its marker shorts with a hardened block round that block
-    # (detour_nets, which gives back the cells that it adds); the new cells are legalized with
-    # every other cell held in place, and their nets are routed again too.
-    set reroute $marker_nets
-    if {[llength [info procs detour_nets]]} {
-        set added [detour_nets $build/5_3_eco.drc.rpt]
-        if {[llength $added]} {
-            set held {}
-            foreach inst [$block getInsts] {
-                if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
-                    $inst setPlacementStatus LOCKED
-                    lappend held $inst
-                }
-            }
-            detailed_placement
-            foreach inst $held {
-                $inst setPlacementStatus PLACED
-            }
-            foreach inst $added {
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                        lappend reroute [$net getName]
-                    }
-                }
-            }
-        }
-    }
-    foreach name [lsort -unique $reroute] {
+    foreach name [lsort -unique $marker_nets] {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

@@ -11,11 +11,18 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set slow [lindex $corners 0]
 
-# strip registers
-# Placement pulls a port's dropped-notice counter, its Gray copy and its reset synchroniser into the
-# spine beside the logic that reads them, which would drag that fclk tree out of its strip. They
-# move into their strip, with the core's synchroniser stages on their Gray copy and the tie
-# cells on their pins, and the repairs below buffer the logic left between.
+# placement regions
+# The strip and partition edge regions served placement and go now. The legaliser keeps every cell
+# outside a region's group out of it, so the tree buffers, repeaters and trunks below would be
+# pushed out of the strips.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# sides of the core
 set core [$block getCoreArea]
 set strip_edge(west) [expr {[um [$core xMin]] + $strip_width}]
 set strip_edge(east) [expr {[um [$core xMax]] - $strip_width}]
@@ -34,83 +41,6 @@ proc x_side {inst} {
     global strip_edge
     set x [um [lindex [$inst getLocation] 0]]
     return [expr {$x < $strip_edge(west) ? "west" : $x > $strip_edge(east) ? "east" : "spine"}]
-}
-set moved_cells 0
-foreach {mux clock} $clock_muxes {
-    set side [x_side [$block findInst $mux]]
-    if {$side eq "spine"} continue
-    set inside {}
-    set strays {}
-    foreach pin [clock_sinks $clock] {
-        set inst [db_inst [get_full_name [$pin instance]]]
-        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
-        if {[x_side $inst] eq $side} {
-            lappend inside $inst
-        } else {
-            lappend strays $inst
-        }
-    }
-    if {![llength $strays]} continue
-    # the core's synchroniser stages on a stray register's output
-    set partners {}
-    foreach inst $strays {
-        set q [$inst findITerm Q]
-        if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
-        foreach iterm [[$q getNet] getITerms] {
-            if {[[$iterm getMTerm] getName] ne "D"} continue
-            set load [$iterm getInst]
-            set name [$load getName]
-            if {![regexp {^(.*\.stage)1(\\?\[.*)?$} $name -> prefix]} continue
-            foreach other [$block getInsts] {
-                if {[string match [string map {[ \\[ ] \\] \\ \\\\} $prefix]* [$other getName]] && $other ni $partners} {
-                    lappend partners $other
-                }
-            }
-        }
-    }
-    set cells [concat $strays $partners]
-    # tie cells on the moving cells' inputs go with them
-    foreach inst $cells {
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
-            set driver [$net getFirstOutput]
-            if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
-                && [$driver getInst] ni $cells} {
-                lappend cells [$driver getInst]
-            }
-        }
-    }
-    set xs 0.0
-    set ys 0.0
-    foreach inst $inside {
-        lassign [$inst getLocation] x y
-        set xs [expr {$xs + $x}]
-        set ys [expr {$ys + $y}]
-    }
-    set to_x [expr {$xs / [llength $inside]}]
-    set to_y [expr {$ys / [llength $inside]}]
-    set xs 0.0
-    set ys 0.0
-    foreach inst $cells {
-        lassign [$inst getLocation] x y
-        set xs [expr {$xs + $x}]
-        set ys [expr {$ys + $y}]
-    }
-    set from_x [expr {$xs / [llength $cells]}]
-    set from_y [expr {$ys / [llength $cells]}]
-    foreach inst $cells {
-        lassign [$inst getLocation] x y
-        $inst setLocation [expr {int($to_x + $strip_register_spread * ($x - $from_x))}] \
-            [expr {int($to_y + $strip_register_spread * ($y - $from_y))}]
-    }
-    incr moved_cells [llength $cells]
-    puts [format "%s: %d registers outside the %s strip, %d synchroniser stages and %d tie cells with them, to %.1f %.1f um" \
-        $clock [llength $strays] $side [llength $partners] [expr {[llength $cells] - [llength $strays] - [llength $partners]}] \
-        [um $to_x] [um $to_y]]
-}
-if {$moved_cells} {
-    detailed_placement
-    estimate_parasitics -placement
 }
 
 # pins kept off the tool's trees

@@ -15,9 +15,6 @@ set clock_slope_repair_on 0
 set clock_repeater sg13g2_buf_16
 # slope repair at the driver of a signal net that is over its limit as routed
 set slope_buffer sg13g2_buf_4
-# a net across a partition with a load's slope over this at the slow corner is led round it by
-# repeaters in a channel (nets across partitions, below)
-set spanning_slope_limit 1.0
 
 # tie cells named apart from their nets
 # A cell that shares its net's name makes the parasitics file name its pin where it means the net,
@@ -41,7 +38,6 @@ puts "eco: $renamed cells renamed apart from their nets"
 source $level_dir/query.tcl
 source $level_dir/clocks.tcl
 source $level_dir/eco_checks.tcl
-source $level_dir/detours.tcl
 set slow [lindex $corners 0]
 
 # core_clk spread over the top's registers
@@ -375,133 +371,51 @@ foreach {net worst} $slope_nets {
         [$net getName] $worst [um $span] $name $x $y [llength $far]]
 }
 
-# a repeater beside a pad's core pin that takes the loads of the pad's net, the new net returned
-# through the repeater's output
-proc pad_buffer {driver count} {
-    global detour_buffer
-    set block [ord::get_db_block]
-    set net [$driver getNet]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $detour_buffer] pad_buffer_$count]
-    set out [odb::dbNet_create $block pad_buffer_${count}_net]
-    foreach iterm [$net getITerms] {
-        if {$iterm ne $driver} {
-            $iterm disconnect
-            $iterm connect $out
-        }
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $out
-    # inside the core, and beside a partition rather than over it, on the side nearer the pad
-    global partition_boxes
-    lassign [$driver getAvgXY] - x y
-    set core [$block getCoreArea]
-    set master [$inst getMaster]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    foreach {part box} $partition_boxes {
-        if {$x > [$box xMin] - 12600 && $x < [$box xMax] + 12600 && $y > [$box yMin] - 12600 && $y < [$box yMax] + 12600} {
-            set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 12600 - [$master getWidth] : [$box xMax] + 12600}]
-        }
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    puts "eco: pad_buffer_$count beside [[$driver getInst] getName] drives its net's [llength [$out getITerms]] other pins"
-    return $inst
-}
-
-# each net that a marker of the router's report shorts with a partition, led round it
-proc detour_nets {report} {
-    global partition
-    set block [ord::get_db_block]
-    set stream [open $report]
-    set text [read $stream]
-    close $stream
-    set added {}
-    set done {}
-    foreach {- inst_name net_name} [regexp -all -inline {srcs: inst:(\S+) net:(\S+)} $text] {
-        set part [$block findInst $inst_name]
-        set net [$block findNet $net_name]
-        if {$part eq "NULL" || $net eq "NULL" || [[$part getMaster] getName] ne $partition || $net_name in $done} continue
-        lappend done $net_name
-        # A marker's net is held (dont-touch) but led round all the same. Moving its loads while held
-        # stops the reroute (ODB-0372), and routing it again as it was leaves it across the partition.
-        set held [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        set added [concat $added [detour_net $part $net]]
-        $net setDoNotTouch $held
-    }
-    if {[llength $added]} {
-        global_connect
-    }
-    return $added
-}
-
 # nets across partitions
 # Every routing layer is blocked over a partition. The full global route takes a net round one, but
 # the round's incremental global route takes a net that it routes again straight across, where it
-# shorts, so such a net keeps its route (dont-touch) and the edits below pass it by.
-# A long net round a partition is slow, and sign-off's extraction reads it slower than the flow's.
-# One with a load's slope over spanning_slope_limit, or a driver near its load limit, is led round
-# by repeaters in the channel, whose nets lie clear of the partitions and are routed afresh.
-set spanning {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [spanned_partition $net] ne "NULL"} {
-        lappend spanning $net
+# shorts, so a net whose pins lie on both sides of a partition keeps its route (dont-touch) and the
+# edits below pass it by.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+        lappend partition_boxes [$inst getBBox]
     }
 }
-# Sign-off's slow corner reads wire capacitance about 12% above the kit's extraction, so a driver
-# counts as over its load limit here from (100 - eco_cap_margin)% of it on.
-set load_violators [near_limit_pins -max_capacitance $eco_cap_margin]
-set detoured 0
-set added {}
-set pad_buffers 0
-foreach net $spanning {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [$net isDoNotTouch] || [[$driver getInst] getName] in $link} continue
-    set worst 0.0
+proc spans_partition {net} {
+    global partition_boxes
+    set xs {}
+    set ys {}
     foreach iterm [$net getITerms] {
-        if {$iterm eq $driver || ![$iterm isInputSignal]} continue
-        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin ne ""} {
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        lassign [$iterm getAvgXY] ok x y
+        if {$ok} {
+            lappend xs $x
+            lappend ys $y
         }
     }
-    set load_over [dict exists $load_violators [string map {\\ {}} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
-    if {$worst <= $spanning_slope_limit && !$load_over} continue
-    # A pad drives a buffer beside it that takes the net's loads; a pad's p2c pin cannot drive the
-    # long way round within its slope limit.
-    if {[[$driver getInst] isPad]} {
-        set inst [pad_buffer $driver $pad_buffers]
-        incr pad_buffers
-        lappend added $inst
-        set net [[$inst findITerm X] getNet]
+    if {[llength $xs] < 2} {
+        return 0
     }
-    set part [spanned_partition $net]
-    for {set round 0} {$round < 3 && $part ne "NULL"} {incr round} {
-        set cells [detour_net $part $net]
-        if {![llength $cells]} {
-            # loads past the partition's ends: repeaters at one or two corners of a path clear of every partition
-            set cells [corner_detour $net]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    foreach box $partition_boxes {
+        if {($x0 < [$box xMin] && $x1 > [$box xMax] && $y0 < [$box yMax] && $y1 > [$box yMin])
+            || ($y0 < [$box yMin] && $y1 > [$box yMax] && $x0 < [$box xMax] && $x1 > [$box xMin])} {
+            return 1
         }
-        if {![llength $cells]} break
-        set added [concat $added $cells]
-        set part [spanned_partition $net]
     }
-    puts [format "eco: %s across a partition, %.3f ns of slope at a load%s: led round" [$net getName] $worst \
-        [expr {$load_over ? ", its driver over its load limit" : ""}]]
-    incr detoured
-}
-if {[llength $added]} {
-    global_connect
+    return 0
 }
 set kept 0
-foreach net $spanning {
-    if {[spanned_partition $net] ne "NULL"} {
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [spans_partition $net]} {
         $net setDoNotTouch 1
         incr kept
     }
 }
-puts "eco: $detoured nets across a partition led round it, $kept kept as routed"
+puts "eco: $kept nets across a partition kept as routed"
 
 # slope repair at a signal net's driver
 # repair_design judges a net by its own estimate and can leave a driver with no larger size over

@@ -85,6 +85,8 @@ set scan_chains 1
 set repair_free_inputs {scan_en u_pad_scan_en/p2c test_mode}
 set repair_free_nets {u_pad_test_mode/p2c 0}
 set repair_setup 0
+
+# strip and partition edge regions
 # Each port's strip holds the port's own modules, and on port A the configuration FIFO, whose write
 # side runs on fclk_a. The event FIFO goes whole, since its SRAM stands in the strip and its read
 # side feeds the partition's outer edge. Every sink of the port's clock joins the strip besides.
@@ -129,9 +131,6 @@ set shift_tap_lead 0.15
 set shift_tap_trim_limit 12
 set hold_margin 0.05
 set leaf_reach 50.0
-# how closely the registers that placement left outside their fclk strip are drawn together about
-# their own centre when they move into it (flow/top/cts.tcl, strip registers)
-set strip_register_spread 0.3
 set leaf_buffer sg13g2_buf_8
 # the furthest that a load of a core_clk strip tree net lies from its driver without a repeater
 set branch_reach 400.0
