@@ -275,11 +275,12 @@ proc place_pin_column {names edge y_middle pitch layer} {
 # On a gated clock's small tree the tool can leave a branch point driving more than the kit's
 # fanout limit of 8. Such a driver's loads are split by position into groups of at most 8, each
 # behind a clock buffer at its centre, so every load of the net gets the same extra stage.
-proc split_clock_fanout {master limit} {
+proc split_clock_fanout {master limit {drivers *}} {
     set block [ord::get_db_block]
     set count 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+        if {![string match $drivers [[[$net getFirstOutput] getInst] getName]]} continue
         set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
         if {[llength $loads] <= $limit} continue
         set groups [expr {([llength $loads] + $limit - 1) / $limit}]

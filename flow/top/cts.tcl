@@ -251,6 +251,7 @@ proc split_branches {} {
     puts "strip branch repeaters: $count"
 }
 split_branches
+split_clock_fanout $clock_root_buffer 8 clkbuf_*
 
 # strip trunks
 # Each trunk runs from core_clk's pad up the spine to the channel between the partitions, through
