@@ -28,7 +28,8 @@ set supply_gap {IOVDD 1.0}
 proc place_side {side groups} {
     global io_width supply_masters supply_gap
     set row IO_[string toupper $side]
-    set end -1e9
+    # the first pad stands within the core's span, where the core ring's sides face it
+    set end [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
     foreach {center entries} $groups {
         set position [expr {max($center - [llength $entries] * $io_width / 2.0, $end)}]
         foreach entry $entries {
