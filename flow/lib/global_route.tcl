@@ -43,9 +43,17 @@ if {$repair_at_global_route} {
     }
     repair_timing -setup -repair_tns 100 {*}$setup_args
     repair_timing -hold -hold_margin $hold_margin
-    global_route -start_incremental {*}$incremental_args
-    detailed_placement
-    global_route -end_incremental {*}$incremental_args -congestion_report_file $build/5_1_grt.congestion_after_repair.rpt
+    # A level may route every net again after the repairs (full_route_after_repair) in place of the
+    # incremental route of the changed nets.
+    if {[info exists full_route_after_repair] && $full_route_after_repair} {
+        detailed_placement
+        global_route -congestion_iterations $route_iterations -congestion_report_file $build/5_1_grt.congestion_after_repair.rpt \
+            -allow_congestion
+    } else {
+        global_route -start_incremental {*}$incremental_args
+        detailed_placement
+        global_route -end_incremental {*}$incremental_args -congestion_report_file $build/5_1_grt.congestion_after_repair.rpt
+    }
     estimate_parasitics -global_routing
 }
 

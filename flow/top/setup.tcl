@@ -143,6 +143,9 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # estimate, so loads and timing are repaired on the global routes and closed on the routed layout.
 set repair_at_global_route 1
 set repair_design_at_global_route 1
+# The incremental route of the repaired nets takes a net straight across a partition, where every
+# layer is blocked, and a full route takes it round, so every net is routed again after the repairs.
+set full_route_after_repair 1
 # Sign-off's extraction reads above the kit's, so loads and setup get margins at global route, where
 # every net has routes and detailed routing follows. Large margins in the closing round disturb its
 # routing.
