@@ -253,6 +253,62 @@ proc split_branches {} {
 split_branches
 split_clock_fanout $clock_root_buffer 8 clkbuf_*
 
+# gated branches
+# The tool counts each gate's subtree into the gate's clock pin by its own estimate, which left the
+# top's gated registers about 0.3 ns ahead of the free ones of their clock. A gate whose registers
+# are early takes delay buffers at its clock input, one for each balance step of the difference.
+proc gate_above {iterm} {
+    global kit_clock_gate
+    for {set hops 0} {$hops < 32} {incr hops} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq $kit_clock_gate} {
+            return $inst
+        }
+        if {[set iterm [$inst findITerm A]] eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+estimate_parasitics -placement
+set gate_delays 0
+foreach clock [concat core_clk [lmap {mux clock} $clock_muxes {set clock}]] {
+    set free {}
+    array unset gated
+    foreach pin [clock_sinks $clock] {
+        set iterm [[db_inst [get_full_name [$pin instance]]] findITerm [get_property $pin lib_pin_name]]
+        set arrival [rise_arrival $pin $clock [lindex $corners 0]]
+        set gate [gate_above $iterm]
+        if {$gate eq ""} {
+            lappend free $arrival
+        } else {
+            lappend gated($gate) $arrival
+        }
+    }
+    if {![llength $free]} continue
+    lassign [spread $free] - - free_mean -
+    foreach gate [array names gated] {
+        lassign [spread $gated($gate)] - - mean -
+        set stages [expr {int(round(($free_mean - $mean) / $clock_balance_step))}]
+        set input [$gate findITerm CLK]
+        lassign [$gate getLocation] x y
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set name [$gate getName]_delay_$stage
+            drive_loads $clock_balance_buffer [string map {. _ \\ {} [ _ ] _} $name] [$input getNet] [list $input] [um $x] [um $y]
+            incr gate_delays
+        }
+        if {$stages > 0} {
+            puts [format "%s: gate %s %.3f ns against %.3f ns, %d delay buffers" $clock [$gate getName] $mean $free_mean $stages]
+        }
+    }
+}
+puts "gated branches: $gate_delays delay buffers"
+estimate_parasitics -placement
+
 # strip trunks
 # Each trunk runs from core_clk's pad up the spine to the channel between the partitions, through
 # the channel and along the strip to its root, with a buffer at every trunk step.
