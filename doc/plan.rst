@@ -445,6 +445,11 @@ utilization, and the top's floorplan script builds the die from it as follows.
      - 3341.52
      - 3341.52
 
+From release 1.2 the partition's height is derived again from its synthesized
+cells at 52% utilization. Gated registers lose their hold multiplexers, so the
+outline is 732.48 x 1043.28 um and the rows take 2 x 1043.28 + 25 + 45 = 2156.56 um.
+The columns still set the square core, so the die is unchanged.
+
 30.24 um is the least common multiple of the site width and the row height, so
 the core holds whole sites and rows. The width of the columns sets the core, and
 391 um of its height lie between the north partitions and the link band, open to
@@ -572,6 +577,21 @@ and read logic sits above and below each SRAM in its column, and the read side
 ends at the partition's outer edge. On the east side port D's receiver, SRAM and
 pads start above the keep-out.
 
+From release 1.2 each port's strip is a placement region (a fence) from the core
+edge to its partition's outer edge. At global placement it holds the port's lane
+flops, frame alignment, receiver, event FIFO, dropped-frame counter and its Gray
+copy, its ``fclk_x`` reset synchronizer, every sink of its ``fclk_x`` tree, the
+``core_clk`` synchronizer stages of its crossings and, on port A, the
+configuration FIFO's write side. Logic joins a region when every load of its
+outputs is in that region, and a clock gate joins the region of its registers. A
+second region at each partition's inner edge holds the spine's registers that
+serve that partition alone (its record queue, horizon and idle flag). No register
+is moved after placement and no net is led round a partition after global
+routing. The global route is run again in full after its repairs, since an
+incremental route of a repaired net can cross a partition. ``make check-strips``
+fails on any ``fclk_x`` sink, crossing end or edge register outside its region
+after placement.
+
 Spine
 ~~~~~
 
@@ -660,10 +680,15 @@ its sinks' centre, a tree of its own, and a buffered trunk from the pad up the s
 through the channel between the partitions and along the strip. One root a strip left
 the leaves at a strip's ends 0.4 ns after those near the root at the fast corner. A
 strip tree net whose loads lie more than 400 um from its driver takes a repeater at
-their centre. Placement pulls each port's dropped-frame counter, its Gray copy and its
-fclk reset synchronizer into the spine, beside the core's synchronizer of that copy;
-the tree stage moves them, with that synchronizer, into the port's strip, so that each
-``fclk_x`` tree stays in its strip and its lock-up latches stay by their leaves.
+their centre. The strip regions keep each ``fclk_x`` tree and its lock-up latches in
+their strip (see Receiver strips).
+
+Each gated clock gets a tree of its own below its gate, and the tree builder counts
+that tree into the gate's clock pin. Its estimate left the top's gated registers about
+0.3 ns ahead of the free ones, so a gate whose registers are early takes delay buffers
+at its clock input, one for each 0.1 ns of the difference, before the trees are
+balanced against the partitions. A tree net over the kit's fanout limit of 8 is split
+behind clock buffers at both levels.
 
 .. list-table:: Insertion at the slow corner
    :header-rows: 1
