@@ -69,8 +69,13 @@ def main():
 
     print(table(f"{arguments.label}: sign-off's power figures", ["Figure", "mW"],
                 [[f"``{name}``", f"{figures[name]:.3f}"] for name in FIGURES]))
+    # units under 0.1% of the level go together in one row
+    small = {name: watts for name, watts in units.items() if watts < 1e-3 * total}
     rows = [[name, f"{watts * 1e3:.3f}", f"{100 * watts / total:.1f}"]
-            for name, watts in sorted(units.items(), key=lambda item: -item[1])]
+            for name, watts in sorted(units.items(), key=lambda item: -item[1]) if name not in small]
+    if small:
+        watts = sum(small.values())
+        rows.append([f"{len(small)} other units", f"{watts * 1e3:.3f}", f"{100 * watts / total:.1f}"])
     rows.append(["sum of instances", f"{total * 1e3:.3f}", "100.0"])
     print(table(f"{arguments.label}: power by unit (power/instances.tsv)", ["Unit", "mW", "%"], rows))
 
