@@ -70,9 +70,19 @@ module record_queue #(
 
   always_ff @(posedge tail_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail_data <= '0;
+      tail_data[WIDTH-2:0] <= '0;
     end else begin
-      tail_data <= in_data;
+      tail_data[WIDTH-2:0] <= in_data[WIDTH-2:0];
+    end
+  end
+
+  // A partition drives the top bit of its records as a constant, for which its timing view has
+  // no arc, so that bit keeps its hold multiplexer on the free clock and its input stays timed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_data[WIDTH-1] <= 1'b0;
+    end else if (tail_load) begin
+      tail_data[WIDTH-1] <= in_data[WIDTH-1];
     end
   end
 
