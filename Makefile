@@ -34,7 +34,8 @@ COMMON = flow/lib/common.tcl $(KIT) $(LEVEL_DIR)/setup.tcl $(wildcard $(LEVEL_DI
 	$(SETTINGS) $(LEVEL_VIEWS)
 
 # each stage's own steps at a level
-FLOORPLAN_HOOKS = flow/lib/scan_replace.tcl $(wildcard $(addprefix $(LEVEL_DIR)/,floorplan.tcl pads.tcl macros.tcl power.tcl pad_straps.tcl))
+FLOORPLAN_HOOKS = flow/lib/scan_replace.tcl $(wildcard $(addprefix $(LEVEL_DIR)/,floorplan.tcl pads.tcl macros.tcl power.tcl pad_straps.tcl)) \
+	$(if $(filter frb_top,$(LEVEL)),doc/pinout.csv)
 PLACE_HOOKS = flow/lib/scan_stitch.tcl $(wildcard $(addprefix $(LEVEL_DIR)/,place.tcl scan_stitch.tcl))
 ROUTE_HOOKS = $(wildcard $(LEVEL_DIR)/pre_route.tcl)
 FINAL_HOOKS = $(wildcard $(LEVEL_DIR)/finish.tcl $(LEVEL_DIR)/finish.py)

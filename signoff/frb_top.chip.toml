@@ -41,8 +41,8 @@ lib = { slow = "$partition_views/frb_partition_slow.lib", typical = "$partition_
 # piece of its strap that overlaps the pad most, as printed by flow/top/supply_sources.tcl on the
 # final database (LEVEL=frb_top LEVEL_DIR=flow/top BUILD=build/frb_top STAGE=6_final openroad ...)
 [power]
-sources.VDD = [["TopMetal2", 3040.00, 546.00], ["TopMetal2", 3040.00, 1713.00], ["TopMetal2", 494.00, 3040.00], ["TopMetal2", 2902.00, 3040.00], ["TopMetal2", 854.00, 301.00], ["TopMetal2", 2536.00, 301.00], ["TopMetal2", 301.00, 1463.00], ["TopMetal2", 301.00, 2585.00]]
-sources.VSS = [["TopMetal2", 3031.00, 446.65], ["TopMetal2", 3031.00, 1773.65], ["TopMetal1", 542.15, 3031.00], ["TopMetal1", 2809.65, 3031.00], ["TopMetal1", 774.00, 310.00], ["TopMetal1", 2616.00, 310.00], ["TopMetal2", 310.00, 401.65], ["TopMetal2", 310.00, 1523.65]]
+sources.VDD = [["TopMetal2", 3040.00, 546.00], ["TopMetal2", 3040.00, 1713.00], ["TopMetal2", 494.00, 3040.00], ["TopMetal2", 2902.00, 3040.00], ["TopMetal2", 854.00, 301.00], ["TopMetal2", 2536.00, 301.00], ["TopMetal2", 301.00, 1446.00], ["TopMetal2", 301.00, 2568.00]]
+sources.VSS = [["TopMetal2", 3031.00, 446.65], ["TopMetal2", 3031.00, 1773.65], ["TopMetal1", 542.15, 3031.00], ["TopMetal1", 2809.65, 3031.00], ["TopMetal1", 774.00, 310.00], ["TopMetal1", 2616.00, 310.00], ["TopMetal2", 310.00, 384.65], ["TopMetal2", 310.00, 1506.65]]
 
 [[mode]]
 name = "func"

@@ -28,8 +28,7 @@ set supply_gap {IOVDD 1.0}
 proc place_side {side groups} {
     global io_width supply_masters supply_gap
     set row IO_[string toupper $side]
-    # the first pad stands within the core's span, where the core ring's sides face it
-    set end [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
+    set end -1e9
     foreach {center entries} $groups {
         set position [expr {max($center - [llength $entries] * $io_width / 2.0, $end)}]
         foreach entry $entries {
@@ -59,21 +58,25 @@ proc lanes_of {port} {
     return $lanes
 }
 
-# west, port B below port A, each clock in the middle of its lanes
-set half [expr {6 * $io_width}]
-place_side west [list \
-    [expr {$port_center(b) - $half - $io_width / 2.0}] {VSS} \
-    $port_center(b) [list IOVSS {*}[lanes_of b] IOVDD] \
-    [expr {($port_center(a) + $port_center(b)) / 2.0}] {VDD VSS} \
-    $port_center(a) [list IOVSS {*}[lanes_of a] IOVDD] \
-    [expr {$port_center(a) + $half + $io_width / 2.0}] {VDD}]
-
-# east, supply pads against the keep-out, port D above it and port C above D
-place_side east [list \
-    [expr {$core_y0 + $keepout_size / 2.0}] {VSS VDD} \
-    $port_center(d) [list IOVSS {*}[lanes_of d] IOVDD] \
-    [expr {($port_center(c) + $port_center(d)) / 2.0}] {VDD VSS} \
-    $port_center(c) [list IOVSS {*}[lanes_of c] IOVDD]]
+# west and east, as released
+# The port pads keep the bond positions of doc/pinout.csv, so the pinout stays that of release 1.1
+# while the partitions beside them are shorter. A pad's bond pad is centred on it.
+set stream [open $pinout_table]
+set released 0
+foreach line [split [read $stream] \n] {
+    if {[string match #* $line] || [string match side,* $line] || $line eq ""} continue
+    lassign [split $line ,] side - - - - instance - bond_y
+    if {$side ni {west east}} continue
+    if {[[ord::get_db_block] findInst $instance] eq "NULL"} {
+        fail "no pad $instance of $pinout_table"
+    }
+    place_pad -row IO_[string toupper $side] -location [expr {$bond_y - $io_width / 2.0}] $instance
+    incr released
+}
+close $stream
+if {$released != 56} {
+    fail "$pinout_table places $released pads on the west and east sides, not 56"
+}
 
 # north, the capture link's 17 outputs on both sides of mclk and cap_clk, the output drivers' supply pairs split between the flanks
 set high {}

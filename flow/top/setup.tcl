@@ -44,6 +44,8 @@ set key_paths {
 
 # floorplan
 set io_length 180.0
+# the released pinout, whose west and east pads stay where they are
+set pinout_table doc/pinout.csv
 set io_width 80.0
 set seal_ring_gap 70.0
 set bondpad_size 70.0
