@@ -610,6 +610,18 @@ that moved are these:
 Status record bit 50 is the only change seen at the pins. Software that ran on release
 1.0 reads bit 50 as 0 there and can read it as link back-pressure from release 1.1 on.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of release 1.1's function. The pins, the pinout,
+the pad order, the die, the clocks, the modes and every interface timing limit are
+those of release 1.1, and status record bit 50 behaves as in release 1.1. Inside,
+registers that load rarely are clocked through clock gates (``sg13g2_slgcp_1``) whose
+test enable is ``scan_en``, so every gate is open while ``scan_en`` is 1 and the scan
+chains shift as before. The partition is 732.48 x 1043.28 um, and every pad keeps its
+release 1.1 bond position (doc/pinout.csv). The figures of the
+release 1.2 layout and its sign-off are in runs/021-release-1-2.rst.
+
 Open items and items left out
 -----------------------------
 

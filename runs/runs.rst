@@ -1042,5 +1042,97 @@ its two SRAMs over its core.
      - n/a
      - :doc:`020-eco1-release-1-1`
 
+   * - 57
+     - da1f915
+     - all three
+     - release 1.1 rebuilt: make signoff (partition PASS 29, top PASS 30, ECO 1 PASS 31), then release-eco1 (RUN57_BARS); lock N/A
+     - +0.030
+     - 0.0
+     - +0.033
+     - n/a
+     - 0
+     - 514,809
+     - 17,198
+     - n/a
+     - :doc:`021-release-1-2`
+   * - 58
+     - 932f23b
+     - partition
+     - gated, final layout; sign-off power, slack and clocks: 10.49 mW, setup missed
+     - -0.158
+     - n/a
+     - +0.090
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 51.8%
+     - :doc:`021-release-1-2`
+   * - 59
+     - 94e89aa
+     - partition
+     - sign-off FAIL: clock fanout 16 on a gated tree, record; every other check passed; 10.76 mW
+     - +0.148
+     - 0.0
+     - +0.072
+     - n/a
+     - 0
+     - 279,990
+     - 13,663
+     - 51.9%
+     - :doc:`021-release-1-2`
+   * - 60
+     - 94b2764
+     - partition
+     - final layout with clock nets split to 8 loads
+     - +0.237
+     - 0.0
+     - +0.077
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 51.9%
+     - :doc:`021-release-1-2`
+   * - 61
+     - 02402c7
+     - top
+     - trial to global routing, gated trees as tree nets
+     - -1.40
+     - n/a
+     - n/a
+     - 523
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`021-release-1-2`
+   * - 62
+     - 2f88287
+     - top
+     - trial to global routing, early gates delayed
+     - +0.183
+     - 0.0
+     - +0.030
+     - 542
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`021-release-1-2`
+   * - 63
+     - b6f415b
+     - both
+     - release 1.2, make signoff from a clean clone: RUN63_RESULT
+     - RUN63_WNS
+     - RUN63_TNS
+     - RUN63_HOLD
+     - RUN63_OVF
+     - RUN63_DRC
+     - RUN63_AREA
+     - RUN63_CELLS
+     - 51.9%
+     - :doc:`021-release-1-2`
+
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.
