@@ -41,7 +41,7 @@ apply_dont_use
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
-set_dont_touch [get_cells [link_cells]]
+hold_link_cells
 # cap_clk's delay chain as the closing round set it against the lanes
 set_dont_touch [get_cells cap_clk_delay_*]
 set gray_first_stages [get_pins [lmap pattern $gray_stage_patterns {string cat $pattern /D}]]

@@ -53,7 +53,7 @@ puts "antenna diodes at the partitions' edges: $diodes"
 
 # the capture link's matched cells stay as the clock tree stage left them through the repairs
 source $level_dir/query.tcl
-set_dont_touch [get_cells [link_cells]]
+hold_link_cells
 
 # The receive lanes are matched by placement and judged by the lane spread report, so their nets
 # stay out of the repairs on the global routes, which would add delay cells where the tree stage

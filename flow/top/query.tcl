@@ -68,3 +68,26 @@ proc link_cells {} {
     # joined, so that the escaped brackets of the odb names reach the timer as bus indices
     return [join [lsort -unique $cells]]
 }
+
+# The capture link's matched cells stay as the clock tree stage left them, and so do the nets into
+# its pad cells and trim cells: the resizer stops (RSZ-3006) where a hold buffer would go before such
+# a cell's pin, and a buffer there would move the lanes against cap_clk.
+proc hold_link_cells {} {
+    global link_launch_cells
+    set cells [link_cells]
+    set_dont_touch [get_cells $cells]
+    set launch [lmap name $link_launch_cells {string map {\\ {}} $name}]
+    set nets 0
+    foreach name $cells {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || [string map {\\ {}} $name] in $launch} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            if {![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                incr nets
+            }
+        }
+    }
+    puts "link cells kept as they are: [llength $cells], with $nets nets into them"
+}
