@@ -19,30 +19,37 @@ south-east corner.
 
 | Release | Design commit | Release commit | State |
 |---|---|---|---|
-| 1.0 | 1e28b1c | 8cbb4a6 | signed off at both levels |
-| 1.1 | 257c7b2 | da1f915 | release 1.0 with ECO 1, signed off at all three configurations (run 55) |
+| 1.0 | 1e28b1c | 8cbb4a6 | signed off at both levels (runs 52, 53) |
+| 1.1 | 257c7b2 | da1f915 | release 1.0 with ECO 1, signed off at all three configurations (runs 55, 57) |
+| 1.2 | 9fce2db | open | clock gating, placed strips and ECO 1 in the RTL; partition built and in sign-off, chip in layout (run 63) |
 
-Release 1.1 is release 1.0 with ECO 1, which adds status record bit 50 (link back-pressure,
-Interface specification, Records). Its design commit is 257c7b2, and its release commit da1f915
-holds the records of runs 55 and 56 and the commit after it names it here. The RTL and bench changes are the
-patches in eco/eco1/, which `make` applies to a copy, and the layout change is
-flow/eco1/eco.tcl on release 1.0's routed chip: nine cells in the fill, no released
-cell moved, 24 nets routed again by the script (31 by sign-off's count). Release 1.0's RTL and
-scripts are unchanged, and run 55 rebuilt its chip's final database byte for byte. runs/020-eco1-release-1-1.rst gives the ECO's
-cells, nets and before-and-after figures.
+Each release is rebuilt from its release commit: check it out into a clean clone with an
+empty `build/`, then run `make signoff`. Releases 1.0 and 1.1 build there with their own
+scripts. Release 1.1's `frb_top_eco1` is release 1.0's routed chip with ECO 1 (status record
+bit 50, link back-pressure) made by `flow/eco1/eco.tcl`; `make release-eco1` runs its release
+bars. Run 57 rebuilt release 1.1 at da1f915 and gives the reference figures of release 1.2
+(runs/021-release-1-2.rst).
 
-Release 1.0's layout and flow figures are from run 52 and its chip sign-off from run 53, both on
-the design of 1e28b1c. The commits after it up to 8cbb4a6 change documents only, and the hand-off
-folders were rebuilt on run 53's build. The integration notes (doc/integration.rst) describe the
-chip as released, and doc/closure.rst gives its sign-off runs and how it was closed.
+Release 1.2 is a new implementation of release 1.1's function at both levels. ECO 1 is part
+of the RTL and the bench, and the bench is locked for this release. Registers that load
+rarely are clocked through `sg13g2_slgcp_1` clock gates with their test enable on `scan_en`
+(Design plan, Clock gating), and `make equiv` proves each changed module sequentially
+equivalent to release 1.1's text. Each receive strip and each partition's inner edge is a
+placement region, so no register moves after placement and no net is led round a partition
+after global routing. The partition's height is derived from its cells again (732.48 x
+1043.28 um), and the die is unchanged.
+
+| Power (sign-off, workload) | Release 1.1 (run 57) | Release 1.2 | Target |
+|---|---|---|---|
+| `frb_partition` `power_mw` | 20.798 mW | 10.759 mW (run 59, before the fanout fix) | at most 15.60 mW |
+| `frb_top` `power_mw - pad_power_mw` | 142.57 mW (200.56 - 57.99) | not yet measured | at most 121.18 mW |
 
 ## Targets and results
 
-Routed figures are the flow's, on its extraction of the final layout. Sign-off figures are the
-sign-off tool's, on its own extraction. The bench figures are from the RTL of 0408da4. The
-figures are release 1.0's, which run 55 rebuilt to the last digit. Release 1.1 gives the same
-figures but for sign-off's least hold, +0.033 ns in place of +0.035 ns, and the flow's shift hold,
-+0.019 ns in place of +0.021 ns (runs/020-eco1-release-1-1.rst).
+The table gives release 1.1's figures, which run 57 rebuilt. Routed figures are the flow's,
+on its extraction of the final layout, and sign-off figures are the sign-off tool's. The
+bench figures hold for release 1.2 too (its bench runs pass in CI). Release 1.2's figures
+stand in runs/021-release-1-2.rst as far as its run reached.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -72,53 +79,50 @@ of runs in runs/runs.rst lists every run and its record.
 
 | Configuration | Commit | Run | Result |
 |---|---|---|---|
-| `frb_partition` | 257c7b2 | run 55, `make signoff`; run 56, release bars | SIGNOFF PASS, 29 checks; release bars PASS, 30 checks |
-| `frb_top` (release 1.0) | 257c7b2 | run 55, `make signoff`; run 56, release bars | SIGNOFF PASS, 30 checks; release bars PASS, 31 checks |
-| `frb_top_eco1` (release 1.1) | 257c7b2 | run 55, `make signoff`; run 56, release bars | SIGNOFF PASS, 31 checks; release bars open: 31 of 32 passed, record failed (run 56) |
+| `frb_partition` (release 1.1) | da1f915 | run 57, `make signoff` | SIGNOFF PASS, 29 checks |
+| `frb_top` (release 1.0's chip) | da1f915 | run 57, `make signoff` | SIGNOFF PASS, 30 checks |
+| `frb_top_eco1` (release 1.1) | da1f915 | run 57, `make signoff`, `make release-eco1` | SIGNOFF PASS, 31 checks; release bars in run 57 |
+| `frb_partition` (release 1.2) | 9fce2db | run 63, `make signoff` | in progress |
+| `frb_top` (release 1.2) | 9fce2db | run 63, `make signoff` | in progress |
 
-Run 55 is one uninterrupted `make signoff` from a clean clone of 257c7b2 with an empty build
-folder and nothing else on the machine. It rebuilt release 1.0's levels, whose databases and
-figures equal run 52's and 53's, signed them off, applied ECO 1, signed off `frb_top_eco1`, and
-passed every own check on both chips, in 2 hours 27 minutes. `make drc-extra-top` passed on run
-53's chip with 863 rules, and was not run on the ECO'd chip. signoff/pending is empty.
+Run 57 ran in a clean clone without a lock folder beside it, since the lock now holds
+release 1.2's bench, so sign-off reported its lock check as not compared (N/A).
+signoff/pending is empty.
 
 ## Open items
 
+- Release 1.2 is not signed off yet (run 63 in progress).
 - Simultaneous switching of the capture link's 18 outputs is not analysed.
-- The `cap_clk` trail is timed at the slow and fast corners, while sign-off's least setup (+0.030 ns) is at the typical corner.
-- Mutant survivors (run 55: top 23, 92, 108, partition 109, and partition 1 and 24 whose proofs stayed undecided), each argued in doc/closure.rst. Top mutant 98 is now caught by a bench case.
-- ECO 1: back-pressure in the very cycle of a status load cannot be isolated at the pins, so that rule rests on the RTL and equivalence (runs/020-eco1-release-1-1.rst).
-- The kit's extra DRC rules were not run on the ECO'd chip.
-- `frb_top_eco1`'s release bars failed only the record check, whose rows had been taken out of the run's checkout during the run, and a second run was stopped unfinished (run 56).
+- The `cap_clk` trail is timed at the slow and fast corners, while sign-off's least setup is at the typical corner.
+- Release 1.1's mutant survivors are argued in doc/closure.rst; release 1.2's draw differs, since gated registers changed the text.
+- Back-pressure in the very cycle of a status load cannot be isolated at the pins, so that rule rests on the RTL and the equivalence proof.
 - The hold step's shift session judges its tap trims before their nets are extracted.
-- About 190 nets run round a partition, because the port registers moved into their strips without their logic.
 - The fast views, the scaled parasitics and the chip's `scan_out` arcs in the hand-off are estimates.
+- The window slots and the context stage of the partition stay ungated (Design plan, Clock gating).
+- A goal of no register moved after placement and no net led round a partition has no sign-off figure. It stands as the flow itself (the move and detour steps are gone) and as `make check-strips` after placement.
 
 ## Building and testing
 
-`make ci` is the test command (run by `.ci/run`). It runs sign-off's lock, design, bench,
-coverage, mutant and early checks on both levels and on ECO 1's patched RTL and bench, the
-patched bench on the released RTL, the partition's flow through placement with its constraint
-checks, and the floorplan check with its failing case. It also runs `make equiv`, which proves
-every RTL module whose text differs from release 1.1's sequentially equivalent to that text at
-its ports, from reset and with `scan_en` held at 0, and `make equiv-bad`, where the proof must fail
-on a stack gate that leaves out `update` and on gates that it cannot map. Release 1.1's RTL is kept
-in tests/cases/equiv/release_1_1, written by scripts/equiv/save_reference. `make` builds both levels through
-placement, and a stage runs again only when the content of one of its inputs has changed.
+`make ci` is the test command (run by `.ci/run`). It proves the changed modules against
+release 1.1's text and sees the proof fail on bad gates (`make equiv equiv-bad`), runs
+sign-off's lock, design, bench, coverage, mutant and early checks on both levels, the
+partition's flow through placement with its constraint checks, the floorplan check with
+its failing case, and the chip through placement with its strip check and its failing case
+(`make check-strips check-strips-bad`). `make` builds both levels through placement, and a
+stage runs again only when the content of one of its inputs has changed.
 
-`make signoff` rebuilds both levels from the sources to GDS, applies ECO 1 to the routed chip
-(`layout-eco1`), runs `signoff run` on `frb_partition`, `frb_top` and `frb_top_eco1`, and then the
-project's own checks on both chips (`scan-shift-*`, `four-state-*`, `flat-timing*`,
-`clock-trees*`, `floorplan-figures`, `pinout-check*`, `routed-layers*`), and lists the steps that
-failed. It runs outside CI. A level's step passes only on SIGNOFF PASS.
+`make signoff` rebuilds both levels from the sources to GDS, runs `signoff run` on
+`frb_partition` and `frb_top`, and then the project's own checks (`scan-shift-*`,
+`four-state-*`, `flat-timing`, `clock-trees`, `floorplan-figures`, `pinout-check`,
+`routed-layers`), and lists the steps that failed. It runs outside CI. A level's step passes
+only on SIGNOFF PASS.
 
-On a built and signed-off level, `make release-partition`, `make release-top` and `make
-release-eco1` run sign-off's release bars, and `make drc-extra-top` runs the chip's DRC with the kit's extra rules. `make
-LEVEL=<level> handoff` gathers a level's GDS, LEF, Liberty, netlists, SPEF and constraints in
-build/handoff with a MANIFEST of checksums and the commit. `make handoff-eco1` does the same for the ECO'd chip in
-build/handoff/frb_top_eco1. `make pinout` writes the chip's pinout as built, and `make
-pinout-check` holds doc/pinout.csv to it. `make eco1-bench-on-release` runs the patched bench on
-the released RTL, where the back-pressure cases must fail.
+On a built and signed-off level, `make release-partition` and `make release-top` run
+sign-off's release bars, and `make drc-extra-top` runs the chip's DRC with the kit's extra
+rules. `make LEVEL=<level> handoff` gathers a level's GDS, LEF, Liberty, netlists, SPEF and
+constraints in build/handoff with a MANIFEST of checksums and the commit. `make pinout`
+writes the chip's pinout as built, and `make pinout-check` holds doc/pinout.csv to it.
+`scripts/power_table.py` turns a sign-off run's power report into the tables in runs/power/.
 
 ## Tools
 
