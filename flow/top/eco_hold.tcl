@@ -355,6 +355,7 @@ if {$mode in {func shift}} {
 # Hold buffers go in without a margin in shift, which the 1 ns bound can't spare at port C's
 # crossings.
 repair_timing -hold -hold_margin [expr {$mode eq "shift" ? $shift_hold_margin : $eco_hold_margin}]
+release_link_nets
 if {$mode eq "shift"} {
     set added_trims [tap_balance 1]
     puts "shift hold: $added_trims trim buffers added at the shift taps"

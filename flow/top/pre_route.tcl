@@ -54,6 +54,15 @@ puts "antenna diodes at the partitions' edges: $diodes"
 # the capture link's matched cells stay as the clock tree stage left them through the repairs
 source $level_dir/query.tcl
 hold_link_cells
+# The repairs run next, and the antenna repair after them cannot put a diode on a net held as it is
+# (ODB-0373), so the nets into the link cells are freed as that repair starts.
+if {[info commands link_repair_antennas] eq ""} {
+    rename repair_antennas link_repair_antennas
+    proc repair_antennas {args} {
+        release_link_nets
+        link_repair_antennas {*}$args
+    }
+}
 
 # The receive lanes are matched by placement and judged by the lane spread report, so their nets
 # stay out of the repairs on the global routes, which would add delay cells where the tree stage

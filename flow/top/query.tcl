@@ -85,9 +85,20 @@ proc hold_link_cells {} {
             if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
             if {![$net isDoNotTouch]} {
                 $net setDoNotTouch 1
+                lappend ::link_held_nets $net
                 incr nets
             }
         }
     }
     puts "link cells kept as they are: [llength $cells], with $nets nets into them"
+}
+
+# the nets into the link cells free again once the repairs are done, for antenna diodes
+proc release_link_nets {} {
+    if {[info exists ::link_held_nets]} {
+        foreach net $::link_held_nets {
+            $net setDoNotTouch 0
+        }
+        unset ::link_held_nets
+    }
 }
