@@ -26,7 +26,8 @@ and sign-off reports the lock as not compared (N/A) in every configuration of th
        hold +0.035 ns
    * - ``frb_top_eco1`` (release 1.1's chip)
      - SIGNOFF PASS, 31 checks; power 200.56 mW of which pads 57.99 mW, setup +0.030 ns,
-       hold +0.033 ns; release bars RUN57_RELEASE
+       hold +0.033 ns; release bars (``make release-eco1``) SIGNOFF PASS,
+       31 checks, the record check among them
 
 The power tables of release 1.1's levels, sign-off's figures and each unit's share from
 ``power/instances.tsv``, are in ``runs/power/release-1-1-frb_partition.rst`` and

@@ -1045,7 +1045,7 @@ its two SRAMs over its core.
    * - 57
      - da1f915
      - all three
-     - release 1.1 rebuilt: make signoff (partition PASS 29, top PASS 30, ECO 1 PASS 31), then release-eco1 (RUN57_BARS); lock N/A
+     - release 1.1 rebuilt: make signoff (partition PASS 29, top PASS 30, ECO 1 PASS 31), then release-eco1 (PASS, 31); lock N/A
      - +0.030
      - 0.0
      - +0.033

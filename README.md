@@ -81,7 +81,7 @@ of runs in runs/runs.rst lists every run and its record.
 |---|---|---|---|
 | `frb_partition` (release 1.1) | da1f915 | run 57, `make signoff` | SIGNOFF PASS, 29 checks |
 | `frb_top` (release 1.0's chip) | da1f915 | run 57, `make signoff` | SIGNOFF PASS, 30 checks |
-| `frb_top_eco1` (release 1.1) | da1f915 | run 57, `make signoff`, `make release-eco1` | SIGNOFF PASS, 31 checks; release bars in run 57 |
+| `frb_top_eco1` (release 1.1) | da1f915 | run 57, `make signoff`, `make release-eco1` | SIGNOFF PASS, 31 checks; release bars PASS, 31 checks |
 | `frb_partition` (release 1.2) | 9fce2db | run 63, `make signoff` | in progress |
 | `frb_top` (release 1.2) | 9fce2db | run 63, `make signoff` | in progress |
 
