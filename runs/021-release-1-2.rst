@@ -117,4 +117,159 @@ outside on release 1.1's placement), so the move step and the detour step are go
 An incremental global route of a repaired net could cross a partition, so the top's
 global route runs again in full after its repairs.
 
-RELEASE_SECTION
+Release run (run 63)
+--------------------
+
+Run 63 is ``make signoff SIGNOFF_RUN_ARGS=--record`` in a clean clone with an empty build
+folder and the lock folder beside it. It did not run as one uninterrupted command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (UTC)
+     - Commit
+     - Event
+   * - 03:12
+     - a01f34a
+     - ``make signoff`` started
+   * - 03:28, 03:39
+     - d46dab7, b6f415b
+     - the clone fast-forwarded during the partition's layout, for the record queue's top
+       bit (early chip check) and the pads from the released pinout; neither touches a
+       partition stage
+   * - 03:55
+     - b6f415b
+     - the chip's global routing stopped in hold repair (RSZ-3006, a buffer before a pin
+       of a link cell kept as it is); stopped
+   * - 04:06
+     - 9fce2db
+     - started again on the same build (the partition was up to date), the nets into the
+       link cells held out of the repairs
+   * - 04:09
+     - 9fce2db
+     - the antenna repair could not put a diode on such a net (ODB-0373); stopped
+   * - 04:13
+     - 16aef88
+     - started again on the same build; the chip rebuilt from its floorplan, and its
+       layout completed at 05:09
+   * - 05:09
+     - 16aef88
+     - the partition's sign-off started; own checks on the chip ran beside it
+
+The partition's layout is that of run 60, figure for figure.
+
+``frb_partition`` passed sign-off with the lock compared (SIGNOFF PASS, 29 checks,
+``--record`` renewing its rows of ``runs/signoff.csv``)::
+
+    figures: synth_cells=13663 die_area_um2=7.6418e+05 core_area_um2=7.487e+05
+    cell_area_um2=2.7994e+05 wire_length_um=8.2213e+05 power_mw=10.761
+    setup_slack_ns=0.21515 hold_slack_ns=0.072646
+    SIGNOFF PASS frb_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``frb_partition``
+     - Release 1.1 (run 57)
+     - Release 1.2 (run 63)
+   * - ``power_mw`` (goal at most 15.60)
+     - 20.798
+     - 10.761 (48.3% less)
+   * - ``internal_``, ``switching_``, ``leakage_power_mw``
+     - 17.096, 3.697, 0.004
+     - 8.634, 2.123, 0.004
+   * - ``clock_``, ``sequential_``, ``combinational_``, ``macro_power_mw``
+     - 11.473, 9.037, 0.261, 0.027
+     - 6.501, 4.003, 0.229, 0.027
+   * - synthesized cells, cell area
+     - 15,827, 297,511 um2
+     - 13,663, 279,937 um2
+   * - core, die
+     - 722.88 x 1077.30 um, 794,638 um2
+     - 722.88 x 1035.72 um, 764,182 um2
+   * - utilization at synthesis
+     - 52.1%
+     - 51.9%
+   * - wire length
+     - 901,831 um
+     - 822,126 um
+   * - setup, hold (sign-off)
+     - +0.175, +0.092 ns
+     - +0.215, +0.073 ns
+
+By unit (``runs/power/release-1-2-frb_partition.rst``) the clock network falls from
+11.47 to 6.45 mW, ``u_history`` from 3.03 to 0.36 mW and ``u_packer`` from 1.61 to
+0.11 mW, while ``u_window`` (ungated) stays at 1.66 mW. The partition's release bars and
+hand-off were not run in this session.
+
+The chip's layout completed with no router marker, but it does not close:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (the flow's, routed)
+     - Release 1.1 (run 57)
+     - Release 1.2 (run 63)
+     - Limit
+   * - ``core_clk`` setup, function, slow
+     - +0.054 ns
+     - -0.219 ns (TNS -0.423 ns, 3 endpoints)
+     - >= 0
+   * - ``core_clk`` hold, function, fast
+     - +0.049 ns
+     - +0.050 ns
+     - >= 0
+   * - hold in shift
+     - +0.019 ns
+     - -0.035 ns (TNS -0.114 ns)
+     - >= 0
+   * - ``core_clk`` skew over both levels (``make clock-trees``), slow and fast
+     - 0.728 and 0.401 ns
+     - 0.977 and 0.548 ns
+     - 0.8 ns
+   * - ``fclk_x`` and ``mclk`` setup
+     - +0.054 ns least
+     - +0.065 ns least (``fclk_a``)
+     - >= 0
+   * - ``fclk_x`` and ``mclk`` insertion, slow
+     - at most 2.640 ns
+     - at most 2.871 ns (``fclk_b``)
+     - 3.5 ns
+   * - capture-link window, slow and fast
+     - +0.050 / +0.062 ns setup, +0.039 / +0.490 ns hold
+     - +0.072 / +0.057 ns setup, +0.059 / +0.479 ns hold
+     - >= 0
+   * - lane spread, slow and fast
+     - at most 0.144 and 0.088 ns
+     - at most 0.131 and 0.136 ns
+     - 0.4 ns
+   * - Gray pointer bit skew
+     - at most 0.526 ns
+     - at most 0.484 ns
+     - 1 ns
+   * - synthesized logic cells, top
+     - 17,125
+     - 13,413
+     - about 14,000
+   * - global routing overflow
+     - 270
+     - 440
+     -
+   * - ``make pinout-check``, ``make routed-layers``
+     - pass
+     - pass
+     -
+
+The setup miss is the sequencer's cycle counter, launched from ``u_sequencer.instruction``
+whose clock the tree stage took from port A's strip part (x_side puts a register left of
+the strip edge in the strip), 4.050 ns into the cycle behind ten of the shift-balance delay
+buffers, and a chain of five ``rebuffer`` cells on the path. The skew is that spread: the
+strip parts' registers take the strip trunk and its balance chain, and the shift-balance
+delays add up to 1.0 ns that the spine's registers do not all carry. The next round needs
+the tree stage to assign the top's registers to a strip part by region membership rather
+than by x, and the shift taps balanced without delaying the strip parts' own registers.
+
+RUN63_TOP
+
+What was not run: the release bars, ``make drc-extra-top`` and the hand-off of either level
+on release 1.2, since the chip is not signed off.

@@ -1123,15 +1123,15 @@ its two SRAMs over its core.
    * - 63
      - b6f415b
      - both
-     - release 1.2, make signoff from a clean clone: RUN63_RESULT
-     - RUN63_WNS
-     - RUN63_TNS
-     - RUN63_HOLD
-     - RUN63_OVF
-     - RUN63_DRC
-     - RUN63_AREA
-     - RUN63_CELLS
-     - 51.9%
+     - release 1.2, make signoff from a clean clone: partition SIGNOFF PASS 29 (10.761 mW); chip routed with 0 markers but setup, shift hold and core_clk skew missed (top's figures in these columns), its sign-off unfinished
+     - -0.219
+     - -0.423
+     - -0.035
+     - 440
+     - 0
+     - n/a
+     - 13,413
+     - n/a
      - :doc:`021-release-1-2`
 
 The top's utilization counts its own cells, its seven SRAMs and the four

@@ -8,9 +8,10 @@ hardened partition `frb_partition` build the records. The chip `frb_top` holds t
 SRAMs, the receivers, the sequencer, the record arbiter and FIFO and the capture link. It is built
 in IHP SG13G2 for 115 MHz at the slow corner (1.08 V, 125 C).
 
-<img src="doc/images/frb_top_final.png" width="360" alt="frb_top, final layout">
+<img src="doc/images/frb_top_final.png" width="360" alt="frb_top, final layout, release 1.0 and 1.1"> <img src="doc/images/frb_top_release_1_2.png" width="360" alt="frb_top, routed layout of release 1.2, run 63">
 
-The chip's final layout (run 52, whose fill run 53 replaced). Partitions A over B (west) and C over
+Left, the chip's final layout of releases 1.0 and 1.1 (run 52, whose fill run 53 replaced). Right,
+release 1.2's routed chip of run 63 (not signed off), with shorter partitions and the same die. Partitions A over B (west) and C over
 D (east, mirrored) sit beside their receiver strips with the spine between them. The flow program
 and record FIFO SRAMs lie under the capture link band, and the process-monitor keep-out is at the
 south-east corner.
@@ -21,7 +22,7 @@ south-east corner.
 |---|---|---|---|
 | 1.0 | 1e28b1c | 8cbb4a6 | signed off at both levels (runs 52, 53) |
 | 1.1 | 257c7b2 | da1f915 | release 1.0 with ECO 1, signed off at all three configurations (runs 55, 57) |
-| 1.2 | 9fce2db | open | clock gating, placed strips and ECO 1 in the RTL; partition built and in sign-off, chip in layout (run 63) |
+| 1.2 | 16aef88 | none | clock gating, placed strips and ECO 1 in the RTL; partition signed off, chip routed but not closed (run 63) |
 
 Each release is rebuilt from its release commit: check it out into a clean clone with an
 empty `build/`, then run `make signoff`. Releases 1.0 and 1.1 build there with their own
@@ -41,7 +42,7 @@ after global routing. The partition's height is derived from its cells again (73
 
 | Power (sign-off, workload) | Release 1.1 (run 57) | Release 1.2 | Target |
 |---|---|---|---|
-| `frb_partition` `power_mw` | 20.798 mW | 10.759 mW (run 59, before the fanout fix) | at most 15.60 mW |
+| `frb_partition` `power_mw` | 20.798 mW | 10.761 mW, 48.3% less (run 63, sign-off) | at most 15.60 mW |
 | `frb_top` `power_mw - pad_power_mw` | 142.57 mW (200.56 - 57.99) | not yet measured | at most 121.18 mW |
 
 ## Targets and results
@@ -82,8 +83,8 @@ of runs in runs/runs.rst lists every run and its record.
 | `frb_partition` (release 1.1) | da1f915 | run 57, `make signoff` | SIGNOFF PASS, 29 checks |
 | `frb_top` (release 1.0's chip) | da1f915 | run 57, `make signoff` | SIGNOFF PASS, 30 checks |
 | `frb_top_eco1` (release 1.1) | da1f915 | run 57, `make signoff`, `make release-eco1` | SIGNOFF PASS, 31 checks; release bars PASS, 31 checks |
-| `frb_partition` (release 1.2) | 9fce2db | run 63, `make signoff` | in progress |
-| `frb_top` (release 1.2) | 9fce2db | run 63, `make signoff` | in progress |
+| `frb_partition` (release 1.2) | 16aef88 | run 63, `make signoff` | SIGNOFF PASS, 29 checks, lock compared; release bars not run |
+| `frb_top` (release 1.2) | 16aef88 | run 63, `make signoff` | not signed off: the flow's routed setup -0.219 ns, shift hold -0.035 ns and `core_clk` skew 0.977 ns over both levels (limit 0.8) miss; its sign-off did not finish in this session |
 
 Run 57 ran in a clean clone without a lock folder beside it, since the lock now holds
 release 1.2's bench, so sign-off reported its lock check as not compared (N/A).
@@ -91,7 +92,9 @@ signoff/pending is empty.
 
 ## Open items
 
-- Release 1.2 is not signed off yet (run 63 in progress).
+- Release 1.2's chip is not signed off. Run 63's routed chip misses `core_clk` setup by 0.219 ns, shift hold by 0.035 ns and the 0.8 ns skew over both levels (0.977 ns), since the tree stage puts sequencer registers placed north of partition A into port A's strip tree, behind the strip trunk and the shift-balance delays (runs/021-release-1-2.rst). The fix is the next round's: strip parts by region, not by x.
+- Run 63 was started three times on one clone and build, twice after a chip flow stop at global routing (RSZ-3006, ODB-0373), so release 1.2 has no uninterrupted `make signoff` yet. Its release bars, `make drc-extra-top` and hand-off were not run.
+- The chip's power target of release 1.2 is not measured, since its sign-off did not finish.
 - Simultaneous switching of the capture link's 18 outputs is not analysed.
 - The `cap_clk` trail is timed at the slow and fast corners, while sign-off's least setup is at the typical corner.
 - Release 1.1's mutant survivors are argued in doc/closure.rst; release 1.2's draw differs, since gated registers changed the text.
