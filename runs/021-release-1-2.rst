@@ -269,7 +269,38 @@ delays add up to 1.0 ns that the spine's registers do not all carry. The next ro
 the tree stage to assign the top's registers to a strip part by region membership rather
 than by x, and the shift taps balanced without delaying the strip parts' own registers.
 
-RUN63_TOP
+Sign-off's power check alone (``--only power``, in its own folder, beside the full
+sign-off that did not finish in the session) on that routed chip, with each partition at
+the 10.76 mW of its own run::
+
+    figures: power_mw=141.54
+    note: each frb_partition counts with the 10.76 mW of its own run
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``frb_top``
+     - Release 1.1 (run 57)
+     - Release 1.2 (run 63)
+   * - ``power_mw``
+     - 200.561
+     - 141.542
+   * - ``pad_power_mw``
+     - 57.992
+     - 57.993
+   * - ``power_mw - pad_power_mw`` (goal at most 121.18)
+     - 142.569
+     - 83.549 (41.4% less)
+   * - ``internal_``, ``switching_``, ``leakage_power_mw``
+     - 65.591, 51.768, 0.009
+     - 49.845, 48.645, 0.009
+   * - ``clock_``, ``sequential_``, ``combinational_``, ``macro_power_mw``
+     - 37.424, 18.814, 0.979, 85.351
+     - 25.208, 12.399, 0.743, 45.198
+
+The four partitions give 40 mW of the saving and the top's own clock network 12.8 mW
+(``runs/power/release-1-2-frb_top.rst``). The chip's full sign-off of run 63 was still
+running when the session ended its work, so it has no verdict here.
 
 What was not run: the release bars, ``make drc-extra-top`` and the hand-off of either level
 on release 1.2, since the chip is not signed off.

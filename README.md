@@ -43,7 +43,7 @@ after global routing. The partition's height is derived from its cells again (73
 | Power (sign-off, workload) | Release 1.1 (run 57) | Release 1.2 | Target |
 |---|---|---|---|
 | `frb_partition` `power_mw` | 20.798 mW | 10.761 mW, 48.3% less (run 63, sign-off) | at most 15.60 mW |
-| `frb_top` `power_mw - pad_power_mw` | 142.57 mW (200.56 - 57.99) | not yet measured | at most 121.18 mW |
+| `frb_top` `power_mw - pad_power_mw` | 142.57 mW (200.56 - 57.99) | 83.55 mW (141.54 - 57.99), 41.4% less, on run 63's routed chip by sign-off's power check alone | at most 121.18 mW |
 
 ## Targets and results
 
@@ -94,7 +94,7 @@ signoff/pending is empty.
 
 - Release 1.2's chip is not signed off. Run 63's routed chip misses `core_clk` setup by 0.219 ns, shift hold by 0.035 ns and the 0.8 ns skew over both levels (0.977 ns), since the tree stage puts sequencer registers placed north of partition A into port A's strip tree, behind the strip trunk and the shift-balance delays (runs/021-release-1-2.rst). The fix is the next round's: strip parts by region, not by x.
 - Run 63 was started three times on one clone and build, twice after a chip flow stop at global routing (RSZ-3006, ODB-0373), so release 1.2 has no uninterrupted `make signoff` yet. Its release bars, `make drc-extra-top` and hand-off were not run.
-- The chip's power target of release 1.2 is not measured, since its sign-off did not finish.
+- The chip's power figure is from sign-off's power check alone on run 63's routed chip (`--only power`), since the chip's full sign-off did not finish in the session.
 - Simultaneous switching of the capture link's 18 outputs is not analysed.
 - The `cap_clk` trail is timed at the slow and fast corners, while sign-off's least setup is at the typical corner.
 - Release 1.1's mutant survivors are argued in doc/closure.rst; release 1.2's draw differs, since gated registers changed the text.
