@@ -300,7 +300,26 @@ the 10.76 mW of its own run::
 
 The four partitions give 40 mW of the saving and the top's own clock network 12.8 mW
 (``runs/power/release-1-2-frb_top.rst``). The chip's full sign-off of run 63 was still
-running when the session ended its work, so it has no verdict here.
+running when the session had to land, so it has no verdict here. Its checks that had
+finished by then (lock, design, size, structure, equiv, bench, parasitics, corners,
+placement, gatesim, antenna, coverage, constrained, exceptions, sdc, grid, power, ir,
+routing and macros) passed, and four failed::
+
+    fail unlisted/func: 1 crossings with no [[crossing]] entry: u_event_fifo_d.read_pointer[9]
+         (core_clk) to u_port_d.u_read_gray_sync.stage1[9] (fclk_d)
+    fail slew/func/slow_1p08V_125C: 8 pins over; worst _17956_/B1 6.162 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_event_fifo_a.dropped_count[2]/Q
+         392.8 fF (at most 300), u_config_decoder.port_soft_reset[3]/Q 391.2 fF (at most 300)
+    fail setup/func/slow_1p08V_125C: -0.17586 ns (at least 0), u_sequencer.instruction[11]/Q to
+         u_sequencer.cycle_counter[15]/D; 2 of 9217 endpoints miss, by 0.2954 ns in all
+    fail slew/func/typ_1p20V_25C: 175.71 ps (at most 150), u_config_decoder.port_soft_reset[1]/CLK
+
+The crossing is a Gray pointer's top bit, which synthesis now keeps under the name of the
+binary pointer's equal bit (``read_pointer[9]`` in place of ``read_gray[9]``), so the
+configuration's entry for ``read_gray`` misses it. The slew and load misses are nets that
+cross a partition and were led round it by the removed detour step; they are now held as
+routed and need repeaters placed in the channels at the clock tree stage instead. The
+setup miss and the clock slope are the strip part assignment above.
 
 What was not run: the release bars, ``make drc-extra-top`` and the hand-off of either level
 on release 1.2, since the chip is not signed off.
