@@ -316,7 +316,9 @@ routing and macros) passed, and four failed::
 
 The crossing is a Gray pointer's top bit, which synthesis now keeps under the name of the
 binary pointer's equal bit (``read_pointer[9]`` in place of ``read_gray[9]``), so the
-configuration's entry for ``read_gray`` misses it. The slew and load misses are nets that
+configuration's entry for ``read_gray`` missed it. The entry now names that bit too, and
+sign-off's crossings check passes with it on run 63's chip (``--only crossings``, after the
+run). The slew and load misses are nets that
 cross a partition and were led round it by the removed detour step; they are now held as
 routed and need repeaters placed in the channels at the clock tree stage instead. The
 setup miss and the clock slope are the strip part assignment above.

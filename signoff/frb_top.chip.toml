@@ -95,8 +95,8 @@ load_ff = 10000
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_port_*.write_gray", "u_port_*.dropped_gray", "u_event_fifo_*.read_gray", "u_config_fifo.write_gray", "u_config_fifo.write_pointer[2]", "u_config_fifo.read_gray", "u_config_fifo.read_pointer[2]", "u_record_fifo.write_gray", "u_record_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers and dropped-frame counters, which change one bit a step and reach a two-stage synchronizer within 1 ns. The configuration FIFO's Gray and binary top bits are equal, so synthesis keeps one register for both"
+from = ["u_port_*.write_gray", "u_port_*.dropped_gray", "u_event_fifo_*.read_gray", "u_event_fifo_*.read_pointer[9]", "u_config_fifo.write_gray", "u_config_fifo.write_pointer[2]", "u_config_fifo.read_gray", "u_config_fifo.read_pointer[2]", "u_record_fifo.write_gray", "u_record_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers and dropped-frame counters, which change one bit a step and reach a two-stage synchronizer within 1 ns. A Gray pointer's top bit equals its binary pointer's, so synthesis keeps one register for both, under either name (the configuration FIFO's bit 2, an event FIFO's bit 9)"
 
 [[crossing]]
 scheme = "synchroniser"

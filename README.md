@@ -93,7 +93,7 @@ signoff/pending is empty.
 ## Open items
 
 - Release 1.2's chip is not signed off. Run 63's routed chip misses `core_clk` setup by 0.219 ns, shift hold by 0.035 ns and the 0.8 ns skew over both levels (0.977 ns), since the tree stage puts sequencer registers placed north of partition A into port A's strip tree, behind the strip trunk and the shift-balance delays (runs/021-release-1-2.rst). The fix is the next round's: strip parts by region, not by x.
-- Run 63's chip sign-off fails on one unlisted crossing (a Gray pointer's top bit that synthesis keeps as `read_pointer[9]`), on slew and load of nets across partitions that the removed detour step used to lead round, on setup and on one clock slope (runs/021-release-1-2.rst).
+- Run 63's chip sign-off fails on one unlisted crossing (a Gray pointer's top bit that synthesis keeps as `read_pointer[9]`, now listed, and crossings pass with it on run 63's chip), on slew and load of nets across partitions that the removed detour step used to lead round, on setup and on one clock slope (runs/021-release-1-2.rst).
 - Run 63 was started three times on one clone and build, twice after a chip flow stop at global routing (RSZ-3006, ODB-0373), so release 1.2 has no uninterrupted `make signoff` yet. Its release bars, `make drc-extra-top` and hand-off were not run.
 - The chip's power figure is from sign-off's power check alone on run 63's routed chip (`--only power`), since the chip's full sign-off did not finish in the session.
 - Simultaneous switching of the capture link's 18 outputs is not analysed.
