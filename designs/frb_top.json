@@ -2,6 +2,7 @@
   "top": "frb_top",
   "files": [
     "rtl/lib/clock_gate.sv",
+    "rtl/lib/scan_enable_gate.sv",
     "rtl/lib/bit_synchronizer.sv",
     "rtl/lib/clock_mux.sv",
     "rtl/lib/reset_synchronizer.sv",
@@ -72,6 +73,7 @@
     "top": "frb_tb",
     "files": [
       "rtl/lib/clock_gate.sv",
+      "rtl/lib/scan_enable_gate.sv",
       "tb/frb_tb_pkg.sv",
       "tb/frb_tb.sv"
     ],

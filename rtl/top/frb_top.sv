@@ -49,6 +49,7 @@ module frb_top (
   logic        rst_n_in;
   logic        test_mode_in;
   logic        scan_en_in;
+  logic        scan_enable;
   logic [3:0]  scan_in_in;
   logic [3:0]  scan_out_out;
 
@@ -281,6 +282,8 @@ module frb_top (
   sg13g2_IOPadIn u_pad_rst_n (.pad (rst_n), .p2c (rst_n_in));
   sg13g2_IOPadIn u_pad_test_mode (.pad (test_mode), .p2c (test_mode_in));
   sg13g2_IOPadIn u_pad_scan_en (.pad (scan_en), .p2c (scan_en_in));
+  // scan_en is ignored while test_mode is 0: every unit and partition takes the qualified enable
+  scan_enable_gate u_scan_enable (.scan_en (scan_en_in), .test_mode (test_mode_in), .scan_enable (scan_enable));
   sg13g2_IOPadIn u_pad_scan_in_0 (.pad (scan_in[0]), .p2c (scan_in_in[0]));
   sg13g2_IOPadIn u_pad_scan_in_1 (.pad (scan_in[1]), .p2c (scan_in_in[1]));
   sg13g2_IOPadIn u_pad_scan_in_2 (.pad (scan_in[2]), .p2c (scan_in_in[2]));
@@ -416,7 +419,7 @@ module frb_top (
   ) u_port_a (
     .clk                (fclk_a_root),
     .rst_n              (fclk_a_rst_n),
-    .scan_en            (scan_en_in),
+    .scan_en            (scan_enable),
     .rx_data            (rx_a_data_in),
     .rx_frame           (rx_a_frame_in),
     .fifo_write_enable  (write_enable_a),
@@ -465,7 +468,7 @@ module frb_top (
   port_receiver u_port_b (
     .clk                (fclk_b_root),
     .rst_n              (fclk_b_rst_n),
-    .scan_en            (scan_en_in),
+    .scan_en            (scan_enable),
     .rx_data            (rx_b_data_in),
     .rx_frame           (rx_b_frame_in),
     .fifo_write_enable  (write_enable_b),
@@ -514,7 +517,7 @@ module frb_top (
   port_receiver u_port_c (
     .clk                (fclk_c_root),
     .rst_n              (fclk_c_rst_n),
-    .scan_en            (scan_en_in),
+    .scan_en            (scan_enable),
     .rx_data            (rx_c_data_in),
     .rx_frame           (rx_c_frame_in),
     .fifo_write_enable  (write_enable_c),
@@ -563,7 +566,7 @@ module frb_top (
   port_receiver u_port_d (
     .clk                (fclk_d_root),
     .rst_n              (fclk_d_rst_n),
-    .scan_en            (scan_en_in),
+    .scan_en            (scan_enable),
     .rx_data            (rx_d_data_in),
     .rx_frame           (rx_d_frame_in),
     .fifo_write_enable  (write_enable_d),
@@ -625,7 +628,7 @@ module frb_top (
     .clk              (core_clk_in),
     .rst_n            (core_rst_n),
     .test_mode        (test_mode_in),
-    .scan_en          (scan_en_in),
+    .scan_en          (scan_enable),
     .frame_valid      (config_valid),
     .frame            (config_frame),
     .running          (running),
@@ -653,7 +656,7 @@ module frb_top (
   shadow_sequencer u_sequencer (
     .clk             (core_clk_in),
     .rst_n           (core_rst_n),
-    .scan_en         (scan_en_in),
+    .scan_en         (scan_enable),
     .program_write   (program_write),
     .program_address (program_address),
     .program_data    (program_data),
@@ -686,7 +689,7 @@ module frb_top (
   record_arbiter u_arbiter (
     .clk           (core_clk_in),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en_in),
+    .scan_en       (scan_enable),
     .record_valid  (record_valid),
     .record_data_a (record_data_a),
     .record_data_b (record_data_b),
@@ -713,7 +716,7 @@ module frb_top (
     .write_room    (fifo_room),
     .read_clk      (mclk_root),
     .read_rst_n    (mclk_rst_n),
-    .scan_en       (scan_en_in),
+    .scan_en       (scan_enable),
     .record_valid  (link_record_valid),
     .record_data   (link_record_data),
     .record_take   (link_record_take),
@@ -743,7 +746,7 @@ module frb_top (
     .core_clk        (core_clk_in),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode_in),
-    .scan_en         (scan_en_in),
+    .scan_en         (scan_enable),
     .scan_in         (scan_in_in[0]),
     .scan_out        (scan_out_out[0]),
     .part_id         (2'd0),
@@ -775,7 +778,7 @@ module frb_top (
     .core_clk        (core_clk_in),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode_in),
-    .scan_en         (scan_en_in),
+    .scan_en         (scan_enable),
     .scan_in         (scan_in_in[1]),
     .scan_out        (scan_out_out[1]),
     .part_id         (2'd1),
@@ -807,7 +810,7 @@ module frb_top (
     .core_clk        (core_clk_in),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode_in),
-    .scan_en         (scan_en_in),
+    .scan_en         (scan_enable),
     .scan_in         (scan_in_in[2]),
     .scan_out        (scan_out_out[2]),
     .part_id         (2'd2),
@@ -839,7 +842,7 @@ module frb_top (
     .core_clk        (core_clk_in),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode_in),
-    .scan_en         (scan_en_in),
+    .scan_en         (scan_enable),
     .scan_in         (scan_in_in[3]),
     .scan_out        (scan_out_out[3]),
     .part_id         (2'd3),

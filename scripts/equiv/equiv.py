@@ -19,6 +19,11 @@ TIED_INPUTS = {"scan_en": "0"}
 RESET_INPUTS = {"rst_n": "0"}
 
 GATE_CELL = "sg13g2_slgcp_1"
+
+# kit logic cells that the RTL instantiates by name, with the cell each maps to and its pins
+LOGIC_CELLS = {
+    "sg13g2_and2_1": ("$and", {"A": "A", "B": "B"}, "X"),
+}
 PAD_INPUT_CELL = "sg13g2_IOPadIn"
 
 # flop types and the same flop with a clock enable
@@ -200,6 +205,20 @@ class Netlist:
         self.replace_bits(pads)
         return names
 
+    # a kit logic cell of the RTL becomes its own logic, so that both sides compare through it
+    def map_logic_cells(self):
+        mapped = []
+        for name, cell in list(self.cells.items()):
+            if cell["type"] not in LOGIC_CELLS:
+                continue
+            kind, inputs, output = LOGIC_CELLS[cell["type"]]
+            pins = cell["connections"]
+            result = self.add_cell(kind, {ours: pins[theirs][0] for ours, theirs in inputs.items()})
+            self.replace_bits({pins[output][0]: result})
+            del self.cells[name]
+            mapped.append(name)
+        return mapped
+
     def map_clock_gates(self):
         gates = {name: cell for name, cell in self.cells.items() if cell["type"] == GATE_CELL}
         gated_clocks = {cell["connections"]["GCLK"][0]: name for name, cell in gates.items()}
@@ -334,6 +353,8 @@ def prepare(top, reference_json, design_json, folder):
         notes.append(f"new input {', '.join(sorted(added))} tied to 0")
 
     for netlist in (gold, gate):
+        for name in netlist.map_logic_cells():
+            notes.append(f"{netlist.side}: kit cell {name} mapped to its logic")
         tied = netlist.tie_inputs()
         if tied:
             notes.append(f"{netlist.side}: {', '.join(tied)} held at 0 (function mode)")
