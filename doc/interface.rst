@@ -128,7 +128,10 @@ Rules for the PE devices
 - At least one enabled port sends an event or a marker in every 2^30 tester
   cycles. Markers are otherwise optional.
 - The largest difference in reporting latency between the PE devices, in tester
-  cycles, is at most ``LAG``.
+  cycles, is at most ``LAG``. The latency is counted to beat 0 of each frame at the
+  pins.
+- No event is sent between the chip reset and the first START. Such an event waits
+  until its port is reset.
 
 Event FIFO and drops
 ~~~~~~~~~~~~~~~~~~~~
@@ -181,6 +184,8 @@ entries: loops, repeats and subroutine calls.
      - reserved, 0
    * - 8:0
      - target address
+
+The address after 511 is 0.
 
 .. list-table:: Opcodes
    :header-rows: 1
@@ -349,7 +354,10 @@ in a span of kind end.
      - no-context counters, 4 bits each, ports D to A
 
 Counters wrap. A port's stream is idle when its event FIFO is empty and its
-partition holds no event. The counters are cleared by the chip reset only.
+partition holds no event. A record built and waiting for the arbiter is not an event
+held. The counters are cleared by the chip reset only. The program error and
+configuration error flags stay set until the chip reset. The status record is loaded
+when the decoder takes the STATUS frame.
 
 Link back-pressure is part of the design from release 1.1 on (release 1.0 sends 0 in
 bit 50). The flag is set in every core cycle in which the arbiter has a record to
@@ -393,7 +401,8 @@ the core clock domain. The decoder takes one frame per core cycle.
      - Write ``data`` to the register at ``address``.
    * - 2
      - ``PROGRAM_LOW``
-     - Hold ``data`` as the low half of the next instruction.
+     - Hold ``data`` as the low half of the next instruction. The held low half is
+       0 after the chip reset.
    * - 3
      - ``PROGRAM_HIGH``
      - Write ``{data, held low half}`` to the flow program at ``address[8:0]``.
@@ -402,7 +411,7 @@ the core clock domain. The decoder takes one frame per core cycle.
      - Start a run at the program address ``address[8:0]``.
    * - 5
      - ``STOP``
-     - Stop the run.
+     - Stop the run. STOP with no run active is ignored.
    * - 6
      - ``SOFT_RESET``
      - Reset port A to D for each of ``data[3:0]`` that is 1, and the capture link
@@ -448,8 +457,9 @@ sequencer runs from the given address. STOP makes the sequencer give a span of k
 end at its current cycle, so that events beyond the last span get no-context
 records, and ends the run. A run also ends at ``HALT`` or on a program error.
 
-Program writes are accepted only while no run is active. A program write during a
-run is ignored and sets the configuration error flag.
+``PROGRAM_LOW`` and ``PROGRAM_HIGH`` are program writes. Program writes are accepted
+only while no run is active. A program write during a run is ignored and sets the
+configuration error flag.
 
 Order of requests
 ~~~~~~~~~~~~~~~~~
@@ -486,9 +496,11 @@ or the link is in reset it accepts no transfer.
        contents.
    * - port x
      - The receiver of port x finishes or discards the frame in progress, clears
-       its FIFO write pointer and its pending drop notice, and refuses frames. The
-       core side stops reading, clears the read pointer and the partition's event
-       pipeline, and drops the event being assembled. The two sides leave reset by
+       its FIFO write pointer and its pending drop notice, and refuses frames.
+       Refused frames are not counted. The core side stops reading, clears the read
+       pointer and the partition's event pipeline, and drops the event being
+       assembled. A port reset drops the events that the partition has not yet
+       retired. Records already built still leave. The two sides leave reset by
        handshake, once both pointers are cleared and the cleared pointers have
        passed the synchronizers. The first frame whose beat 0 arrives after that is
        accepted. The partition's ring and window keep following the sequencer, and
@@ -515,19 +527,22 @@ of its port can still need it.
   whose stream is idle raises its own horizon to the tester horizon less ``LAG``
   whenever that is later. A partition that holds events keeps its own horizon,
   so that the spans its queued events need stay in its ring.
-- A partition frees each span that ends at or before its own horizon.
+- A partition frees each span whose end, the start cycle of the next span, is at
+  or before its own horizon.
 - A partition asserts ``span_ready`` while its ring has four or more free entries
-  and its held spans cover less than 2^30 cycles. It asserts ``span_wait`` while
-  an event waits at the head of its stream and the ring holds no span, or the
-  event is later than the start of the newest span and that span is not of kind
-  end.
+  and its held spans cover less than 2^30 cycles, from the oldest held span's start
+  to the newest span's start. It asserts ``span_wait`` while an event waits at the
+  head of its stream and the ring holds no span, or the event is later than the
+  start of the newest span and that span is not of kind end. A marker never waits
+  for a span.
 - The sequencer sends the next span when every enabled partition either asserts
   ``span_ready``, or is idle while some partition asserts ``span_wait``. A span
   of kind end goes out when every enabled partition asserts ``span_ready`` or is
   idle. An idle partition whose ring is full then overwrites its oldest span.
 - A port in reset is idle. A disabled port is left out of the horizons, of
   ``span_ready`` and of ``span_wait``, and its ring follows the sequencer as an
-  idle one.
+  idle one. A disabled port still receives frames and sends records, but its
+  events may get no context.
 
 The ring of a partition that holds events therefore never loses a span that those
 events need, and the sequencer never waits for a partition that can make no
@@ -567,7 +582,8 @@ synchronized reset.
      - the port is enabled
    * - ``port_reset``
      - in
-     - holds the event pipeline in reset while 1
+     - holds the event pipeline in reset while 1, dropping the events not yet
+       retired
    * - ``event_valid``, ``event_cycle[31:0]``, ``event_mask[15:0]``,
        ``event_dropped``
      - in
@@ -603,8 +619,16 @@ synchronized reset.
      - out
      - no-context records sent, modulo 16
 
-Every span reaches every partition. A partition retires one event every three core
-cycles while the event's span is in its window, and sends the record at most 8 core
-cycles after it took the event. An event whose span is in the ring but not in the
-window is retired at most 12 core cycles after it was taken, while later events
-wait.
+Every span reaches every partition. A span may arrive up to three core cycles after
+``span_ready`` falls, at most one in two cycles.
+
+A partition retires one event every three core cycles while the event's span is in
+its window. It sends the record at most 8 core cycles after the later of its take
+and the previous record of the port, while ``record_ready`` is 1. An event whose
+span is in the ring but not in the window gives its record at most 12 core cycles
+after the later of its take and the previous record of the port, while later events
+wait. The partition takes one event more while it retires one.
+
+A record is taken in a cycle in which ``record_valid`` and ``record_ready`` are both
+1. A record that is not taken is offered again two cycles later. ``record_ready``,
+once 1, stays 1 until a record is taken.

@@ -105,6 +105,8 @@ wrapper in ``rtl/lib``. The SRAMs' ``A_DLY`` and ``B_DLY`` inputs are tied to 1.
 
 ``WINDOW_DEPTH`` is the sizing parameter, with 8 planned and 4 to 16 accepted. It
 is set once, from the first synthesis, to come nearest 16,000 cells per partition.
+The partition's cycle figures hold at the delivered depth of 5, and other depths are
+not supported.
 
 Pipeline and rates
 ------------------
