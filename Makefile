@@ -335,6 +335,7 @@ endif
 # CI stops at placement, so the top's early check and placement read the partition's placed views
 ci:
 	$(MAKE) equiv equiv-bad
+	$(MAKE) bench-scan-en bench-scan-en-bad
 	$(MAKE) -j2 signoff-design
 	$(MAKE) LEVEL=frb_partition timing check-floorplan
 	$(MAKE) ci-check-floorplan

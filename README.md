@@ -108,12 +108,15 @@ signoff/pending is empty.
 ## Building and testing
 
 `make ci` is the test command (run by `.ci/run`). It proves the changed modules against
-release 1.1's text and sees the proof fail on bad gates (`make equiv equiv-bad`), runs
-sign-off's lock, design, bench, coverage, mutant and early checks on both levels, the
-partition's flow through placement with its constraint checks, the floorplan check with
-its failing case, and the chip through placement with its strip check and its failing case
-(`make check-strips check-strips-bad`). `make` builds both levels through placement, and a
-stage runs again only when the content of one of its inputs has changed.
+release 1.1's text and sees the proof fail on bad gates (`make equiv equiv-bad`), runs the
+scan enable bench, in which `scan_en` toggles in function mode on one of two chips and must
+change nothing on the capture link, on the RTL and on the RTL with `scan_en` unqualified
+(`make bench-scan-en bench-scan-en-bad`), runs sign-off's lock, design, bench, coverage,
+mutant and early checks on both levels, the partition's flow through placement with its
+constraint checks, the floorplan check with its failing case, and the chip through
+placement with its strip check and its failing case (`make check-strips check-strips-bad`).
+`make` builds both levels through placement, and a stage runs again only when the content
+of one of its inputs has changed.
 
 `make signoff` rebuilds both levels from the sources to GDS, runs `signoff run` on
 `frb_partition` and `frb_top`, and then the project's own checks (`scan-shift-*`,
