@@ -15,7 +15,7 @@ set_timing_derate -late -net_delay 1.05
 # scan enable
 # in shift, scan_en stays free so that shift and capture are both timed
 if {!$shift} {
-    # scan_en is ignored while test_mode is 0 in normal operation, and held low then
+    # the chip drives this port from scan_en qualified by test_mode, so it is 0 in normal operation
     set_case_analysis 0 [get_ports scan_en]
 }
 

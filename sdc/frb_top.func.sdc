@@ -33,11 +33,10 @@ set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad -from_pin c2p [all_input
 set_case_analysis 0 [get_ports test_mode]
 # test_mode at 0, carried past its pad, which has no function to pass it.
 set_case_analysis 0 [get_pins u_pad_test_mode/p2c]
-# scan_en is ignored while test_mode is 0, and scan shift and capture are timed in the shift mode.
-set_case_analysis 0 [get_ports scan_en]
-# scan_en at 0, carried past its pad.
-set_case_analysis 0 [get_pins u_pad_scan_en/p2c]
-# scan_in only feeds scan inputs, which scan_en at 0 leaves unselected.
+# scan_en is free: the scan enable gate (u_scan_enable) passes it only while test_mode is 1, so
+# test_mode's case holds every clock gate's test enable and every scan flop's scan enable at 0.
+# Scan shift and capture are timed in the shift mode.
+# scan_in only feeds scan inputs, which the scan enable at 0 leaves unselected.
 set_case_analysis 0 [get_ports scan_in*]
 # scan_in at 0, carried past its pads.
 set_case_analysis 0 [get_pins {u_pad_scan_in_0/p2c u_pad_scan_in_1/p2c u_pad_scan_in_2/p2c u_pad_scan_in_3/p2c}]

@@ -45,7 +45,7 @@ vars = { mode = "shift" }
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "the scan chain is stitched in the layout flow, and scan_en only switches it in test"
+reason = "the scan chain is stitched in the layout flow; the chip drives scan_en from its scan enable gate, which is 1 only while test_mode and the scan_en pin are both 1, and with it at 0 every scan flop takes its functional data and every clock gate's test enable is 0"
 
 [[allow]]
 what = "constant_output"

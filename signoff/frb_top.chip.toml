@@ -131,7 +131,7 @@ reason = "the top bit of a record's kind, 0 for every pins and mask record that 
 hold = { scan_en = 0, "u_part_*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan segments are stitched in the layout flow ahead of each partition's chain, so each partition's scan_in now follows the last flop of its segment; scan_en only switches the chains in test, and with it at 0 no partition reads its scan_in"
+reason = "the top's scan segments are stitched in the layout flow ahead of each partition's chain, so each partition's scan_in now follows the last flop of its segment; the chains shift only while the scan enable gate's output, scan_en and test_mode both 1, is 1, and with scan_en at 0 no flop or partition reads its scan data and every clock gate's test enable is 0"
 
 [[allow]]
 what = "latch"

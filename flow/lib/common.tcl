@@ -129,6 +129,8 @@ proc free_test_inputs {} {
 
 proc hold_loads {driver value} {
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        # a load that the level lists as free (repair_free_loads) takes no case
+        if {[info exists ::repair_free_loads] && [get_full_name $load] in $::repair_free_loads} continue
         set cell [get_cells -of_objects $load]
         set master [get_lib_cells -of_objects $cell]
         if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
@@ -141,6 +143,25 @@ proc hold_loads {driver value} {
             set_disable_timing -from A[expr {1 - $value}] -to X $cell
         } else {
             set_case_analysis $value $load
+            lappend ::held_load_pins $load
+        }
+    }
+}
+
+# Design repair runs with the held loads free. Held at their function value they leave logic such as
+# the reset bypasses constant, and repair skips a constant net although it switches in test.
+if {[info commands held_repair_design] eq ""} {
+    rename repair_design held_repair_design
+    proc repair_design {args} {
+        if {[info exists ::held_load_pins]} {
+            foreach pin $::held_load_pins {
+                unset_case_analysis $pin
+            }
+            unset ::held_load_pins
+            held_repair_design {*}$args
+            free_test_inputs
+        } else {
+            held_repair_design {*}$args
         }
     }
 }

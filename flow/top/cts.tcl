@@ -14,7 +14,18 @@ set slow [lindex $corners 0]
 # placement regions
 # The strip and partition edge regions served placement and go now. The legaliser keeps every cell
 # outside a region's group out of it, so the tree buffers, repeaters and trunks below would be
-# pushed out of the strips.
+# pushed out of the strips. A sink's strip part is the strip region that held it, noted first.
+set strip_member [dict create]
+foreach group [$block getGroups] {
+    if {[regexp {^strip_(\w)$} [$group getName] -> port]} {
+        foreach inst [$group getInsts] {
+            dict set strip_member [$inst getName] port_$port
+        }
+    }
+}
+if {![dict size $strip_member]} {
+    fail "no strip region holds a cell"
+}
 foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
 }
@@ -86,8 +97,8 @@ foreach {mux clock} $clock_muxes {
     set part_clock($part) $clock
     lappend strip_parts $part
 }
-# A port's Gray crossing ends in its strip join its own part wherever they lie, so that both ends
-# of a crossing share their clock path in shift.
+# A port's Gray crossing ends in a strip join its own part, so that both ends of a crossing share
+# their clock path in shift.
 gray_crossings [lindex $corners 0]
 set part_override {}
 foreach {mux clock} $clock_muxes {
@@ -98,33 +109,23 @@ foreach {mux clock} $clock_muxes {
         if {![info exists crossings($tap,$key)]} continue
         foreach crossing $crossings($tap,$key) {
             set inst [[odb_iterm [lindex $crossing $index]] getInst]
-            if {[x_side $inst] eq $side} {
+            if {[dict exists $strip_member [$inst getName]] && [x_side $inst] eq $side} {
                 dict set part_override [$inst getName] port_[string map {fclk_ {}} $clock]
             }
         }
     }
 }
+# a sink's part: its strip region's, or the spine's for a cell that placement held in no strip
 proc part_of {inst} {
-    global strip_parts part_side part_y part_override
-    set side [x_side $inst]
-    if {$side eq "spine"} {
-        return spine
+    global strip_parts strip_member part_override
+    set name [$inst getName]
+    if {[dict exists $part_override $name]} {
+        return [dict get $part_override $name]
     }
-    if {[dict exists $part_override [$inst getName]]} {
-        return [dict get $part_override [$inst getName]]
+    if {[dict exists $strip_member $name] && [dict get $strip_member $name] in $strip_parts} {
+        return [dict get $strip_member $name]
     }
-    set y [um [lindex [$inst getLocation] 1]]
-    set best ""
-    foreach part $strip_parts {
-        if {$part_side($part) ne $side} continue
-        if {$best eq "" || abs($y - $part_y($part)) < abs($y - $part_y($best))} {
-            set best $part
-        }
-    }
-    if {$best eq ""} {
-        fail "no strip part in the $side strip"
-    }
-    return $best
+    return spine
 }
 set strip_nets {}
 foreach part $strip_parts {
@@ -171,18 +172,26 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -clk_nets [join $tree_nets]
 set_propagated_clock [all_clocks]
 
+# spine root at the pad
+# The tool's root buffers stand among the spine's sinks, far from core_clk's pad, and the pad roots
+# that end this stage would speed the spine alone. A root buffer beside the pad drives them from
+# the start, so that every balance below sees the spine as it will be driven.
+lassign [[[$core_root getFirstOutput] getInst] getLocation] pad_x -
+set spine_loads [lmap iterm [$core_root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set spine_root [drive_loads $clock_root_buffer core_clk_spine_root $core_root $spine_loads [um $pad_x] [um [[$block getCoreArea] yMin]]]
+
 # leaf repeaters
 # The fclk and mclk trees are too small for the tool's sink clustering, so their last level spreads
 # wide with slow slopes. core_clk's tree keeps its leaves as built, since repeaters there would add
-# a buffer to some sinks and not their neighbours.
+# a buffer to some sinks and not their neighbours, except for a lone sink far from its driver.
 proc split_leaves {} {
-    global leaf_reach leaf_buffer
+    global leaf_reach leaf_buffer core_leaf_reach
     set block [ord::get_db_block]
-    set reach [ord::microns_to_dbu $leaf_reach]
     set count 0
     set nets 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [string match *core_clk* [$net getName]]} continue
+        if {[$net getSigType] ne "CLOCK"} continue
+        set reach [ord::microns_to_dbu [expr {[string match *core_clk* [$net getName]] ? $core_leaf_reach : $leaf_reach}]]
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
         lassign [$driver getAvgXY] - x0 y0
@@ -276,6 +285,7 @@ proc gate_above {iterm} {
 }
 estimate_parasitics -placement
 set gate_delays 0
+set gates_raised 0
 foreach clock [concat core_clk [lmap {mux clock} $clock_muxes {set clock}]] {
     set free {}
     array unset gated
@@ -304,9 +314,36 @@ foreach clock [concat core_clk [lmap {mux clock} $clock_muxes {set clock}]] {
         if {$stages > 0} {
             puts [format "%s: gate %s %.3f ns against %.3f ns, %d delay buffers" $clock [$gate getName] $mean $free_mean $stages]
         }
+        # A late gate takes its clock from a tree level higher for each step, up to its tree's root.
+        # A leaf repeater that drives the gate alone moves up with it and keeps its slope.
+        set levels 0
+        set driver [[$input getNet] getFirstOutput]
+        while {$driver ne "NULL" && [string match clkleaf_* [[$driver getInst] getName]]
+                && [llength [[$input getNet] getITerms]] == 2} {
+            set input [[$driver getInst] findITerm A]
+            set driver [[$input getNet] getFirstOutput]
+        }
+        while {$levels < -$stages} {
+            set driver [[$input getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^clk(buf|leaf)_} [[$driver getInst] getName]]} break
+            set above [[[$driver getInst] findITerm A] getNet]
+            set upper [$above getFirstOutput]
+            if {$upper eq "NULL" || ![regexp {^clk(buf|leaf)_} [[$upper getInst] getName]]} break
+            # the kit's fanout limit of 8 binds the tree nets too
+            if {[llength [lmap iterm [$above getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] >= 8} break
+            $input disconnect
+            $input connect $above
+            incr levels
+        }
+        if {$levels > 0} {
+            puts [format "%s: gate %s %.3f ns against %.3f ns, %d levels up" $clock [$gate getName] $mean $free_mean $levels]
+            incr gates_raised
+        } elseif {$stages < 0} {
+            puts [format "%s: gate %s %.3f ns against %.3f ns, late and left" $clock [$gate getName] $mean $free_mean]
+        }
     }
 }
-puts "gated branches: $gate_delays delay buffers"
+puts "gated branches: $gate_delays delay buffers, $gates_raised late gates raised"
 estimate_parasitics -placement
 
 # strip trunks
@@ -461,6 +498,70 @@ if {[llength $link_lane_trim]} {
     puts "lane edge trim on $lane lanes: $nor_master and $nand_master"
 }
 
+# receive lane edge trim
+# The input pads pass a falling lane about 0.8 ns later than a rising one at the slow corner, and
+# lanes switch both ways at one fclk edge. Each lane passes NAND and NOR stages with their other
+# inputs tied off, whose stacked devices slow a rising lane alone.
+if {[llength $rx_lane_trim]} {
+    set db [ord::get_db]
+    set lanes 0
+    foreach port {a b c d} {
+        set names [list rx_${port}_frame]
+        for {set i 0} {$i < 8} {incr i} {
+            lappend names rx_${port}_data\[$i\]
+        }
+        set index 0
+        foreach lane $names {
+            set name lane_trim_${port}_$index
+            set p2c [[$block findInst [pad_of $lane]] findITerm p2c]
+            set out [$p2c getNet]
+            set loads [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {![llength $loads]} {
+                fail "$lane has no load on its pad"
+            }
+            # inward of the lane flop, which stays anchored in front of its pad
+            lassign [[lindex $loads 0] getAvgXY] - x y
+            set inward [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? 1 : -1}]
+            set x [expr {$x + $inward * [ord::microns_to_dbu $lane_trim_offset]}]
+            $p2c disconnect
+            set previous [odb::dbNet_create $block ${name}_in]
+            $p2c connect $previous
+            set high [odb::dbInst_create $block [$db findMaster [lindex $kit_tie_high 0]] ${name}_high]
+            set low [odb::dbInst_create $block [$db findMaster [lindex $kit_tie_low 0]] ${name}_low]
+            set high_net [odb::dbNet_create $block ${name}_high]
+            set low_net [odb::dbNet_create $block ${name}_low]
+            [$high findITerm [lindex $kit_tie_high 1]] connect $high_net
+            [$low findITerm [lindex $kit_tie_low 1]] connect $low_net
+            set cells [list $high $low]
+            set stage 0
+            foreach master $rx_lane_trim {
+                set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_$stage]
+                set tie [expr {[string match *nand* $master] ? $high_net : $low_net}]
+                set next [expr {$stage == [llength $rx_lane_trim] - 1 ? $out : [odb::dbNet_create $block ${name}_$stage]}]
+                foreach mterm [[$inst getMaster] getMTerms] {
+                    if {[$mterm getSigType] in {POWER GROUND}} continue
+                    switch [$mterm getName] {
+                        A { [$inst findITerm A] connect $previous }
+                        Y { [$inst findITerm Y] connect $next }
+                        default { [$inst findITerm [$mterm getName]] connect $tie }
+                    }
+                }
+                lappend cells $inst
+                set previous $next
+                incr stage
+            }
+            foreach inst $cells {
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+            }
+            incr index
+            incr lanes
+        }
+    }
+    global_connect
+    puts "receive lane edge trim on $lanes lanes: [join $rx_lane_trim { }]"
+}
+
 # cap_clk lead
 # cap_clk must reach its pad's input a set lead after the lanes reach theirs, so that the pads'
 # outputs straddle its falling edge. The cap_clk cell is sized to drive its pad like the lanes'
@@ -484,7 +585,7 @@ estimate_parasitics -placement
 set partition_insertion [view_insertion $partition_views/${partition}_slow.lib core_clk]
 set partition_cells [lmap iterm $partition_pins {[$iterm getInst] getName}]
 set top_sinks [clock_sinks core_clk $partition_cells]
-set tree_root [lmap iterm [$core_root getITerms] {
+set tree_root [lmap iterm [$spine_root getITerms] {
     expr {[$iterm isInputSignal] && [[$iterm getInst] getSourceType] eq "TIMING" ? $iterm : [continue]}
 }]
 
@@ -802,7 +903,7 @@ set link_cells [concat [lmap iterm $link_pins {[$iterm getInst] getName}] \
     [lmap port [get_ports $timing_excluded_ports] {
         set pad [pad_of [get_full_name $port]]
         lmap inst [pad_neighbours $pad c2p] {$inst getName}
-    }] [lmap inst [$block getInsts] {expr {[string match link_trim_* [$inst getName]] ? [$inst getName] : [continue]}}]]
+    }] [lmap inst [$block getInsts] {expr {[string match link_trim_* [$inst getName]] || [string match lane_trim_* [$inst getName]] ? [$inst getName] : [continue]}}]]
 set_dont_touch [get_cells [lsort -unique [join $link_cells]]]
 repair_design
 repair_timing -setup -repair_tns 100

@@ -8,8 +8,33 @@ set corner [lindex $corners 0]
 load_stage $build/$stage.odb func
 stage_parasitics $stage
 
+# the registers that a lane's pad reaches, through its edge trim and any buffer
+proc lane_flop_candidates {lane} {
+    set found {}
+    set frontier [pad_neighbours [pad_of $lane] p2c]
+    for {set hops 0} {$hops < 16 && [llength $frontier]} {incr hops} {
+        set next {}
+        foreach inst $frontier {
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend found $inst
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL"} continue
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && ![[$load getInst] isPad]} {
+                        lappend next [$load getInst]
+                    }
+                }
+            }
+        }
+        set frontier [lsort -unique $next]
+    }
+    return [lsort -unique $found]
+}
+
 # data delay from the pin to each lane flop less the fclk delay from its pin to the flop's clock,
-# for each data edge against the rising fclk
+# each data edge against the rising fclk, spread over a port's nine lanes and both edges
 set stream [open $build/$stage.lanes_$corner.report w]
 puts $stream [format "%-16s %-30s %-4s %8s %8s %8s" lane flop edge data clock difference]
 set summary {}
@@ -19,10 +44,11 @@ foreach port {a b c d} {
     for {set i 0} {$i < 8} {incr i} {
         lappend lanes rx_${port}_data\[$i\]
     }
+    set values {}
     foreach edge {rise fall} {
-        set values {}
+        set edge_values($edge) {}
         foreach lane $lanes {
-            set flops [lmap inst [pad_neighbours [pad_of $lane] p2c] {
+            set flops [lmap inst [lane_flop_candidates $lane] {
                 expr {[$inst findITerm D] ne "NULL" ? [$inst getName] : [continue]}
             }]
             if {[llength $flops] != 1} {
@@ -33,15 +59,18 @@ foreach port {a b c d} {
             set clock [rise_arrival $flop/CLK fclk_$port $corner]
             puts $stream [format "%-16s %-30s %-4s %8.3f %8.3f %8.3f" $lane $flop $edge $data $clock [expr {$data - $clock}]]
             lappend values [expr {$data - $clock}]
+            lappend edge_values($edge) [expr {$data - $clock}]
         }
-        lassign [spread $values] count least mean most
-        set line [format "%s lanes %s port %s %s spread %.3f (%.3f to %.3f) at %d lanes" \
-            $stage $corner $port $edge [expr {$most - $least}] $least $most $count]
-        puts $line
-        lappend summary $line
-        if {$most - $least > $lane_spread_limit} {
-            lappend missed "$port $edge"
-        }
+    }
+    lassign [spread $values] count least mean most
+    lassign [spread $edge_values(rise)] - - rise_mean -
+    lassign [spread $edge_values(fall)] - - fall_mean -
+    set line [format "%s lanes %s port %s spread %.3f (%.3f to %.3f) at %d lane edges, rise mean %.3f, fall mean %.3f" \
+        $stage $corner $port [expr {$most - $least}] $least $most $count $rise_mean $fall_mean]
+    puts $line
+    lappend summary $line
+    if {$most - $least > $lane_spread_limit} {
+        lappend missed $port
     }
 }
 close $stream

@@ -65,15 +65,30 @@ if {[info commands link_repair_antennas] eq ""} {
 }
 
 # The receive lanes are matched by placement and judged by the lane spread report, so their nets
-# stay out of the repairs on the global routes, which would add delay cells where the tree stage
-# had met hold.
+# from the pad through the edge trim to the flop stay out of the repairs on the global routes,
+# which would add delay cells where the tree stage had met hold.
 set lane_nets {}
 foreach port {a b c d} {
     foreach lane [concat rx_${port}_frame [lmap i {0 1 2 3 4 5 6 7} {string cat rx_${port}_data\[ $i \]}]] {
         lappend lane_nets [[[$block findInst [pad_of $lane]] findITerm p2c] getNet]
     }
 }
+foreach inst [$block getInsts] {
+    if {[regexp {^lane_trim_\w_\d+_\d+$} [$inst getName]]} {
+        lappend lane_nets [[$inst findITerm Y] getNet]
+    }
+}
+# The lane flops leave their anchors as placed cells, since repair may resize one and a resized
+# anchored cell can't take its new origin (ODB-0359).
+set lane_flops {}
 foreach net $lane_nets {
     $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [$inst findITerm CLK] ne "NULL" && [$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+            lappend lane_flops [$inst getName]
+        }
+    }
 }
-puts "lane nets kept as they are: [llength $lane_nets]"
+puts "lane nets kept as they are: [llength $lane_nets], with [llength $lane_flops] flops placed"

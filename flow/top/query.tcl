@@ -59,9 +59,9 @@ proc link_cells {} {
             lappend cells [$inst getName]
         }
     }
-    # and the lanes' edge trim cells (flow/top/cts.tcl)
+    # and the lanes' edge trim cells, the capture link's and the receive ports' (flow/top/cts.tcl)
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match link_trim_* [$inst getName]]} {
+        if {[string match link_trim_* [$inst getName]] || [string match lane_trim_* [$inst getName]]} {
             lappend cells [$inst getName]
         }
     }

@@ -79,13 +79,13 @@ set place_density 0.55
 set place_padding 1
 set port_buffers 0
 set scan_chains 1
-# scan_en is held at 0 in function, which repair would take for a constant, so its case is lifted
-# on the port and on the pad's core side while the repairs run
-# test_mode is held too, and its net crosses the die to the partitions, clock muxes and reset
-# bypasses. Its case moves onto the net's loads, with the clock muxes held by disabled arcs, so that
-# repair can buffer the net.
-set repair_free_inputs {scan_en u_pad_scan_en/p2c test_mode}
+# test_mode is held at 0 in function, which repair would take for a constant, and its net crosses
+# the die to the partitions, clock muxes and reset bypasses. Its case moves onto the net's loads,
+# with the clock muxes held by disabled arcs, so that repair can buffer the net. The scan enable
+# gate's input stays free, so that repair buffers the scan enable net as well.
+set repair_free_inputs {test_mode}
 set repair_free_nets {u_pad_test_mode/p2c 0}
+set repair_free_loads {u_scan_enable.u_cell/B}
 set repair_setup 0
 
 # strip and partition edge regions
@@ -133,6 +133,8 @@ set shift_tap_lead 0.15
 set shift_tap_trim_limit 12
 set hold_margin 0.05
 set leaf_reach 50.0
+# the furthest that a lone core_clk sink lies from its driver without a repeater
+set core_leaf_reach 400.0
 set leaf_buffer sg13g2_buf_8
 # the furthest that a load of a core_clk strip tree net lies from its driver without a repeater
 set branch_reach 400.0
@@ -205,6 +207,9 @@ set cap_clock_cell sg13g2_inv_4
 set link_lead_buffer sg13g2_buf_2
 # each lane's pad driven through these two cells, a falling edge slowed in both (flow/top/cts.tcl)
 set link_lane_trim {sg13g2_nor3_2 sg13g2_nand2_2}
+# receive lane trim, three pairs for the pads' edge difference at both corners (flow/top/cts.tcl)
+set rx_lane_trim {sg13g2_nand4_1 sg13g2_nor4_1 sg13g2_nand4_1 sg13g2_nor4_1 sg13g2_nand3_1 sg13g2_nor3_1}
+set lane_trim_offset 15.0
 # delay buffers ahead of cap_clk, the count read off the link window reports at both corners
 set link_lead_stages 8
 

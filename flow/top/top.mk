@@ -43,15 +43,18 @@ timing-4_cts: interface-reports-4_cts
 interface-reports: interface-reports-6_final
 .PHONY: interface-reports interface-reports-4_cts interface-reports-6_final
 
-# each report seen to fail on a bad input: cap_clk built without its lead, and limits below the figures
-CASE_BUILD = $(BUILD)/case_no_lead
+# each report seen to fail on a bad input: the tree stage without cap_clk's lead and the lanes' edge
+# trim, and limits below the figures
+CASE_BUILD = $(BUILD)/case_bare_tree
 check-interface-reports: $(BUILD)/4_cts.odb $(TREE_VIEWS)
 	mkdir -p $(CASE_BUILD)
 	cp $(BUILD)/3_place.odb $(CASE_BUILD)/
 	cp -r $(BUILD)/partition_views $(CASE_BUILD)/
-	BUILD=$(CASE_BUILD) SETTINGS=tests/cases/link/no_lead_delay.tcl $(OPENROAD) $(CTS_SCRIPT) > $(CASE_BUILD)/4_cts.log 2>&1
+	BUILD=$(CASE_BUILD) SETTINGS=tests/cases/interface/bare_tree.tcl $(OPENROAD) $(CTS_SCRIPT) > $(CASE_BUILD)/4_cts.log 2>&1
 	BUILD=$(CASE_BUILD) scripts/expect_failure "capture link window missed at the slow corner" \
-	    STAGE=4_cts CORNER=slow SETTINGS=tests/cases/link/no_lead_delay.tcl $(OPENROAD) flow/top/link_window.tcl
+	    STAGE=4_cts CORNER=slow SETTINGS=tests/cases/interface/bare_tree.tcl $(OPENROAD) flow/top/link_window.tcl
+	BUILD=$(CASE_BUILD) scripts/expect_failure "lane spread above 0.4 ns at the slow corner" \
+	    STAGE=4_cts CORNER=slow SETTINGS=tests/cases/interface/bare_tree.tcl $(OPENROAD) flow/top/lane_spread.tcl
 	scripts/expect_failure "lane spread above 0.01 ns" \
 	    STAGE=4_cts CORNER=slow SETTINGS=tests/cases/lanes/tight_limit.tcl $(OPENROAD) flow/top/lane_spread.tcl
 	scripts/expect_failure "Gray bit skew above 0.02 ns" \
