@@ -87,13 +87,14 @@ by ``+test=NAME``.
        clock tree, and sign-off's output timing once the design is routed
    * - 8
      - The lane spread limit was smaller than the input pad's own edge difference.
-     - ``sg13g2_IOPadIn`` rises in 0.13 ns and falls in 0.68 ns at the slow corner,
-       so one lane over both edges spans 0.55 ns against 0.4 ns.
+     - ``sg13g2_IOPadIn`` passes a falling lane about 0.8 ns later than a rising one
+       at the slow corner, so one lane over both edges spans more than 0.4 ns.
      - serious
-     - The spread is taken for each data edge against the rising clock, and the
-       pad's edge difference is carried in the 7 ns valid window.
-     - the flow's lane spread report at both corners (``flow/top/lane_spread.tcl``,
-       at most 0.172 ns after the top's clock tree)
+     - Each lane passes an edge trim of NAND and NOR stages that slows its rising
+       data by the pad's edge difference, and the spread is taken over the nine
+       lanes and both data edges.
+     - the flow's lane spread report at both corners (``flow/top/lane_spread.tcl``),
+       which fails above 0.4 ns
    * - 9
      - The loop iteration wrapped at 256.
      - Iteration 300 of a loop is recorded as 44.

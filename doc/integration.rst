@@ -617,8 +617,10 @@ Release 1.2 is a new implementation of release 1.1's function. The pins, the pin
 the pad order, the die, the clocks, the modes and every interface timing limit are
 those of release 1.1, and status record bit 50 behaves as in release 1.1. Inside,
 registers that load rarely are clocked through clock gates (``sg13g2_slgcp_1``) whose
-test enable is ``scan_en``, so every gate is open while ``scan_en`` is 1 and the scan
-chains shift as before. The partition is 732.48 x 1043.28 um, and every pad keeps its
+test enable is the scan enable, ``scan_en`` qualified by ``test_mode`` next to its pad,
+so every gate is open while both are 1 and the scan chains shift as before. Every scan
+flop takes the same qualified enable, so ``scan_en`` has no effect while ``test_mode``
+is 0. The partition is 732.48 x 1043.28 um, and every pad keeps its
 release 1.1 bond position (doc/pinout.csv). The figures of the
 release 1.2 layout and its sign-off are in runs/021-release-1-2.rst.
 

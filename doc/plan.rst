@@ -276,8 +276,8 @@ that does not load in most cycles is clocked through a ``clock_gate`` instance
 (``sg13g2_slgcp_1``) placed in the module that holds it, and its registers have no
 hold multiplexer. The enable is the OR of every branch of the RTL that assigns the
 group, synchronous clears included, and each gated module is proved sequentially
-equivalent to its release 1.1 text (``make equiv``). The gate's test enable is
-``scan_en``, so every gate is open in ``shift``.
+equivalent to its release 1.1 text (``make equiv``). The gate's test enable is the
+scan enable, so every gate is open in ``shift`` while ``scan_en`` is 1.
 
 .. list-table::
    :header-rows: 1
@@ -336,8 +336,11 @@ Test
 The chip has four scan chains. Chain k runs from ``scan_in[k]`` through the top's
 flops nearest partition k, then through partition k's own chain, to
 ``scan_out[k]``, with ports A to D numbered 0 to 3. Clock gates are
-``sg13g2_slgcp_1`` with their test enable on ``scan_en``. Scan pins have 15 ns of
-input and output delay at 25 MHz.
+``sg13g2_slgcp_1`` with their test enable on the scan enable. The scan enable is
+``scan_en`` qualified by ``test_mode`` in one ``sg13g2_and2_1`` beside the ``scan_en``
+pad (``u_scan_enable``), and it drives every clock gate's test enable, every scan
+flop's scan enable and each partition's ``scan_en`` pin, so ``scan_en`` is ignored
+while ``test_mode`` is 0. Scan pins have 15 ns of input and output delay at 25 MHz.
 
 A chain that passes from one clock tree to another does so through a lock-up latch,
 because the trees are balanced only to the chip's skew. In ``shift`` every
@@ -772,11 +775,21 @@ Lane spread
 ~~~~~~~~~~~
 
 Per port, the spread of data delay minus clock delay from the pins to the nine lane
-flops must stay within 0.4 ns at both corners. ``sg13g2_IOPadIn`` rises in 0.13 ns
-and falls in 0.68 ns at the slow corner (0.05 and 0.30 ns at the fast corner, at
-0.12 ns input transition and 24 fF load). The spread is therefore taken for each
-data edge separately against the rising clock, and the pad's difference between
-its edges is carried in the 7 ns valid window.
+flops must stay within 0.4 ns at both corners. The spread is taken over the nine
+lanes and both data edges against the rising clock, since a port's lanes switch
+both ways at one ``fclk_x`` edge.
+
+``sg13g2_IOPadIn`` passes a falling lane about 0.8 ns later than a rising one at the
+slow corner and 0.38 ns later at the fast corner, driven by the board's 16 mA pad
+into a lane flop (run 52). Each lane therefore passes an edge trim between its pad
+and its flop: ``sg13g2_nand4_1``, ``sg13g2_nor4_1``, ``sg13g2_nand4_1``,
+``sg13g2_nor4_1``, ``sg13g2_nand3_1`` and ``sg13g2_nor3_1``, with their other inputs
+tied off. The stacked devices of each stage slow the edge that ends in a rising
+lane, so the trim delays a rising lane by about 0.8 ns more than a falling one at
+the slow corner and 0.35 ns more at the fast corner (Liberty, 8 fF load), which
+follows the pad's own difference at both corners. The trim stands 15 um inward of
+its lane flop, which stays in front of its pad, and repair leaves it and the lane's
+nets as the tree stage built them.
 
 .. list-table::
    :header-rows: 1
@@ -784,8 +797,8 @@ its edges is carried in the 7 ns valid window.
    * - Part
      - Budget (ns)
      - Basis
-   * - input pads, one cell and one edge
-     - 0
+   * - input pad and edge trim, rising against falling lane
+     - 0.10
      - Liberty
    * - pad load within 10 fF of one another, 1.2 ps/fF rising and 1.8 ps/fF falling
      - 0.02
@@ -797,7 +810,7 @@ its edges is carried in the 7 ns valid window.
      - 0.15
      - estimate
    * - reserve
-     - 0.20
+     - 0.10
      -
    * - total
      - 0.40

@@ -33,8 +33,8 @@ bars. Run 57 rebuilt release 1.1 at da1f915 and gives the reference figures of r
 
 Release 1.2 is a new implementation of release 1.1's function at both levels. ECO 1 is part
 of the RTL and the bench, and the bench is locked for this release. Registers that load
-rarely are clocked through `sg13g2_slgcp_1` clock gates with their test enable on `scan_en`
-(Design plan, Clock gating), and `make equiv` proves each changed module sequentially
+rarely are clocked through `sg13g2_slgcp_1` clock gates with their test enable on the scan
+enable, `scan_en` qualified by `test_mode` beside its pad (Design plan, Clock gating), and `make equiv` proves each changed module sequentially
 equivalent to release 1.1's text. Each receive strip and each partition's inner edge is a
 placement region, so no register moves after placement and no net is led round a partition
 after global routing. The partition's height is derived from its cells again (732.48 x
