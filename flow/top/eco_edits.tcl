@@ -207,9 +207,7 @@ foreach port {a b c d} {
     }
     set flops {}
     foreach lane $lanes {
-        set found [lmap inst [pad_neighbours [pad_of $lane] p2c] {
-            expr {[$inst findITerm D] ne "NULL" ? $inst : [continue]}
-        }]
+        set found [lane_flops $lane]
         if {[llength $found] != 1} {
             fail "$lane reaches [llength $found] flops from its pad"
         }

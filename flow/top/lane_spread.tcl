@@ -8,31 +8,6 @@ set corner [lindex $corners 0]
 load_stage $build/$stage.odb func
 stage_parasitics $stage
 
-# the registers that a lane's pad reaches, through its edge trim and any buffer
-proc lane_flop_candidates {lane} {
-    set found {}
-    set frontier [pad_neighbours [pad_of $lane] p2c]
-    for {set hops 0} {$hops < 16 && [llength $frontier]} {incr hops} {
-        set next {}
-        foreach inst $frontier {
-            if {[$inst findITerm CLK] ne "NULL"} {
-                lappend found $inst
-                continue
-            }
-            foreach output [$inst getITerms] {
-                if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL"} continue
-                foreach load [$net getITerms] {
-                    if {[$load isInputSignal] && ![[$load getInst] isPad]} {
-                        lappend next [$load getInst]
-                    }
-                }
-            }
-        }
-        set frontier [lsort -unique $next]
-    }
-    return [lsort -unique $found]
-}
-
 # data delay from the pin to each lane flop less the fclk delay from its pin to the flop's clock,
 # each data edge against the rising fclk, spread over a port's nine lanes and both edges
 set stream [open $build/$stage.lanes_$corner.report w]
@@ -48,9 +23,7 @@ foreach port {a b c d} {
     foreach edge {rise fall} {
         set edge_values($edge) {}
         foreach lane $lanes {
-            set flops [lmap inst [lane_flop_candidates $lane] {
-                expr {[$inst findITerm D] ne "NULL" ? [$inst getName] : [continue]}
-            }]
+            set flops [lmap inst [lane_flops $lane] {$inst getName}]
             if {[llength $flops] != 1} {
                 fail "$lane reaches [llength $flops] flops from its pad"
             }

@@ -43,6 +43,31 @@ proc pad_neighbours {pad pin} {
     return $cells
 }
 
+# the registers that a lane's pad reaches, through its edge trim and any buffer
+proc lane_flops {lane} {
+    set found {}
+    set frontier [pad_neighbours [pad_of $lane] p2c]
+    for {set hops 0} {$hops < 16 && [llength $frontier]} {incr hops} {
+        set next {}
+        foreach inst $frontier {
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend found $inst
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL"} continue
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && ![[$load getInst] isPad]} {
+                        lappend next [$load getInst]
+                    }
+                }
+            }
+        }
+        set frontier [lsort -unique $next]
+    }
+    return [lsort -unique $found]
+}
+
 # the capture link's launch cells and the cells on its output pads' pins, matched by hand
 proc link_cells {} {
     global link_launch_cells timing_excluded_ports
