@@ -3,6 +3,11 @@ source flow/lib/common.tcl
 # the closing round's database, where the level runs one
 set routed_stage [expr {[info exists eco_stage] && $eco_stage ? "5_3_eco" : "5_route"}]
 load_stage $build/$routed_stage.odb
+
+# the level's own edits on the routed database
+if {[file exists $level_dir/final_edits.tcl]} {
+    source $level_dir/final_edits.tcl
+}
 global_connect
 check_supplies
 check_placement -verbose

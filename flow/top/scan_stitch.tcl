@@ -151,11 +151,10 @@ proc place_near {inst location} {
 }
 
 # scan enable as qualified by test_mode, shared with the clock gates and partitions
-set scan_enable_cell [$block findInst u_scan_enable.u_cell]
-if {$scan_enable_cell eq "NULL"} {
-    fail "no scan enable gate u_scan_enable.u_cell"
+set scan_en_net [$block findNet scan_enable]
+if {$scan_en_net eq "NULL" || [$scan_en_net getFirstOutput] eq "NULL"} {
+    fail "no driven scan enable net scan_enable"
 }
-set scan_en_net [[$scan_enable_cell findITerm X] getNet]
 set latch_master [$db findMaster $kit_lockup_latch]
 set tie_master [$db findMaster [lindex $kit_tie_high 0]]
 set core_tree [[[[$block findInst u_pad_core_clk] findITerm p2c] getNet] getName]

@@ -81,11 +81,9 @@ set port_buffers 0
 set scan_chains 1
 # test_mode is held at 0 in function, which repair would take for a constant, and its net crosses
 # the die to the partitions, clock muxes and reset bypasses. Its case moves onto the net's loads,
-# with the clock muxes held by disabled arcs, so that repair can buffer the net. The scan enable
-# gate's input stays free, so that repair buffers the scan enable net as well.
+# with the clock muxes held by disabled arcs, so that repair can buffer the net.
 set repair_free_inputs {test_mode}
 set repair_free_nets {u_pad_test_mode/p2c 0}
-set repair_free_loads {u_scan_enable.u_cell/B}
 set repair_setup 0
 
 # strip and partition edge regions

@@ -49,7 +49,7 @@ module frb_top (
   logic        rst_n_in;
   logic        test_mode_in;
   logic        scan_en_in;
-  logic        scan_enable;
+  (* keep *) logic scan_enable;
   logic [3:0]  scan_in_in;
   logic [3:0]  scan_out_out;
 

@@ -1,0 +1,91 @@
+# nets left across a partition
+# Every routing layer is blocked over a partition. The full global route leads a net round one, but
+# the closing round's incremental routes can take a net that they route again straight across it,
+# where detailed routing shorts it with the partition. Each net that a marker of the closing round
+# shorts with a partition is led round it by two repeaters in the channel, whose nets lie clear of
+# the partitions, and only the changed nets are routed again.
+source $level_dir/detours.tcl
+
+set report [expr {[file exists $build/5_3_eco.shift.drc.rpt] ? "$build/5_3_eco.shift.drc.rpt" : "$build/5_3_eco.drc.rpt"}]
+proc partition_markers {report} {
+    global partition
+    set block [ord::get_db_block]
+    set found {}
+    if {![file exists $report]} {
+        return $found
+    }
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    foreach line [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+        set inst_name ""
+        set net_name ""
+        regexp {inst:(\S+)} $line -> inst_name
+        regexp {net:(\S+)} $line -> net_name
+        set part [$block findInst $inst_name]
+        set net [$block findNet $net_name]
+        if {$part eq "NULL" || $net eq "NULL" || [[$part getMaster] getName] ne $partition} continue
+        dict set found $net_name [list $net $part]
+    }
+    return $found
+}
+
+set crossing [partition_markers $report]
+puts "final: [dict size $crossing] nets shorted with a partition in $report"
+if {[dict size $crossing]} {
+    set block [ord::get_db_block]
+    set before [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+    set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    remove_fillers
+    global_route -start_incremental {*}$incremental_route_args
+    set added {}
+    dict for {name found} $crossing {
+        lassign $found net part
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        set cells [detour_net $part $net]
+        if {![llength $cells]} {
+            set cells [corner_detour $net]
+        }
+        if {![llength $cells]} {
+            fail "$name: no detour round [$part getName]"
+        }
+        set added [concat $added $cells]
+        $net setDoNotTouch $held
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_connect
+
+    # the repeaters legalised round the cells as routed
+    foreach inst $before {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $before {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental {*}$incremental_route_args -congestion_report_file $build/6_final.congestion.rpt
+    set route_args [expr {[info exists eco_route_iterations] ? [list -droute_end_iter $eco_route_iterations] : {}}]
+    detailed_route -output_drc $build/6_final.drc.rpt -verbose 1 {*}$route_args
+    if {[check_antennas] > 0} {
+        repair_antennas $kit_diode {*}$antenna_args -iterations 1
+        detailed_route -output_drc $build/6_final.drc.rpt -verbose 1 {*}$route_args
+    }
+    filler_placement $kit_fillers
+    global_connect
+    set markers 0
+    if {[file exists $build/6_final.drc.rpt]} {
+        set stream [open $build/6_final.drc.rpt]
+        set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+        close $stream
+    }
+    set stream [open $build/6_final.drc_count w]
+    puts $stream [format "%-24s %10d" "router markers" $markers]
+    close $stream
+    puts "final: [llength $added] repeaters lead [dict size $crossing] nets round their partitions, $markers router markers after"
+}
