@@ -81,8 +81,11 @@ set port_buffers 0
 set scan_chains 1
 # test_mode is held at 0 in function, which repair would take for a constant, and its net crosses
 # the die to the partitions, clock muxes and reset bypasses. Its case moves onto the net's loads,
-# with the clock muxes held by disabled arcs, so that repair can buffer the net.
-set repair_free_inputs {test_mode}
+# with the clock muxes held by disabled arcs, so that repair can buffer the net. The scan_in pads'
+# nets, held at 0 in function too, reach their chains' first flops across the die and are freed the
+# same way.
+set repair_free_inputs {test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+    u_pad_scan_in_0/p2c u_pad_scan_in_1/p2c u_pad_scan_in_2/p2c u_pad_scan_in_3/p2c}
 set repair_free_nets {u_pad_test_mode/p2c 0}
 set repair_setup 0
 
