@@ -201,9 +201,11 @@ Port budgets at the pins
    * - receive lanes
      - valid from 4.5 ns before to 2.5 ns after the rising ``fclk_x`` at the pins,
        9 lanes of a port spread within 0.4 ns at both corners
-     - spread at the slow corner A 0.114, B 0.144, C 0.049, D 0.118 ns, at the fast
-       corner at most 0.088 ns (A), run 52. The least setup slack of an fclk is
-       +0.054 ns (``fclk_a``, run 52)
+     - spread over both data edges at the slow corner A 0.160, B 0.144, C 0.188,
+       D 0.220 ns, at the fast corner at most 0.109 ns (A), run 69 (release 1.2, each
+       lane through its edge trim). Release 1.1's lanes spread 0.85 to 0.95 ns at the
+       slow corner by that measure (run 52), which misses 0.4 ns. The least setup
+       slack of an fclk is +0.032 ns (``fclk_a``, run 69)
    * - capture link
      - ``cap_data`` and ``cap_valid`` switch within 0.8 ns of the falling
        ``cap_clk`` at the pins, 10 pF on each pin, both corners
@@ -622,7 +624,9 @@ so every gate is open while both are 1 and the scan chains shift as before. Ever
 flop takes the same qualified enable, so ``scan_en`` has no effect while ``test_mode``
 is 0. The partition is 732.48 x 1043.28 um, and every pad keeps its
 release 1.1 bond position (doc/pinout.csv). The figures of the
-release 1.2 layout and its sign-off are in runs/021-release-1-2.rst.
+release 1.2 layout and its sign-off are in runs/021-release-1-2.rst and
+runs/022-release-1-2-chip.rst. Each receive lane passes an edge trim between its pad
+and its flop (Design plan, Lane spread).
 
 Open items and items left out
 -----------------------------

@@ -337,8 +337,8 @@ The chip has four scan chains. Chain k runs from ``scan_in[k]`` through the top'
 flops nearest partition k, then through partition k's own chain, to
 ``scan_out[k]``, with ports A to D numbered 0 to 3. Clock gates are
 ``sg13g2_slgcp_1`` with their test enable on the scan enable. The scan enable is
-``scan_en`` qualified by ``test_mode`` in one ``sg13g2_and2_1`` beside the ``scan_en``
-pad (``u_scan_enable``), and it drives every clock gate's test enable, every scan
+``scan_en`` qualified by ``test_mode`` in ``scan_enable_gate`` beside the ``scan_en``
+pad (``u_scan_enable``, net ``scan_enable``), and it drives every clock gate's test enable, every scan
 flop's scan enable and each partition's ``scan_en`` pin, so ``scan_en`` is ignored
 while ``test_mode`` is 0. Scan pins have 15 ns of input and output delay at 25 MHz.
 

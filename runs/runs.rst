@@ -1133,6 +1133,97 @@ its two SRAMs over its core.
      - 13,413
      - n/a
      - :doc:`021-release-1-2`
+   * - 64
+     - 6985b38+
+     - top
+     - clock tree trial: strip parts by region, receive lane trim; lane spread over both edges at most 0.234 ns slow, 0.101 ns fast; global route stopped (ODB-0359)
+     - -0.004
+     - -0.004
+     - +0.051
+     - n/a
+     - n/a
+     - n/a
+     - 13,612
+     - n/a
+     - :doc:`022-release-1-2-chip`
+   * - 65
+     - 6985b38+
+     - top
+     - trial: spine root beside the pad; global route stopped on a held lane flop (RSZ-3006)
+     - -0.004
+     - -0.004
+     - +0.046
+     - n/a
+     - n/a
+     - n/a
+     - 13,612
+     - n/a
+     - :doc:`022-release-1-2-chip`
+   * - 66
+     - 6985b38+
+     - top
+     - trial to global routing, lane flops placed: reset bypass net with 6.5 ns of slope
+     - +0.179
+     - 0.0
+     - -0.052
+     - 593
+     - n/a
+     - n/a
+     - 13,612
+     - n/a
+     - :doc:`022-release-1-2-chip`
+   * - 67
+     - 6985b38+
+     - top
+     - trial to global routing, design repair with test_mode loads free, far core_clk sinks repeated: no slope miss
+     - +0.179
+     - 0.0
+     - -0.050
+     - 591
+     - n/a
+     - n/a
+     - 13,612
+     - n/a
+     - :doc:`022-release-1-2-chip`
+   * - 68
+     - 1226fe5
+     - top
+     - trial to global routing, late gates raised: top register spread 0.579 ns
+     - +0.179
+     - 0.0
+     - +0.058
+     - 591
+     - n/a
+     - n/a
+     - 13,612
+     - n/a
+     - :doc:`022-release-1-2-chip`
+   * - 69
+     - a9d9c47
+     - both
+     - make signoff from a clean clone: partition as run 63, its sign-off failed on the bench build (kit AND); chip routed, 2 markers across partition A, sign-off stopped with slack, clocks and crossings passed and electrical and routing failed (top's figures in these columns)
+     - +0.032
+     - 0.0
+     - -0.020
+     - 591
+     - 2
+     - n/a
+     - 13,612
+     - n/a
+     - :doc:`022-release-1-2-chip`
+   * - 70
+     - 8dc23fd
+     - partition
+     - run 69's clone fast-forwarded: partition SIGNOFF PASS 29, lock compared, figures as run 63; the chip's layout unfinished at the round's end
+     - +0.215
+     - 0.0
+     - +0.073
+     - n/a
+     - 0
+     - n/a
+     - 13,663
+     - n/a
+     - :doc:`022-release-1-2-chip`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.

@@ -8,10 +8,10 @@ hardened partition `frb_partition` build the records. The chip `frb_top` holds t
 SRAMs, the receivers, the sequencer, the record arbiter and FIFO and the capture link. It is built
 in IHP SG13G2 for 115 MHz at the slow corner (1.08 V, 125 C).
 
-<img src="doc/images/frb_top_final.png" width="360" alt="frb_top, final layout, release 1.0 and 1.1"> <img src="doc/images/frb_top_release_1_2.png" width="360" alt="frb_top, routed layout of release 1.2, run 63">
+<img src="doc/images/frb_top_final.png" width="360" alt="frb_top, final layout, release 1.0 and 1.1"> <img src="doc/images/frb_top_release_1_2.png" width="360" alt="frb_top, routed layout of release 1.2, run 69">
 
 Left, the chip's final layout of releases 1.0 and 1.1 (run 52, whose fill run 53 replaced). Right,
-release 1.2's routed chip of run 63 (not signed off), with shorter partitions and the same die. Partitions A over B (west) and C over
+release 1.2's routed chip of run 69 (not signed off), with shorter partitions and the same die. Partitions A over B (west) and C over
 D (east, mirrored) sit beside their receiver strips with the spine between them. The flow program
 and record FIFO SRAMs lie under the capture link band, and the process-monitor keep-out is at the
 south-east corner.
@@ -22,7 +22,7 @@ south-east corner.
 |---|---|---|---|
 | 1.0 | 1e28b1c | 8cbb4a6 | signed off at both levels (runs 52, 53) |
 | 1.1 | 257c7b2 | da1f915 | release 1.0 with ECO 1, signed off at all three configurations (runs 55, 57) |
-| 1.2 | 16aef88 | none | clock gating, placed strips and ECO 1 in the RTL; partition signed off, chip routed but not closed (run 63) |
+| 1.2 | 8dc23fd | none | clock gating, placed strips, ECO 1 in the RTL, `scan_en` qualified by `test_mode`, receive lane edge trims; partition signed off (run 70), chip routed but not signed off (run 69) |
 
 Each release is rebuilt from its release commit: check it out into a clean clone with an
 empty `build/`, then run `make signoff`. Releases 1.0 and 1.1 build there with their own
@@ -36,8 +36,8 @@ of the RTL and the bench, and the bench is locked for this release. Registers th
 rarely are clocked through `sg13g2_slgcp_1` clock gates with their test enable on the scan
 enable, `scan_en` qualified by `test_mode` beside its pad (Design plan, Clock gating), and `make equiv` proves each changed module sequentially
 equivalent to release 1.1's text. Each receive strip and each partition's inner edge is a
-placement region, so no register moves after placement and no net is led round a partition
-after global routing. The partition's height is derived from its cells again (732.48 x
+placement region, so no register moves after placement, and a net is led round a partition
+only where the closing round's routes left it shorted across one. The partition's height is derived from its cells again (732.48 x
 1043.28 um), and the die is unchanged.
 
 | Power (sign-off, workload) | Release 1.1 (run 57) | Release 1.2 | Target |
@@ -47,10 +47,13 @@ after global routing. The partition's height is derived from its cells again (73
 
 ## Targets and results
 
-The table gives release 1.1's figures, which run 57 rebuilt. Routed figures are the flow's,
-on its extraction of the final layout, and sign-off figures are the sign-off tool's. The
-bench figures hold for release 1.2 too (its bench runs pass in CI). Release 1.2's figures
-stand in runs/021-release-1-2.rst as far as its run reached.
+The table gives release 1.1's figures, which run 57 rebuilt, and release 1.2's where its
+runs measured them. Routed figures are the flow's, on its extraction of the final layout,
+and sign-off figures are the sign-off tool's. The bench figures hold for release 1.2 too
+(its bench runs pass in CI). Release 1.2's other figures stand in runs/021-release-1-2.rst
+and runs/022-release-1-2-chip.rst as far as its runs reached. The lane spread is taken over
+a port's nine lanes and both data edges; release 1.1's figures by that measure come from
+run 52's own report (runs/interface/lane-spread.run52.txt).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,15 +61,15 @@ stand in runs/021-release-1-2.rst as far as its run reached.
 | Core cycles per retired event | at most 3.0 | 3.0 | testbench `+test=drain` |
 | History path, event to record | at most 12 core cycles | 11.005 at the worst drain backlog | testbench `+test=drain` |
 | Setup and hold, `frb_partition` | slack >= 0 at 8.695 ns | sign-off +0.175 ns and +0.092 ns | run 52 |
-| Setup, `frb_top` | slack >= 0 | routed +0.054 ns (`fclk_a`), sign-off +0.030 ns | runs 52, 53 |
-| Hold, `frb_top` | slack >= 0 | routed +0.049 ns (function) and +0.021 ns (shift), sign-off +0.035 ns | runs 52, 53 |
+| Setup, `frb_top` | slack >= 0 | routed +0.054 ns (`fclk_a`), sign-off +0.030 ns; release 1.2 routed +0.032 ns (`fclk_a`), sign-off's slack check passed | runs 52, 53, 69 |
+| Hold, `frb_top` | slack >= 0 | routed +0.049 ns (function) and +0.021 ns (shift), sign-off +0.035 ns; release 1.2 routed +0.052 ns (function) and -0.020 ns (shift), sign-off's slack check passed | runs 52, 53, 69 |
 | Cells | about 16,000 a partition, 14,000 in the top | 15,827 and 17,125 synthesized | run 52 |
 | Partition utilization | 52% | 52.1% | run 52 |
 | Die area | at most 11,166,000 um2 (top), 794,700 um2 (partition) | 11,165,756 um2 and 794,638 um2 | runs 52, 53 |
 | Channels between partitions | 25 um | 25.20 um | run 52 |
 | Process-monitor keep-out | 250 x 250 um at the core's south-east corner | placed there as a hard blockage | run 55 (`pinout-check`) |
 | Capture-link window | within 0.8 ns of `cap_clk` falling, both corners | least margin +0.039 ns (fast corner, late side) | run 52 |
-| Lane spread per port | 0.4 ns, both corners | at most 0.144 ns (slow, port B) | run 52 |
+| Lane spread per port, over both data edges | 0.4 ns, both corners | release 1.1: 0.948 ns (slow, port B), missed; release 1.2: at most 0.220 ns (slow, port D) and 0.109 ns (fast, port A) | runs 52, 69 |
 | Gray pointer bit skew | 1 ns | at most 0.526 ns | run 52 |
 | `core_clk` insertion and skew | 6.0 ns and 0.8 ns | at most 3.334 ns, 0.727 ns over both levels | run 52 |
 | `fclk_x` and `mclk` insertion | 3.5 ns | at most 2.640 ns (`fclk_a`) | run 52 |
@@ -85,6 +88,8 @@ of runs in runs/runs.rst lists every run and its record.
 | `frb_top_eco1` (release 1.1) | da1f915 | run 57, `make signoff`, `make release-eco1` | SIGNOFF PASS, 31 checks; release bars PASS, 31 checks |
 | `frb_partition` (release 1.2) | 16aef88 | run 63, `make signoff` | SIGNOFF PASS, 29 checks, lock compared; release bars not run |
 | `frb_top` (release 1.2) | 16aef88 | run 63, `make signoff` | not signed off: the flow's routed setup -0.219 ns, shift hold -0.035 ns and `core_clk` skew 0.977 ns over both levels (limit 0.8) miss; its sign-off had not finished at landing, with crossings, electrical, slack and clocks failed and 20 checks passed so far |
+| `frb_partition` (release 1.2) | 8dc23fd | run 70 (run 69's clone, fast-forwarded) | SIGNOFF PASS, 29 checks, lock compared, the same layout and figures as run 63 |
+| `frb_top` (release 1.2) | a9d9c47 | run 69, `make signoff` | not signed off: sign-off stopped with slack, clocks, crossings, bench, power, IR and 16 more passed, electrical (`scan_in[0]` pad net, dropped counter nets) and routing (one net shorted across partition A) failed, DRC, LVS, mutants and goals not reached |
 
 Run 57 ran in a clean clone without a lock folder beside it, since the lock now holds
 release 1.2's bench, so sign-off reported its lock check as not compared (N/A).
@@ -92,10 +97,11 @@ signoff/pending is empty.
 
 ## Open items
 
-- Release 1.2's chip is not signed off. Run 63's routed chip misses `core_clk` setup by 0.219 ns, shift hold by 0.035 ns and the 0.8 ns skew over both levels (0.977 ns), since the tree stage puts sequencer registers placed north of partition A into port A's strip tree, behind the strip trunk and the shift-balance delays (runs/021-release-1-2.rst). The fix is the next round's: strip parts by region, not by x.
-- Run 63's chip sign-off fails on one unlisted crossing (a Gray pointer's top bit that synthesis keeps as `read_pointer[9]`, now listed, and crossings pass with it on run 63's chip), on slew and load of nets across partitions that the removed detour step used to lead round, on setup and on one clock slope (runs/021-release-1-2.rst).
-- Run 63 was started three times on one clone and build, twice after a chip flow stop at global routing (RSZ-3006, ODB-0373), so release 1.2 has no uninterrupted `make signoff` yet. Its release bars, `make drc-extra-top` and hand-off were not run.
-- The chip's power figure is from sign-off's power check alone on run 63's routed chip (`--only power`), since the chip's full sign-off did not finish in the session.
+- Release 1.2's chip is not signed off. Run 69's chip (a9d9c47) passes setup, hold, every clock slope and the crossings at sign-off, and fails electrical and routing. The routing short and the `scan_in[0]` net are fixed in the flow at b0077a9 and 8dc23fd (a final-stage detour for nets left across a partition, repairs with the `scan_in` nets free), but the chip at 8dc23fd was not laid out to the end and not signed off in the round. The dropped counter nets' load (366 fF against 300 fF at sign-off's slow corner) has no fix yet (runs/022-release-1-2-chip.rst).
+- Release 1.2 has no uninterrupted `make signoff` that passed: run 69 was stopped during the chip's sign-off, and run 70 continued its clone. `make clock-trees` and the other own checks, the release bars, `make drc-extra-top` and the hand-offs were not run on release 1.2. The chip's `core_clk` skew over both levels is therefore not measured; the top's own registers span 0.678 ns at the slow corner on run 69's routed chip (limit 0.8 ns over both levels).
+- The chip's power figure of release 1.2 is from sign-off's power check alone on run 63's routed chip (`--only power`). Run 69's sign-off passed its power check but was stopped before it wrote its figures.
+- The final-stage detour of a net left across a partition by the closing round adds two repeaters where the goal of placed strips wants none. It is the only exception, and it acts on router markers alone.
+- The receive lane trims' intermediate and tie nets share their names with their cells, so the flow's SPEF reader drops part of their parasitics (STA-1652 warnings), and the lane spread report reads those short nets without them.
 - Simultaneous switching of the capture link's 18 outputs is not analysed.
 - The `cap_clk` trail is timed at the slow and fast corners, while sign-off's least setup is at the typical corner.
 - Release 1.1's mutant survivors are argued in doc/closure.rst; release 1.2's draw differs, since gated registers changed the text.
@@ -103,7 +109,8 @@ signoff/pending is empty.
 - The hold step's shift session judges its tap trims before their nets are extracted.
 - The fast views, the scaled parasitics and the chip's `scan_out` arcs in the hand-off are estimates.
 - The window slots and the context stage of the partition stay ungated (Design plan, Clock gating).
-- A goal of no register moved after placement and no net led round a partition has no sign-off figure. It stands as the flow itself (the move and detour steps are gone) and as `make check-strips` after placement.
+- A goal of no register moved after placement and no net led round a partition has no sign-off figure. It stands as the flow itself, which moves no register after placement and leads a net round a partition only where the closing round left a router marker across one, and as `make check-strips` after placement.
+- The scan enable bench catches the unqualified `scan_en` in its status part only on some seeds (seeds 4 and 9 pass there and fail in the record part), compares its two chips cycle by cycle from zero start values only, and does not exercise back-pressure, overflow or soft resets with `scan_en` toggling. It runs outside sign-off, so it counts for neither coverage nor mutants.
 
 ## Building and testing
 
