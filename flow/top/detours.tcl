@@ -3,6 +3,7 @@
 
 # the repeaters that lead a net round a partition
 set detour_buffer sg13g2_buf_8
+set detour_count [dict create]
 
 # each partition and its outline, in database units
 set partition_boxes {}
@@ -53,8 +54,14 @@ proc detour_net {part net} {
     if {$channel < [$core yMin] || $channel > [$core yMax]} {
         set channel [expr {$channel < $y0 ? $y1 + 12600 : $y0 - 12600}]
     }
-    set near_x [expr {$dx <= $x0 ? $x0 - 12600 : $x1 + 12600}]
-    set far_x [expr {$dx <= $x0 ? $x1 + 12600 : $x0 - 12600}]
+    # each further detour through one channel stands 15 um further out, so that its repeaters
+    # don't crowd the earlier ones' pins
+    global detour_count
+    set key "[$part getName] $channel"
+    set step [expr {[dict exists $detour_count $key] ? [dict get $detour_count $key] * 15000 : 0}]
+    dict incr detour_count $key
+    set near_x [expr {$dx <= $x0 ? $x0 - 12600 - $step : $x1 + 12600 + $step}]
+    set far_x [expr {$dx <= $x0 ? $x1 + 12600 + $step : $x0 - 12600 - $step}]
     set master [$db findMaster $detour_buffer]
     set stem detour_$net_name
     for {set n 1} {[$block findInst ${stem}_0] ne "NULL"} {incr n} {

@@ -2,8 +2,8 @@
 # Every routing layer is blocked over a partition. The full global route leads a net round one, but
 # the closing round's incremental routes can take a net that they route again straight across it,
 # where detailed routing shorts it with the partition. Each net that a marker of the closing round
-# shorts with a partition is led round it by two repeaters in the channel, whose nets lie clear of
-# the partitions, and only the changed nets are routed again.
+# shorts with a partition is led round it by repeaters in the channels, whose nets lie clear of the
+# partitions, and only the changed nets are routed again.
 source $level_dir/detours.tcl
 
 set report [expr {[file exists $build/5_3_eco.shift.drc.rpt] ? "$build/5_3_eco.shift.drc.rpt" : "$build/5_3_eco.drc.rpt"}]
@@ -32,6 +32,33 @@ proc partition_markers {report} {
 
 set crossing [partition_markers $report]
 puts "final: [dict size $crossing] nets shorted with a partition in $report"
+
+# nets round a partition near their driver's load limit
+# The closing round's design repair buffers by its own estimate of a net, which runs straight
+# across a partition, so a net that its route leads round one keeps its full load. Such a net whose
+# driver is within eco_cap_margin of its load limit on the closing round's extraction is led round
+# by repeaters as well.
+source $level_dir/eco_checks.tcl
+set spef $build/5_3_eco.before_shift.spef
+if {![file exists $spef]} {
+    fail "no extraction of the closing round in $spef"
+}
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
+set load_violators [near_limit_pins -max_capacitance $eco_cap_margin]
+set loaded 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $crossing [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isPad] || [[[$driver getInst] getMaster] isBlock]} continue
+    if {![dict exists $load_violators [string map {\\ {}} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]} continue
+    set part [spanned_partition $net]
+    if {$part eq "NULL"} continue
+    dict set crossing [$net getName] [list $net $part]
+    incr loaded
+}
+puts "final: $loaded nets round a partition near their driver's load limit"
 if {[dict size $crossing]} {
     set block [ord::get_db_block]
     set before [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
@@ -73,7 +100,15 @@ if {[dict size $crossing]} {
     set route_args [expr {[info exists eco_route_iterations] ? [list -droute_end_iter $eco_route_iterations] : {}}]
     detailed_route -output_drc $build/6_final.drc.rpt -verbose 1 {*}$route_args
     if {[check_antennas] > 0} {
+        # nets held through the closing round (dont-touch) may still take a diode
+        set held [lmap net [[ord::get_db_block] getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+        foreach net $held {
+            $net setDoNotTouch 0
+        }
         repair_antennas $kit_diode {*}$antenna_args -iterations 1
+        foreach net $held {
+            $net setDoNotTouch 1
+        }
         detailed_route -output_drc $build/6_final.drc.rpt -verbose 1 {*}$route_args
     }
     filler_placement $kit_fillers
