@@ -591,9 +591,12 @@ configuration FIFO's write side. Logic joins a region when every load of its
 outputs is in that region, and a clock gate joins the region of its registers. A
 second region at each partition's inner edge holds the spine's registers that
 serve that partition alone (its record queue, horizon and idle flag). No register
-is moved after placement and no net is led round a partition after global
-routing. The global route is run again in full after its repairs, since an
-incremental route of a repaired net can cross a partition. ``make check-strips``
+is moved after placement. The global route is run again in full after its
+repairs, since an incremental route of a repaired net can cross a partition. The
+closing round's routes are incremental, so the final stage leads round its
+partition, by repeaters in the channels, each net that the closing round left
+shorted across a partition and each net round one whose driver is within the
+closing round's load margin (``flow/top/final_edits.tcl``). ``make check-strips``
 fails on any ``fclk_x`` sink, crossing end or edge register outside its region
 after placement.
 

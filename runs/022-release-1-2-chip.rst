@@ -193,7 +193,14 @@ chip missed. What remains open on the chip:
 - ``scan_in[0]``'s pad net is held at 0 in function, so repair left it unbuffered. The
   repairs now free the ``scan_in`` pads' nets as they free ``test_mode``'s (8dc23fd).
 - Nets from the event FIFOs' dropped counters to the decoder reach over 300 fF at
-  sign-off's slow corner. No change for them was made in this round.
+  sign-off's slow corner. The closing round's design repair buffers by its own estimate,
+  which runs straight across the partition, while the route goes round it. The final
+  stage's detour now also takes each net round a partition whose driver is within the
+  closing round's load margin (186fc3d). On the same copy of run 69's closing database
+  it led seven nets round (``config_frame[18]`` and ``[29]``, ``dropped_count_a[2]``,
+  ``[4]`` and ``[5]``, ``dropped_count_b[3]`` and one more) by 14 repeaters, 15 um apart
+  along each channel, and the router ended with no violation. Its first form stacked
+  each channel's repeaters on one spot and the router ended with 144 violations.
 
 Run 70: the round's commit
 --------------------------

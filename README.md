@@ -22,7 +22,7 @@ south-east corner.
 |---|---|---|---|
 | 1.0 | 1e28b1c | 8cbb4a6 | signed off at both levels (runs 52, 53) |
 | 1.1 | 257c7b2 | da1f915 | release 1.0 with ECO 1, signed off at all three configurations (runs 55, 57) |
-| 1.2 | 8dc23fd | none | clock gating, placed strips, ECO 1 in the RTL, `scan_en` qualified by `test_mode`, receive lane edge trims; partition signed off (run 70), chip routed but not signed off (run 69) |
+| 1.2 | 8dc23fd (partition), 186fc3d (chip flow) | none | clock gating, placed strips, ECO 1 in the RTL, `scan_en` qualified by `test_mode`, receive lane edge trims; partition signed off (run 70), chip routed but not signed off (run 69) |
 
 Each release is rebuilt from its release commit: check it out into a clean clone with an
 empty `build/`, then run `make signoff`. Releases 1.0 and 1.1 build there with their own
@@ -37,7 +37,7 @@ rarely are clocked through `sg13g2_slgcp_1` clock gates with their test enable o
 enable, `scan_en` qualified by `test_mode` beside its pad (Design plan, Clock gating), and `make equiv` proves each changed module sequentially
 equivalent to release 1.1's text. Each receive strip and each partition's inner edge is a
 placement region, so no register moves after placement, and a net is led round a partition
-only where the closing round's routes left it shorted across one. The partition's height is derived from its cells again (732.48 x
+only by the final stage's detours. The partition's height is derived from its cells again (732.48 x
 1043.28 um), and the die is unchanged.
 
 | Power (sign-off, workload) | Release 1.1 (run 57) | Release 1.2 | Target |
@@ -97,10 +97,10 @@ signoff/pending is empty.
 
 ## Open items
 
-- Release 1.2's chip is not signed off. Run 69's chip (a9d9c47) passes setup, hold, every clock slope and the crossings at sign-off, and fails electrical and routing. The routing short and the `scan_in[0]` net are fixed in the flow at b0077a9 and 8dc23fd (a final-stage detour for nets left across a partition, repairs with the `scan_in` nets free), but the chip at 8dc23fd was not laid out to the end and not signed off in the round. The dropped counter nets' load (366 fF against 300 fF at sign-off's slow corner) has no fix yet (runs/022-release-1-2-chip.rst).
+- Release 1.2's chip is not signed off. Run 69's chip (a9d9c47) passes setup, hold, every clock slope and the crossings at sign-off, and fails electrical and routing. The flow now meets each of the three causes: repairs with the `scan_in` nets free (8dc23fd), and a final-stage detour by channel repeaters for a net that the closing round left shorted across a partition or that runs round one near its driver's load limit, such as the dropped counter nets at 366 fF against 300 fF (b0077a9, 186fc3d). On a copy of run 69's closing database that step led seven nets round and the router ended with no violation, but the chip with these changes was not signed off in the round (runs/022-release-1-2-chip.rst).
 - Release 1.2 has no uninterrupted `make signoff` that passed: run 69 was stopped during the chip's sign-off, and run 70 continued its clone. `make clock-trees` and the other own checks, the release bars, `make drc-extra-top` and the hand-offs were not run on release 1.2. The chip's `core_clk` skew over both levels is therefore not measured; the top's own registers span 0.678 ns at the slow corner on run 69's routed chip (limit 0.8 ns over both levels).
 - The chip's power figure of release 1.2 is from sign-off's power check alone on run 63's routed chip (`--only power`). Run 69's sign-off passed its power check but was stopped before it wrote its figures.
-- The final-stage detour of a net left across a partition by the closing round adds two repeaters where the goal of placed strips wants none. It is the only exception, and it acts on router markers alone.
+- The final-stage detours add repeaters round a partition where the goal of placed strips wants none. They act only on the closing round's router markers across a partition and on nets round one near their driver's load limit, and they come after hold repair, so their timing is judged by the final reports and sign-off alone.
 - The receive lane trims' intermediate and tie nets share their names with their cells, so the flow's SPEF reader drops part of their parasitics (STA-1652 warnings), and the lane spread report reads those short nets without them.
 - Simultaneous switching of the capture link's 18 outputs is not analysed.
 - The `cap_clk` trail is timed at the slow and fast corners, while sign-off's least setup is at the typical corner.
@@ -109,7 +109,7 @@ signoff/pending is empty.
 - The hold step's shift session judges its tap trims before their nets are extracted.
 - The fast views, the scaled parasitics and the chip's `scan_out` arcs in the hand-off are estimates.
 - The window slots and the context stage of the partition stay ungated (Design plan, Clock gating).
-- A goal of no register moved after placement and no net led round a partition has no sign-off figure. It stands as the flow itself, which moves no register after placement and leads a net round a partition only where the closing round left a router marker across one, and as `make check-strips` after placement.
+- A goal of no register moved after placement and no net led round a partition has no sign-off figure. It stands as the flow itself, which moves no register after placement and leads a net round a partition only in the final stage's detours above, and as `make check-strips` after placement.
 - The scan enable bench catches the unqualified `scan_en` in its status part only on some seeds (seeds 4 and 9 pass there and fail in the record part), compares its two chips cycle by cycle from zero start values only, and does not exercise back-pressure, overflow or soft resets with `scan_en` toggling. It runs outside sign-off, so it counts for neither coverage nor mutants.
 
 ## Building and testing
