@@ -211,5 +211,18 @@ gave the same database, views and figures. Its sign-off with ``--record`` ended
 SIGNOFF PASS, 29 checks, the lock compared, and wrote the same figures to
 runs/signoff.csv as run 63 (10.761 mW, setup +0.215 ns, hold +0.073 ns). The
 fast-forward to 8dc23fd came during that sign-off and changes the chip's flow
-settings only. The chip's layout at 8dc23fd was still running when the round ended,
-so it has no figures here.
+settings only.
+
+The chip was laid out again in the same clone from 8dc23fd, and the clone was
+fast-forwarded to 186fc3d before its final stage, which changes that stage alone. The
+closing round ended with no router marker, so no net was left across a partition, but
+ten nets round a partition were within the closing round's load margin and the final
+stage led them round. Four of them run through the channel north of partition A,
+where the sequencer's nets lie, and the router held at 8 violations for its last
+passes (shorts and spacing between the detours' channel nets and the sequencer's loop
+iteration nets, and with a hold buffer). The final stage was still running when the
+round ended, so run 70's chip has no final figures and no sign-off.
+
+The detour by load is therefore not ready: run 69's copy routed clean with six such
+nets, run 70 did not with ten. A detour should avoid the crowded channel or go in
+ahead of the closing round, where the routes are not yet fixed.

@@ -1214,7 +1214,7 @@ its two SRAMs over its core.
    * - 70
      - 8dc23fd
      - partition
-     - run 69's clone fast-forwarded: partition SIGNOFF PASS 29, lock compared, figures as run 63; the chip's layout unfinished at the round's end
+     - run 69's clone fast-forwarded: partition SIGNOFF PASS 29, lock compared, figures as run 63 (these columns); chip closing round with 0 markers, its final stage's load detours left 8 router violations and had not finished at the round's end
      - +0.215
      - 0.0
      - +0.073

@@ -89,6 +89,7 @@ of runs in runs/runs.rst lists every run and its record.
 | `frb_partition` (release 1.2) | 16aef88 | run 63, `make signoff` | SIGNOFF PASS, 29 checks, lock compared; release bars not run |
 | `frb_top` (release 1.2) | 16aef88 | run 63, `make signoff` | not signed off: the flow's routed setup -0.219 ns, shift hold -0.035 ns and `core_clk` skew 0.977 ns over both levels (limit 0.8) miss; its sign-off had not finished at landing, with crossings, electrical, slack and clocks failed and 20 checks passed so far |
 | `frb_partition` (release 1.2) | 8dc23fd | run 70 (run 69's clone, fast-forwarded) | SIGNOFF PASS, 29 checks, lock compared, the same layout and figures as run 63 |
+| `frb_top` (release 1.2, flow at 186fc3d) | 8dc23fd, 186fc3d | run 70 | not laid out to the end: final stage's detours left 8 router violations, no sign-off |
 | `frb_top` (release 1.2) | a9d9c47 | run 69, `make signoff` | not signed off: sign-off stopped with slack, clocks, crossings, bench, power, IR and 16 more passed, electrical (`scan_in[0]` pad net, dropped counter nets) and routing (one net shorted across partition A) failed, DRC, LVS, mutants and goals not reached |
 
 Run 57 ran in a clean clone without a lock folder beside it, since the lock now holds
@@ -97,7 +98,7 @@ signoff/pending is empty.
 
 ## Open items
 
-- Release 1.2's chip is not signed off. Run 69's chip (a9d9c47) passes setup, hold, every clock slope and the crossings at sign-off, and fails electrical and routing. The flow now meets each of the three causes: repairs with the `scan_in` nets free (8dc23fd), and a final-stage detour by channel repeaters for a net that the closing round left shorted across a partition or that runs round one near its driver's load limit, such as the dropped counter nets at 366 fF against 300 fF (b0077a9, 186fc3d). On a copy of run 69's closing database that step led seven nets round and the router ended with no violation, but the chip with these changes was not signed off in the round (runs/022-release-1-2-chip.rst).
+- Release 1.2's chip is not signed off. Run 69's chip (a9d9c47) passes setup, hold, every clock slope and the crossings at sign-off, and fails electrical and routing. The flow now meets each of the three causes: repairs with the `scan_in` nets free (8dc23fd), and a final-stage detour by channel repeaters for a net that the closing round left shorted across a partition or that runs round one near its driver's load limit, such as the dropped counter nets at 366 fF against 300 fF (b0077a9, 186fc3d). On a copy of run 69's closing database that step led seven nets round and the router ended with no violation. On run 70's chip (8dc23fd, final stage at 186fc3d) the closing round left no marker, but the final stage's detours of ten nets by load crowded the channel north of partition A and the router held at 8 violations; that stage had not finished at the round's end, and the chip has no sign-off at these commits (runs/022-release-1-2-chip.rst).
 - Release 1.2 has no uninterrupted `make signoff` that passed: run 69 was stopped during the chip's sign-off, and run 70 continued its clone. `make clock-trees` and the other own checks, the release bars, `make drc-extra-top` and the hand-offs were not run on release 1.2. The chip's `core_clk` skew over both levels is therefore not measured; the top's own registers span 0.678 ns at the slow corner on run 69's routed chip (limit 0.8 ns over both levels).
 - The chip's power figure of release 1.2 is from sign-off's power check alone on run 63's routed chip (`--only power`). Run 69's sign-off passed its power check but was stopped before it wrote its figures.
 - The final-stage detours add repeaters round a partition where the goal of placed strips wants none. They act only on the closing round's router markers across a partition and on nets round one near their driver's load limit, and they come after hold repair, so their timing is judged by the final reports and sign-off alone.
