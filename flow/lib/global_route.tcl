@@ -55,6 +55,10 @@ if {$repair_at_global_route} {
         global_route -end_incremental {*}$incremental_args -congestion_report_file $build/5_1_grt.congestion_after_repair.rpt
     }
     estimate_parasitics -global_routing
+    # the level's own checks on the repaired routes
+    if {[file exists $level_dir/post_repair.tcl]} {
+        source $level_dir/post_repair.tcl
+    }
 }
 
 # antennas

@@ -472,8 +472,8 @@ if {[llength $link_lane_trim]} {
         set low [odb::dbInst_create $block [$db findMaster [lindex $kit_tie_low 0]] ${name}_low]
         set high [odb::dbInst_create $block [$db findMaster [lindex $kit_tie_high 0]] ${name}_high]
         set middle [odb::dbNet_create $block ${name}_middle]
-        set low_net [odb::dbNet_create $block ${name}_low]
-        set high_net [odb::dbNet_create $block ${name}_high]
+        set low_net [odb::dbNet_create $block ${name}_low_net]
+        set high_net [odb::dbNet_create $block ${name}_high_net]
         [$low findITerm [lindex $kit_tie_low 1]] connect $low_net
         [$high findITerm [lindex $kit_tie_high 1]] connect $high_net
         foreach mterm [[$nor getMaster] getMTerms] {
@@ -502,6 +502,8 @@ if {[llength $link_lane_trim]} {
 # The input pads pass a falling lane about 0.8 ns later than a rising one at the slow corner, and
 # lanes switch both ways at one fclk edge. Each lane passes NAND and NOR stages with their other
 # inputs tied off, whose stacked devices slow a rising lane alone.
+# Each new net's name differs from every cell's, since a SPEF reader takes a node such as
+# lane_trim_a_0_1:12 for the pin of a cell of that name and drops the node.
 if {[llength $rx_lane_trim]} {
     set db [ord::get_db]
     set lanes 0
@@ -528,8 +530,8 @@ if {[llength $rx_lane_trim]} {
             $p2c connect $previous
             set high [odb::dbInst_create $block [$db findMaster [lindex $kit_tie_high 0]] ${name}_high]
             set low [odb::dbInst_create $block [$db findMaster [lindex $kit_tie_low 0]] ${name}_low]
-            set high_net [odb::dbNet_create $block ${name}_high]
-            set low_net [odb::dbNet_create $block ${name}_low]
+            set high_net [odb::dbNet_create $block ${name}_high_net]
+            set low_net [odb::dbNet_create $block ${name}_low_net]
             [$high findITerm [lindex $kit_tie_high 1]] connect $high_net
             [$low findITerm [lindex $kit_tie_low 1]] connect $low_net
             set cells [list $high $low]
@@ -537,7 +539,7 @@ if {[llength $rx_lane_trim]} {
             foreach master $rx_lane_trim {
                 set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_$stage]
                 set tie [expr {[string match *nand* $master] ? $high_net : $low_net}]
-                set next [expr {$stage == [llength $rx_lane_trim] - 1 ? $out : [odb::dbNet_create $block ${name}_$stage]}]
+                set next [expr {$stage == [llength $rx_lane_trim] - 1 ? $out : [odb::dbNet_create $block ${name}_${stage}_net]}]
                 foreach mterm [[$inst getMaster] getMTerms] {
                     if {[$mterm getSigType] in {POWER GROUND}} continue
                     switch [$mterm getName] {
