@@ -26,6 +26,21 @@ proc near_limit_pins {check margin} {
     return $pins
 }
 
+# the database pin of a timer's pin name
+# The timer reports a cell such as u_event_fifo_a.dropped_count[4] without escapes, while the
+# database names it u_event_fifo_a.dropped_count\[4\], so its brackets are escaped for the look-up.
+# A macro's pin keeps its own brackets (A_DOUT[3]).
+proc pin_iterm {name} {
+    set block [ord::get_db_block]
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+        set slash [string last / $name]
+        set inst [string range $name 0 [expr {$slash - 1}]]
+        set iterm [$block findITerm "[string map {[ \\[ ] \\]} $inst][string range $name $slash end]"]
+    }
+    return $iterm
+}
+
 # the capture link's lane NORs to the closing round's size, their dont-touch kept
 proc link_lane_nors {} {
     global link_trim_nor

@@ -424,7 +424,7 @@ set text [sta::redirect_string_end]
 set slope_drivers {}
 foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-    set iterm [$block findITerm $name]
+    set iterm [pin_iterm $name]
     if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue

@@ -309,7 +309,7 @@ if {$mode in {func shift}} {
     set near [dict merge [near_limit_pins -max_capacitance $eco_cap_margin] [near_limit_pins -max_slew $eco_cap_margin]]
     set drivers {}
     dict for {name figures} $near {
-        set iterm [$block findITerm $name]
+        set iterm [pin_iterm $name]
         if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue

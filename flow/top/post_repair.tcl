@@ -1,18 +1,20 @@
-# drivers near their load or slope limit on the global routes after the repairs
+# drivers of the nets across a partition, near their load or slope limit on the global routes
 # (flow/lib/global_route.tcl, after the full route that follows the repairs)
-# Design repair judges each net on the global routes ahead of it, but the full route after the
-# repairs can lead a net round a partition by a longer way than before, and the closing round keeps
-# a net across a partition as routed, so it can't buffer it. Run 69's sign-off read 314 to 366 fF
-# against the 300 fF limit of four scan flops' outputs whose nets run round partition A or B.
-# Here every driver whose pin passes (100 - grt_cap_margin)% of its load or slope limit on these
-# routes, the margin that the design repair worked to, takes the next larger size of its cell.
-# Where its cell has none (or is a macro's or partition's pin), post_repair_buffer beside the
-# driver drives its loads. The changed cells are legalised with the rest held, and every net is
-# routed again.
+# A net whose pins lie on both sides of a partition runs round it. The closing round keeps such a
+# net as routed (flow/top/eco_edits.tcl), so that no incremental route takes it across the
+# partition, and can't repair its driver there. Their routed load also reads well above the global
+# route's estimate: on run 71's routes the scan flops' outputs of these nets read up to 1.9 times
+# the estimate (0.156 pF estimated, 0.297 pF extracted), where other nets read 0.88 times it
+# (median). Run 69's sign-off read 314 to 366 fF against the 300 fF limit of four such outputs.
+# So here each driver of a net across a partition whose pin passes (100 - 2 * grt_cap_margin)% of
+# its load or slope limit takes the next larger size of its cell. Where its cell has none, or the
+# driver is a partition's or macro's pin, post_repair_buffer beside it drives the net's loads.
+# The changed cells are legalised with the rest held, and every net is routed again.
 source $level_dir/eco_checks.tcl
 
 set post_repair_buffer sg13g2_buf_4
 set post_repair_sizes {1 2 4 8 16}
+set post_repair_margin [expr {2 * $grt_cap_margin}]
 
 # the next larger size of a kit cell that mapping and repair may use, or "" where it has none
 proc larger_size {master} {
@@ -37,14 +39,52 @@ proc larger_size {master} {
     return ""
 }
 
+# the partitions' outlines
+set post_repair_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+        lappend post_repair_boxes [$inst getBBox]
+    }
+}
+
+# whether a net's pins lie on both sides of a partition, across it east to west or north to south
+proc across_partition {net} {
+    global post_repair_boxes
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        if {$ok} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    foreach box $post_repair_boxes {
+        if {($x0 < [$box xMin] && $x1 > [$box xMax] && $y0 < [$box yMax] && $y1 > [$box yMin])
+            || ($y0 < [$box yMin] && $y1 > [$box yMax] && $x0 < [$box xMax] && $x1 > [$box xMin])} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# the drivers of nets across a partition past the margin, as a dict of cell names
 proc post_repair_drivers {} {
-    global grt_cap_margin
+    global post_repair_margin
     set block [ord::get_db_block]
-    set near [dict merge [near_limit_pins -max_capacitance $grt_cap_margin] [near_limit_pins -max_slew $grt_cap_margin]]
+    set near [dict merge [near_limit_pins -max_capacitance $post_repair_margin] [near_limit_pins -max_slew $post_repair_margin]]
     set drivers {}
     dict for {name figures} $near {
-        set iterm [$block findITerm $name]
+        set iterm [pin_iterm $name]
         if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        if {![across_partition $net]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
@@ -89,7 +129,7 @@ dict for {inst_name entry} $drivers {
     }
     incr changed
 }
-puts "post repair: $changed drivers near their limits on the repaired routes resized or buffered"
+puts "post repair: $changed drivers of nets across a partition past ${post_repair_margin}% of margin resized or buffered"
 
 if {$changed} {
     global_connect
@@ -109,7 +149,7 @@ if {$changed} {
         -allow_congestion
     estimate_parasitics -global_routing
     set left [post_repair_drivers]
-    puts "post repair: [dict size $left] drivers still near their limits after the route"
+    puts "post repair: [dict size $left] drivers of nets across a partition still past the margin after the route"
     dict for {inst_name entry} $left {
         lassign $entry driver pin limit value
         puts [format "post repair: left %s %.4f against %.4f (%s)" $pin $value $limit [[[$driver getInst] getMaster] getName]]
