@@ -4,6 +4,15 @@ set clock_skew_limits {core_clk 0.8}
 set unannotated_allowance 0
 set crossing_path_count 20
 
+# The flow's common setup wraps the resizer's repair_design, which the standalone timer lacks, and
+# the wrap stopped both own checks of run 73 ("can't rename repair_design"). A stand-in that fails
+# if it is ever called lets the wrap go ahead; this check repairs nothing.
+if {[info commands repair_design] eq ""} {
+    proc repair_design {args} {
+        puts "flat_timing: FAIL repair_design called in a timing check"
+        exit 1
+    }
+}
 source flow/lib/common.tcl
 
 set corner [lindex $corners 0]
