@@ -201,18 +201,22 @@ Port budgets at the pins
    * - receive lanes
      - valid from 4.5 ns before to 2.5 ns after the rising ``fclk_x`` at the pins,
        9 lanes of a port spread within 0.4 ns at both corners
-     - spread over both data edges at the slow corner A 0.160, B 0.144, C 0.188,
-       D 0.220 ns, at the fast corner at most 0.109 ns (A), run 69 (release 1.2, each
-       lane through its edge trim). Release 1.1's lanes spread 0.85 to 0.95 ns at the
-       slow corner by that measure (run 52), which misses 0.4 ns. The least setup
-       slack of an fclk is +0.032 ns (``fclk_a``, run 69)
+     - spread over both data edges at the slow corner A 0.106, B 0.194, C 0.134,
+       D 0.186 ns, at the fast corner A 0.085, B 0.149, C 0.051, D 0.081 ns, run 73
+       (release 1.2, each lane through its edge trim; runs/interface/lane-spread.run73.txt).
+       Release 1.1's lanes spread 0.85 to 0.95 ns at the slow corner by that measure
+       (run 52), which misses 0.4 ns. The least routed setup slack of an fclk is
+       +0.176 ns (``fclk_c``, run 73)
    * - capture link
      - ``cap_data`` and ``cap_valid`` switch within 0.8 ns of the falling
        ``cap_clk`` at the pins, 10 pF on each pin, both corners
      - margins at the slow corner +0.050 ns late (``cap_data[3]``) and +0.062 ns
        early (``cap_data[11]``), at the fast corner +0.039 ns late
        (``cap_data[3]``) and +0.490 ns early (``cap_data[11]``), run 52. Output
-       setup and hold are met at sign-off at every corner, run 53
+       setup and hold are met at sign-off at every corner, run 53. Release 1.2:
+       slow +0.072 ns late (``cap_data[7]``) and +0.056 ns early (``cap_data[13]``),
+       fast +0.064 ns late (``cap_data[0]``) and +0.480 ns early (``cap_data[13]``),
+       run 73 (runs/interface/capture-link-window.run73.txt), signed off
    * - scan
      - 15 ns input and output delay at 25 MHz against ``core_clk``
      - shift setup +15.461 ns and hold +0.021 ns at the fast corner in the flow,

@@ -593,10 +593,20 @@ second region at each partition's inner edge holds the spine's registers that
 serve that partition alone (its record queue, horizon and idle flag). No register
 is moved after placement. The global route is run again in full after its
 repairs, since an incremental route of a repaired net can cross a partition. The
-closing round's routes are incremental, so the final stage leads round its
-partition, by repeaters in the channels, each net that the closing round left
-shorted across a partition and each net round one whose driver is within the
-closing round's load margin (``flow/top/final_edits.tcl``). ``make check-strips``
+closing round keeps each net across a partition as routed, so it can't repair that
+net's driver. Such a driver is therefore judged on the global routes after the full
+route, at twice the repair's margin: past 40% of its load or slope limit it takes
+the next larger size of its cell, or a buffer beside it where its cell has none
+(``flow/top/post_repair.tcl``). On run 71's routes those nets' routed loads read up
+to 1.9 times the global route's estimate, where other nets read 0.88 times it
+(median); run 69's sign-off had read up to 366 fF against 300 fF on four such scan
+flop outputs. The closing round's routes are incremental, so the final stage leads
+round its partition, by repeaters in the channels, each net that the closing round
+left shorted across a partition, and, as a last resort, each net round one whose
+driver is still within the closing round's load margin (``flow/top/final_edits.tcl``).
+The second kind crowded the spine north of partition A in runs 70 and 72 (router
+shorts with the sequencer's nets at the far repeaters), so the flow relies on the
+check at global route to leave it nothing. ``make check-strips``
 fails on any ``fclk_x`` sink, crossing end or edge register outside its region
 after placement.
 

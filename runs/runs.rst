@@ -1224,6 +1224,45 @@ its two SRAMs over its core.
      - 13,663
      - n/a
      - :doc:`022-release-1-2-chip`
+   * - 71
+     - 7e1b399
+     - top
+     - global route again on a copy of run 70's clock tree database, first form of the check at global route, routed: nets across a partition read up to 1.98 times the global route's estimate after routing (other nets 0.88, median); stopped after routing
+     - n/a
+     - n/a
+     - n/a
+     - 463
+     - 4
+     - n/a
+     - 13,524
+     - n/a
+     - :doc:`023-release-1-2-chip-3`
+   * - 72
+     - e1ce4a6 without ``pin_iterm``
+     - top
+     - same copy, check on nets across a partition: 30 drivers resized or buffered, four nets left near their load limit, final-stage detours held at 4 router violations north of partition A; stopped
+     - n/a
+     - n/a
+     - n/a
+     - 463
+     - 4
+     - n/a
+     - 13,524
+     - n/a
+     - :doc:`023-release-1-2-chip-3`
+   * - 73
+     - e1ce4a6
+     - both
+     - make signoff from a clean clone (partition stages current from the clone's first commit, 7e1b399): 49 drivers of nets across a partition resized or buffered at global route, closing round 0 markers, no detour; partition SIGNOFF PASS 29; flow's routed figures of the chip in these columns
+     - +0.091
+     - 0.0
+     - -0.000
+     - 463
+     - 0
+     - n/a
+     - 13,524
+     - n/a
+     - :doc:`023-release-1-2-chip-3`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.

@@ -15,17 +15,18 @@ frb_partition,timed_endpoints,13848
 frb_partition,wire_length_um,822126
 frb_top,bench_event_core_cycles,3
 frb_top,bench_link_mrecords_per_s,25
-frb_top,cell_area_um2,514602
+frb_top,cell_area_um2,487520
 frb_top,core_area_um2,6.92153e+06
+frb_top,core_power_mw,84.679
 frb_top,die_area_um2,1.11658e+07
-frb_top,excepted_endpoints,716
-frb_top,exceptions,22
-frb_top,hold_slack_ns,0.034671
+frb_top,excepted_endpoints,692
+frb_top,exceptions,20
+frb_top,hold_slack_ns,0.054392
 frb_top,max_delays_ns,24.695
 frb_top,multicycles,-1
 frb_top,period_ns,8.695
-frb_top,power_mw,200.546
-frb_top,setup_slack_ns,0.029938
-frb_top,synth_cells,17198
-frb_top,timed_endpoints,30478
-frb_top,wire_length_um,2.57345e+06
+frb_top,power_mw,142.672
+frb_top,setup_slack_ns,0.05624
+frb_top,synth_cells,13477
+frb_top,timed_endpoints,30627
+frb_top,wire_length_um,2.17814e+06
