@@ -176,3 +176,12 @@ both steps were run again in the same clone on the same build:
   ``core_clk``. The closing round's shift hold step left -0.003 ns there. Sign-off
   reads +0.054 ns on its own extraction. Function setup +0.091 ns, function hold
   +0.048 ns and shift setup pass flat.
+
+Release bars on run 73's build (same clone; it was fast-forwarded to faa982f, which
+changes only the flat timing script, while ``make release-top`` ran):
+
+- ``make release-partition``: SIGNOFF PASS, 30 checks (the record compared, 16 of 16).
+- ``make release-top``: SIGNOFF PASS, 31 checks (the record compared, 19 of 19; DRC
+  3,366 s, LVS 1,890 s).
+- ``make drc-extra-top`` (the chip's DRC with the kit's extra rules) started with the
+  top's sign-off and had not ended when this record was written; it is not judged.

@@ -8,10 +8,10 @@ hardened partition `frb_partition` build the records. The chip `frb_top` holds t
 SRAMs, the receivers, the sequencer, the record arbiter and FIFO and the capture link. It is built
 in IHP SG13G2 for 115 MHz at the slow corner (1.08 V, 125 C).
 
-<img src="doc/images/frb_top_final.png" width="360" alt="frb_top, final layout, release 1.0 and 1.1"> <img src="doc/images/frb_top_release_1_2.png" width="360" alt="frb_top, routed layout of release 1.2, run 69">
+<img src="doc/images/frb_top_final.png" width="360" alt="frb_top, final layout, release 1.0 and 1.1"> <img src="doc/images/frb_top_release_1_2.png" width="360" alt="frb_top, final layout of release 1.2, run 73">
 
 Left, the chip's final layout of releases 1.0 and 1.1 (run 52, whose fill run 53 replaced). Right,
-release 1.2's routed chip of run 69 (not signed off), with shorter partitions and the same die. Partitions A over B (west) and C over
+release 1.2's final chip of run 73, with shorter partitions and the same die. Partitions A over B (west) and C over
 D (east, mirrored) sit beside their receiver strips with the spine between them. The flow program
 and record FIFO SRAMs lie under the capture link band, and the process-monitor keep-out is at the
 south-east corner.
@@ -22,7 +22,7 @@ south-east corner.
 |---|---|---|---|
 | 1.0 | 1e28b1c | 8cbb4a6 | signed off at both levels (runs 52, 53) |
 | 1.1 | 257c7b2 | da1f915 | release 1.0 with ECO 1, signed off at all three configurations (runs 55, 57) |
-| 1.2 | 8dc23fd (partition), 186fc3d (chip flow) | none | clock gating, placed strips, ECO 1 in the RTL, `scan_en` qualified by `test_mode`, receive lane edge trims; partition signed off (run 70), chip routed but not signed off (run 69) |
+| 1.2 | e1ce4a6 | the commit tagged v1.2 | clock gating, placed strips, ECO 1 in the RTL, `scan_en` qualified by `test_mode`, receive lane edge trims; both levels signed off in one `make signoff` (run 73), release bars passed at both levels |
 
 Each release is rebuilt from its release commit: check it out into a clean clone with an
 empty `build/`, then run `make signoff`. Releases 1.0 and 1.1 build there with their own
@@ -36,22 +36,23 @@ of the RTL and the bench, and the bench is locked for this release. Registers th
 rarely are clocked through `sg13g2_slgcp_1` clock gates with their test enable on the scan
 enable, `scan_en` qualified by `test_mode` beside its pad (Design plan, Clock gating), and `make equiv` proves each changed module sequentially
 equivalent to release 1.1's text. Each receive strip and each partition's inner edge is a
-placement region, so no register moves after placement, and a net is led round a partition
-only by the final stage's detours. The partition's height is derived from its cells again (732.48 x
+placement region, so no register moves after placement. A net across a partition keeps the
+route that the global route gave it, and its driver is sized for that route at global route
+(Design plan, Receiver strips). The partition's height is derived from its cells again (732.48 x
 1043.28 um), and the die is unchanged.
 
 | Power (sign-off, workload) | Release 1.1 (run 57) | Release 1.2 | Target |
 |---|---|---|---|
 | `frb_partition` `power_mw` | 20.798 mW | 10.761 mW, 48.3% less (run 63, sign-off) | at most 15.60 mW |
-| `frb_top` `power_mw - pad_power_mw` | 142.57 mW (200.56 - 57.99) | 83.55 mW (141.54 - 57.99), 41.4% less, on run 63's routed chip by sign-off's power check alone | at most 121.18 mW |
+| `frb_top` `power_mw - pad_power_mw` | 142.57 mW (200.56 - 57.99) | 84.68 mW (142.67 - 57.99), 40.6% less (run 73, sign-off) | at most 121.18 mW |
 
 ## Targets and results
 
 The table gives release 1.1's figures, which run 57 rebuilt, and release 1.2's where its
 runs measured them. Routed figures are the flow's, on its extraction of the final layout,
 and sign-off figures are the sign-off tool's. The bench figures hold for release 1.2 too
-(its bench runs pass in CI). Release 1.2's other figures stand in runs/021-release-1-2.rst
-and runs/022-release-1-2-chip.rst as far as its runs reached. The lane spread is taken over
+(its bench runs pass in CI). Release 1.2's other figures stand in runs/021-release-1-2.rst,
+runs/022-release-1-2-chip.rst and runs/023-release-1-2-chip-3.rst (run 73). The lane spread is taken over
 a port's nine lanes and both data edges; release 1.1's figures by that measure come from
 run 52's own report (runs/interface/lane-spread.run52.txt).
 
@@ -61,15 +62,15 @@ run 52's own report (runs/interface/lane-spread.run52.txt).
 | Core cycles per retired event | at most 3.0 | 3.0 | testbench `+test=drain` |
 | History path, event to record | at most 12 core cycles | 11.005 at the worst drain backlog | testbench `+test=drain` |
 | Setup and hold, `frb_partition` | slack >= 0 at 8.695 ns | sign-off +0.175 ns and +0.092 ns | run 52 |
-| Setup, `frb_top` | slack >= 0 | routed +0.054 ns (`fclk_a`), sign-off +0.030 ns; release 1.2 routed +0.032 ns (`fclk_a`), sign-off's slack check passed | runs 52, 53, 69 |
-| Hold, `frb_top` | slack >= 0 | routed +0.049 ns (function) and +0.021 ns (shift), sign-off +0.035 ns; release 1.2 routed +0.052 ns (function) and -0.020 ns (shift), sign-off's slack check passed | runs 52, 53, 69 |
+| Setup, `frb_top` | slack >= 0 | routed +0.054 ns (`fclk_a`), sign-off +0.030 ns; release 1.2 routed +0.091 ns (`mclk`), sign-off +0.090 ns at the slow corner and +0.056 ns at the typical | runs 52, 53, 73 |
+| Hold, `frb_top` | slack >= 0 | routed +0.049 ns (function) and +0.021 ns (shift), sign-off +0.035 ns; release 1.2 routed +0.048 ns (function) and -0.000 ns (shift), sign-off +0.054 ns (function and shift, fast corner) | runs 52, 53, 73 |
 | Cells | about 16,000 a partition, 14,000 in the top | 15,827 and 17,125 synthesized | run 52 |
 | Partition utilization | 52% | 52.1% | run 52 |
 | Die area | at most 11,166,000 um2 (top), 794,700 um2 (partition) | 11,165,756 um2 and 794,638 um2 | runs 52, 53 |
 | Channels between partitions | 25 um | 25.20 um | run 52 |
 | Process-monitor keep-out | 250 x 250 um at the core's south-east corner | placed there as a hard blockage | run 55 (`pinout-check`) |
-| Capture-link window | within 0.8 ns of `cap_clk` falling, both corners | least margin +0.039 ns (fast corner, late side) | run 52 |
-| Lane spread per port, over both data edges | 0.4 ns, both corners | release 1.1: 0.948 ns (slow, port B), missed; release 1.2: at most 0.220 ns (slow, port D) and 0.109 ns (fast, port A) | runs 52, 69 |
+| Capture-link window | within 0.8 ns of `cap_clk` falling, both corners | least margin +0.039 ns (fast corner, late side); release 1.2 +0.056 ns (slow corner, early side) | runs 52, 73 |
+| Lane spread per port, over both data edges | 0.4 ns, both corners | release 1.1: 0.948 ns (slow, port B), missed; release 1.2: at most 0.194 ns (slow) and 0.149 ns (fast), both port B | runs 52, 73 |
 | Gray pointer bit skew | 1 ns | at most 0.526 ns | run 52 |
 | `core_clk` insertion and skew | 6.0 ns and 0.8 ns | at most 3.334 ns, 0.727 ns over both levels | run 52 |
 | `fclk_x` and `mclk` insertion | 3.5 ns | at most 2.640 ns (`fclk_a`) | run 52 |
@@ -88,9 +89,11 @@ of runs in runs/runs.rst lists every run and its record.
 | `frb_top_eco1` (release 1.1) | da1f915 | run 57, `make signoff`, `make release-eco1` | SIGNOFF PASS, 31 checks; release bars PASS, 31 checks |
 | `frb_partition` (release 1.2) | 16aef88 | run 63, `make signoff` | SIGNOFF PASS, 29 checks, lock compared; release bars not run |
 | `frb_top` (release 1.2) | 16aef88 | run 63, `make signoff` | not signed off: the flow's routed setup -0.219 ns, shift hold -0.035 ns and `core_clk` skew 0.977 ns over both levels (limit 0.8) miss; its sign-off had not finished at landing, with crossings, electrical, slack and clocks failed and 20 checks passed so far |
+| `frb_top` (release 1.2) | a9d9c47 | run 69, `make signoff` | not signed off: sign-off stopped with slack, clocks, crossings, bench, power, IR and 16 more passed, electrical (`scan_in[0]` pad net, dropped counter nets) and routing (one net shorted across partition A) failed, DRC, LVS, mutants and goals not reached |
 | `frb_partition` (release 1.2) | 8dc23fd | run 70 (run 69's clone, fast-forwarded) | SIGNOFF PASS, 29 checks, lock compared, the same layout and figures as run 63 |
 | `frb_top` (release 1.2, flow at 186fc3d) | 8dc23fd, 186fc3d | run 70 | not laid out to the end: final stage's detours left 8 router violations, no sign-off |
-| `frb_top` (release 1.2) | a9d9c47 | run 69, `make signoff` | not signed off: sign-off stopped with slack, clocks, crossings, bench, power, IR and 16 more passed, electrical (`scan_in[0]` pad net, dropped counter nets) and routing (one net shorted across partition A) failed, DRC, LVS, mutants and goals not reached |
+| `frb_partition` (release 1.2) | e1ce4a6 | run 73, `make signoff`; `make release-partition` | SIGNOFF PASS, 29 checks, lock compared, the same layout and figures as runs 63 and 70; release bars SIGNOFF PASS, 30 checks |
+| `frb_top` (release 1.2) | e1ce4a6 | run 73, `make signoff`; `make release-top` | SIGNOFF PASS, 30 checks, lock compared (setup +0.056 ns, hold +0.054 ns, 142.67 mW); release bars SIGNOFF PASS, 31 checks |
 
 Run 57 ran in a clean clone without a lock folder beside it, since the lock now holds
 release 1.2's bench, so sign-off reported its lock check as not compared (N/A).
@@ -98,11 +101,12 @@ signoff/pending is empty.
 
 ## Open items
 
-- Release 1.2's chip is not signed off. Run 69's chip (a9d9c47) passes setup, hold, every clock slope and the crossings at sign-off, and fails electrical and routing. The flow now meets each of the three causes: repairs with the `scan_in` nets free (8dc23fd), and a final-stage detour by channel repeaters for a net that the closing round left shorted across a partition or that runs round one near its driver's load limit, such as the dropped counter nets at 366 fF against 300 fF (b0077a9, 186fc3d). On a copy of run 69's closing database that step led seven nets round and the router ended with no violation. On run 70's chip (8dc23fd, final stage at 186fc3d) the closing round left no marker, but the final stage's detours of ten nets by load crowded the channel north of partition A and the router held at 8 violations; that stage had not finished at the round's end, and the chip has no sign-off at these commits (runs/022-release-1-2-chip.rst).
-- Release 1.2 has no uninterrupted `make signoff` that passed: run 69 was stopped during the chip's sign-off, and run 70 continued its clone. `make clock-trees` and the other own checks, the release bars, `make drc-extra-top` and the hand-offs were not run on release 1.2. The chip's `core_clk` skew over both levels is therefore not measured; the top's own registers span 0.678 ns at the slow corner on run 69's routed chip (limit 0.8 ns over both levels).
-- The chip's power figure of release 1.2 is from sign-off's power check alone on run 63's routed chip (`--only power`). Run 69's sign-off passed its power check but was stopped before it wrote its figures.
+- Release 1.2 is signed off at both levels by run 73 (`make signoff` from a clean clone at e1ce4a6; runs/023-release-1-2-chip-3.rst). That `make signoff` listed two failed steps, `flat-timing` and `clock-trees`: both scripts stopped on the flow's wrap of `repair_design`, which the standalone timer lacks. faa982f gives them a stand-in, and both were run again on run 73's build (below). Sign-off's release bars pass on run 73's build at both levels: `make release-partition` SIGNOFF PASS 30 and `make release-top` SIGNOFF PASS 31 (the record compared against runs/signoff.csv). `make drc-extra-top` on run 73's chip had not ended at this commit (started two hours before), so the chip's DRC with the kit's extra rules is not judged for release 1.2.
+- `make flat-timing` fails on run 73's chip: in shift at the fast corner, flat timing on the flow's extraction reads -0.000 ns of hold (less than 0.5 ps) from `u_record_fifo.u_write_handshake.request` to `u_record_fifo.u_request_sync.stage1`, a `core_clk` to `mclk` crossing that shift times as one clock. The closing round left -0.003 ns there. Sign-off, on its own extraction, reads +0.054 ns of hold in shift at every corner, and its slack check passes. Every other flat session passes (function setup +0.091 ns, hold +0.048 ns). `make clock-trees` passes: `core_clk` insertion at most 3.678 ns and skew 0.708 ns over the registers of both levels at the slow corner (limits 6.0 and 0.8 ns), `fclk_x` and `mclk` insertion at most 2.803 ns (limit 3.5).
+- The final stage's detour by load (a net round a partition whose driver is still within the closing round's load margin) crowded the spine north of partition A in runs 70 and 72, where the router held at 8 and 4 violations. Since e1ce4a6 the check at global route leaves it nothing (run 73: no detour), but the step remains as a last resort and is not clean where it acts.
+- The partition's closing round (`flow/partition/eco_edits.tcl`) looks up the timer's pin names without escaping a register's brackets, as the chip's did before e1ce4a6, so its load and slope step skips register outputs. It was left as it is, since the partition is signed off unchanged and its sign-off passes the electrical check.
+- `flow/lib/common.tcl` wraps `repair_design` without asking whether the command exists; the flat timing scripts work round that with a stand-in, and the guard belongs in the common setup at the next rebuild of both levels.
 - The final-stage detours add repeaters round a partition where the goal of placed strips wants none. They act only on the closing round's router markers across a partition and on nets round one near their driver's load limit, and they come after hold repair, so their timing is judged by the final reports and sign-off alone.
-- The receive lane trims' intermediate and tie nets share their names with their cells, so the flow's SPEF reader drops part of their parasitics (STA-1652 warnings), and the lane spread report reads those short nets without them.
 - Simultaneous switching of the capture link's 18 outputs is not analysed.
 - The `cap_clk` trail is timed at the slow and fast corners, while sign-off's least setup is at the typical corner.
 - Release 1.1's mutant survivors are argued in doc/closure.rst; release 1.2's draw differs, since gated registers changed the text.
