@@ -185,3 +185,8 @@ changes only the flat timing script, while ``make release-top`` ran):
   3,366 s, LVS 1,890 s).
 - ``make drc-extra-top`` (the chip's DRC with the kit's extra rules) started with the
   top's sign-off and had not ended when this record was written; it is not judged.
+
+Hand-offs: ``make LEVEL=frb_partition handoff`` and ``make LEVEL=frb_top handoff`` on run
+73's build, in the same clone fast-forwarded to aa54646 with no local change
+(runs/interface/handoff-frb_partition-manifest.run73.txt and
+handoff-frb_top-manifest.run73.txt).
