@@ -183,8 +183,9 @@ changes only the flat timing script, while ``make release-top`` ran):
 - ``make release-partition``: SIGNOFF PASS, 30 checks (the record compared, 16 of 16).
 - ``make release-top``: SIGNOFF PASS, 31 checks (the record compared, 19 of 19; DRC
   3,366 s, LVS 1,890 s).
-- ``make drc-extra-top`` (the chip's DRC with the kit's extra rules) started with the
-  top's sign-off and had not ended when this record was written; it is not judged.
+- ``make drc-extra-top`` (the chip's DRC with the kit's extra rules): PASS, 3 of 3
+  items, 10,444 s. 1,426 markers where a bond pad meets its I/O cell lie inside black
+  boxes and are not counted, as in release 1.0.
 
 Hand-offs: ``make LEVEL=frb_partition handoff`` and ``make LEVEL=frb_top handoff`` on run
 73's build, in the same clone fast-forwarded to aa54646 with no local change

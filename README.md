@@ -101,7 +101,7 @@ signoff/pending is empty.
 
 ## Open items
 
-- Release 1.2 is signed off at both levels by run 73 (`make signoff` from a clean clone at e1ce4a6; runs/023-release-1-2-chip-3.rst). That `make signoff` listed two failed steps, `flat-timing` and `clock-trees`: both scripts stopped on the flow's wrap of `repair_design`, which the standalone timer lacks. faa982f gives them a stand-in, and both were run again on run 73's build (below). Sign-off's release bars pass on run 73's build at both levels: `make release-partition` SIGNOFF PASS 30 and `make release-top` SIGNOFF PASS 31 (the record compared against runs/signoff.csv). `make drc-extra-top` on run 73's chip had not ended at this commit (started two hours before), so the chip's DRC with the kit's extra rules is not judged for release 1.2. The hand-offs of both levels were gathered from run 73's build at aa54646, with no local change (runs/interface/handoff-*-manifest.run73.txt).
+- Release 1.2 is signed off at both levels by run 73 (`make signoff` from a clean clone at e1ce4a6; runs/023-release-1-2-chip-3.rst). That `make signoff` listed two failed steps, `flat-timing` and `clock-trees`: both scripts stopped on the flow's wrap of `repair_design`, which the standalone timer lacks. faa982f gives them a stand-in, and both were run again on run 73's build (below). Sign-off's release bars pass on run 73's build at both levels: `make release-partition` SIGNOFF PASS 30 and `make release-top` SIGNOFF PASS 31 (the record compared against runs/signoff.csv). `make drc-extra-top` passes on run 73's chip (the kit's extra rules, 10,444 s; markers where a bond pad meets its I/O cell lie inside black boxes and are not counted). The hand-offs of both levels were gathered from run 73's build at aa54646, with no local change (runs/interface/handoff-*-manifest.run73.txt).
 - `make flat-timing` fails on run 73's chip: in shift at the fast corner, flat timing on the flow's extraction reads -0.000 ns of hold (less than 0.5 ps) from `u_record_fifo.u_write_handshake.request` to `u_record_fifo.u_request_sync.stage1`, a `core_clk` to `mclk` crossing that shift times as one clock. The closing round left -0.003 ns there. Sign-off, on its own extraction, reads +0.054 ns of hold in shift at every corner, and its slack check passes. Every other flat session passes (function setup +0.091 ns, hold +0.048 ns). `make clock-trees` passes: `core_clk` insertion at most 3.678 ns and skew 0.708 ns over the registers of both levels at the slow corner (limits 6.0 and 0.8 ns), `fclk_x` and `mclk` insertion at most 2.803 ns (limit 3.5).
 - The final stage's detour by load (a net round a partition whose driver is still within the closing round's load margin) crowded the spine north of partition A in runs 70 and 72, where the router held at 8 and 4 violations. Since e1ce4a6 the check at global route leaves it nothing (run 73: no detour), but the step remains as a last resort and is not clean where it acts.
 - The partition's closing round (`flow/partition/eco_edits.tcl`) looks up the timer's pin names without escaping a register's brackets, as the chip's did before e1ce4a6, so its load and slope step skips register outputs. It was left as it is, since the partition is signed off unchanged and its sign-off passes the electrical check.
