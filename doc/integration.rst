@@ -237,7 +237,9 @@ instead, 30 pF and 15 pF.
 Reset and test mode
 -------------------
 
-``rst_n`` is active low and asserts every domain at once, without a clock. Each of
+``rst_n`` is active low and asserts every domain at once, without a clock; the
+capture link's outputs follow at the next rising edge of ``mclk`` (Interface
+specification, Soft resets). Each of
 the six clock domains leaves reset two of its own clock edges after ``rst_n``
 rises, so the clocks must run when it is released. The flow program keeps its
 contents through a chip reset. Soft resets of each port and of the capture link are
@@ -289,6 +291,9 @@ Board requirements
        per ns of transition at the slow corner.
    * - event order
      - The events of one port arrive in increasing cycle order.
+   * - disabled ports
+     - The forwarded clock of a disabled port may stop once the chip reset has
+       ended.
    * - ``LAG``
      - Written before START, as the largest difference in reporting latency
        between the PE devices, in tester cycles. The reset value is 64.

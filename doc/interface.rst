@@ -467,7 +467,9 @@ Order of requests
 - Configuration frames take effect in the order in which they arrived on port A.
 - Configuration frames are not ordered against fail events on any port. A START
   that follows events on the pins is refused while those events are in the chip,
-  so the PE devices must let the stream drain before the next run.
+  so the PE devices must let the stream drain before the next run. An event whose
+  beat 0 comes after the last beat of an accepted START frame belongs to the new
+  run.
 - A STATUS request and the records of the partitions meet at the arbiter, which
   serves its five sources in round-robin order. The status record may come before
   or after records of events that were received before the request.
@@ -490,7 +492,8 @@ or the link is in reset it accepts no transfer.
    * - Reset
      - Action
    * - chip, ``rst_n``
-     - Asserts every domain at once. Each domain leaves reset two of its own clock
+     - Asserts every domain at once. ``cap_valid`` and ``cap_data`` go to 0 at the
+       next rising edge of ``mclk``. Each domain leaves reset two of its own clock
        edges after ``rst_n`` rises. All registers, counters, rings and FIFO
        pointers return to their reset values, and the flow program keeps its
        contents.

@@ -22,7 +22,7 @@ south-east corner.
 |---|---|---|---|
 | 1.0 | 1e28b1c | 8cbb4a6 | signed off at both levels (runs 52, 53) |
 | 1.1 | 257c7b2 | da1f915 | release 1.0 with ECO 1, signed off at all three configurations (runs 55, 57) |
-| 1.2 | e1ce4a6 | the commit tagged v1.2 | clock gating, placed strips, ECO 1 in the RTL, `scan_en` qualified by `test_mode`, receive lane edge trims; both levels signed off in one `make signoff` (run 73), release bars passed at both levels |
+| 1.2 | e1ce4a6 | the commit tagged v1.2 | clock gating, placed strips, ECO 1 in the RTL, `scan_en` qualified by `test_mode`, receive lane edge trims; not signed off until one `make signoff` passes every step: run 73's gave SIGNOFF PASS at both levels and failed its `flat-timing` step (Open items); release bars passed at both levels |
 
 Each release is rebuilt from its release commit: check it out into a clean clone with an
 empty `build/`, then run `make signoff`. Releases 1.0 and 1.1 build there with their own
@@ -72,8 +72,8 @@ run 52's own report (runs/interface/lane-spread.run52.txt).
 | Capture-link window | within 0.8 ns of `cap_clk` falling, both corners | least margin +0.039 ns (fast corner, late side); release 1.2 +0.056 ns (slow corner, early side) | runs 52, 73 |
 | Lane spread per port, over both data edges | 0.4 ns, both corners | release 1.1: 0.948 ns (slow, port B), missed; release 1.2: at most 0.194 ns (slow) and 0.149 ns (fast), both port B | runs 52, 73 |
 | Gray pointer bit skew | 1 ns | at most 0.526 ns | run 52 |
-| `core_clk` insertion and skew | 6.0 ns and 0.8 ns | at most 3.334 ns, 0.727 ns over both levels | run 52 |
-| `fclk_x` and `mclk` insertion | 3.5 ns | at most 2.640 ns (`fclk_a`) | run 52 |
+| `core_clk` insertion and skew | 6.0 ns and 0.8 ns | at most 3.334 ns, 0.727 ns over both levels; release 1.2 at most 3.678 ns, 0.708 ns over both levels | runs 52, 73 |
+| `fclk_x` and `mclk` insertion | 3.5 ns | at most 2.640 ns (`fclk_a`); release 1.2 at most 2.803 ns (`fclk_b`) | runs 52, 73 |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.07% (run 41), top 0.52% on VDD and 0.45% on VSS | runs 41, 52 |
 | Scan shift, four-state reset | every chain shifts, no control output unknown | pass at both levels and on the ECO'd chip | run 55 |
 
@@ -97,12 +97,12 @@ of runs in runs/runs.rst lists every run and its record.
 
 Run 57 ran in a clean clone without a lock folder beside it, since the lock now holds
 release 1.2's bench, so sign-off reported its lock check as not compared (N/A).
-signoff/pending is empty.
+signoff/pending holds one row, `flat-timing`, the project's own check that run 73's `make signoff` failed (Open items).
 
 ## Open items
 
-- Release 1.2 is signed off at both levels by run 73 (`make signoff` from a clean clone at e1ce4a6; runs/023-release-1-2-chip-3.rst). That `make signoff` listed two failed steps, `flat-timing` and `clock-trees`: both scripts stopped on the flow's wrap of `repair_design`, which the standalone timer lacks. faa982f gives them a stand-in, and both were run again on run 73's build (below). Sign-off's release bars pass on run 73's build at both levels: `make release-partition` SIGNOFF PASS 30 and `make release-top` SIGNOFF PASS 31 (the record compared against runs/signoff.csv). `make drc-extra-top` passes on run 73's chip (the kit's extra rules, 10,444 s; markers where a bond pad meets its I/O cell lie inside black boxes and are not counted). The hand-offs of both levels were gathered from run 73's build at aa54646, with no local change (runs/interface/handoff-*-manifest.run73.txt).
-- `make flat-timing` fails on run 73's chip: in shift at the fast corner, flat timing on the flow's extraction reads -0.000 ns of hold (less than 0.5 ps) from `u_record_fifo.u_write_handshake.request` to `u_record_fifo.u_request_sync.stage1`, a `core_clk` to `mclk` crossing that shift times as one clock. The closing round left -0.003 ns there. Sign-off, on its own extraction, reads +0.054 ns of hold in shift at every corner, and its slack check passes. Every other flat session passes (function setup +0.091 ns, hold +0.048 ns). `make clock-trees` passes: `core_clk` insertion at most 3.678 ns and skew 0.708 ns over the registers of both levels at the slow corner (limits 6.0 and 0.8 ns), `fclk_x` and `mclk` insertion at most 2.803 ns (limit 3.5).
+- Run 73 (`make signoff` from a clean clone at e1ce4a6; runs/023-release-1-2-chip-3.rst) gave SIGNOFF PASS at both levels and listed two failed steps, `flat-timing` and `clock-trees`: both scripts stopped on the flow's wrap of `repair_design`, which the standalone timer lacks. faa982f gives them a stand-in, and both were run again on run 73's build (below). Sign-off's release bars pass on run 73's build at both levels: `make release-partition` SIGNOFF PASS 30 and `make release-top` SIGNOFF PASS 31 (the record compared against runs/signoff.csv). `make drc-extra-top` passes on run 73's chip (the kit's extra rules, 10,444 s; markers where a bond pad meets its I/O cell lie inside black boxes and are not counted). The hand-offs of both levels were gathered from run 73's build at aa54646, with no local change (runs/interface/handoff-*-manifest.run73.txt).
+- `make flat-timing` fails on run 73's chip (signoff/pending, `flat-timing`): in shift at the fast corner, flat timing on the flow's extraction reads -0.000 ns of hold (less than 0.5 ps) from `u_record_fifo.u_write_handshake.request` to `u_record_fifo.u_request_sync.stage1`, a `core_clk` to `mclk` crossing that shift times as one clock. The closing round left -0.003 ns there. Sign-off, on its own extraction, reads +0.054 ns of hold in shift at every corner, and its slack check passes. Every other flat session passes (function setup +0.091 ns, hold +0.048 ns). `make clock-trees` passes: `core_clk` insertion at most 3.678 ns and skew 0.708 ns over the registers of both levels at the slow corner (limits 6.0 and 0.8 ns), `fclk_x` and `mclk` insertion at most 2.803 ns (limit 3.5).
 - The final stage's detour by load (a net round a partition whose driver is still within the closing round's load margin) crowded the spine north of partition A in runs 70 and 72, where the router held at 8 and 4 violations. Since e1ce4a6 the check at global route leaves it nothing (run 73: no detour), but the step remains as a last resort and is not clean where it acts.
 - The partition's closing round (`flow/partition/eco_edits.tcl`) looks up the timer's pin names without escaping a register's brackets, as the chip's did before e1ce4a6, so its load and slope step skips register outputs. It was left as it is, since the partition is signed off unchanged and its sign-off passes the electrical check.
 - `flow/lib/common.tcl` wraps `repair_design` without asking whether the command exists; the flat timing scripts work round that with a stand-in, and the guard belongs in the common setup at the next rebuild of both levels.
