@@ -482,7 +482,7 @@ Sign-off
 
 Sign-off is the machine's ``signoff`` command, configured in signoff/ for each
 level. Only its SIGNOFF PASS signs a level off. Both levels of release 1.0 are
-signed off, and signoff/pending is empty.
+signed off. Release 1.2 is not signed off (README, Sign-off state).
 
 .. list-table::
    :header-rows: 1
@@ -631,11 +631,11 @@ registers that load rarely are clocked through clock gates (``sg13g2_slgcp_1``) 
 test enable is the scan enable, ``scan_en`` qualified by ``test_mode`` next to its pad,
 so every gate is open while both are 1 and the scan chains shift as before. Every scan
 flop takes the same qualified enable, so ``scan_en`` has no effect while ``test_mode``
-is 0. The partition is 732.48 x 1043.28 um, and every pad keeps its
-release 1.1 bond position (doc/pinout.csv). The figures of the
-release 1.2 layout and its sign-off are in runs/021-release-1-2.rst and
-runs/022-release-1-2-chip.rst. Each receive lane passes an edge trim between its pad
-and its flop (Design plan, Lane spread).
+is 0. The partition is 732.48 x 1043.28 um, and every pad keeps its release 1.1 bond
+position (doc/pinout.csv). The figures of the release 1.2 layout and its sign-off are
+in runs/021-release-1-2.rst, runs/022-release-1-2-chip.rst and
+runs/023-release-1-2-chip-3.rst (run 73). Each receive lane passes an edge trim
+between its pad and its flop (Design plan, Lane spread).
 
 Open items and items left out
 -----------------------------
