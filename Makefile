@@ -37,7 +37,7 @@ COMMON = flow/lib/common.tcl $(KIT) $(LEVEL_DIR)/setup.tcl $(wildcard $(LEVEL_DI
 FLOORPLAN_HOOKS = flow/lib/scan_replace.tcl $(wildcard $(addprefix $(LEVEL_DIR)/,floorplan.tcl pads.tcl macros.tcl power.tcl pad_straps.tcl)) \
 	$(if $(filter frb_top,$(LEVEL)),doc/pinout.csv)
 PLACE_HOOKS = flow/lib/scan_stitch.tcl $(wildcard $(addprefix $(LEVEL_DIR)/,place.tcl scan_stitch.tcl))
-ROUTE_HOOKS = $(wildcard $(LEVEL_DIR)/pre_route.tcl $(LEVEL_DIR)/post_repair.tcl $(LEVEL_DIR)/eco_checks.tcl)
+ROUTE_HOOKS = flow/lib/diodes.tcl $(wildcard $(LEVEL_DIR)/diodes.tcl $(LEVEL_DIR)/pre_route.tcl $(LEVEL_DIR)/post_repair.tcl $(LEVEL_DIR)/eco_checks.tcl)
 FINAL_HOOKS = $(wildcard $(LEVEL_DIR)/final_edits.tcl $(LEVEL_DIR)/detours.tcl $(LEVEL_DIR)/finish.tcl $(LEVEL_DIR)/finish.py)
 ECO_HOOKS = $(wildcard $(LEVEL_DIR)/eco_edits.tcl $(LEVEL_DIR)/eco_checks.tcl)
 # a level's hold repair in function and in shift on the closing round's layout as extracted, in
@@ -263,7 +263,7 @@ SIGNOFF_FULL_CORES ?= 8
 PARTITION_THREADS ?= 8
 TOP_THREADS ?= 12
 OWN_CHECKS ?= scan-shift-partition scan-shift-top four-state-partition four-state-top flat-timing \
-	clock-trees floorplan-figures pinout-check routed-layers
+	clock-trees floorplan-figures pinout-check routed-layers antenna-gds-partition antenna-gds-top topmetal2-space-top
 SIGNOFF_STEPS = layout-partition layout-top signoff-partition signoff-top $(OWN_CHECKS)
 
 .PHONY: signoff layout-partition layout-top signoff-partition signoff-top own-checks
@@ -336,6 +336,7 @@ endif
 ci:
 	$(MAKE) equiv equiv-bad
 	$(MAKE) bench-scan-en bench-scan-en-bad
+	$(MAKE) check-gds-rules
 	$(MAKE) -j2 signoff-design
 	$(MAKE) LEVEL=frb_partition timing check-floorplan
 	$(MAKE) ci-check-floorplan

@@ -5,6 +5,17 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers
 apply_dont_use
 free_test_inputs
 
+# antenna diodes beside the SRAMs' inputs and the level's own (its diodes.tcl), legalised together
+source flow/lib/diodes.tcl
+sram_input_diodes
+if {[file exists $level_dir/diodes.tcl]} {
+    source $level_dir/diodes.tcl
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "antenna diodes placed ahead of routing: $diode_count"
+
 # the level's own steps ahead of routing
 if {[file exists $level_dir/pre_route.tcl]} {
     source $level_dir/pre_route.tcl

@@ -17,7 +17,7 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spaci
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
     -offset [expr {$strap_pitch / 2.0}] -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $topmetal2_strap_spacing -pitch $strap_pitch \
     -offset [expr {$strap_pitch / 2.0}] -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -69,6 +69,9 @@ set ring_spacing 5.0
 set rail_width 0.44
 set strap_width 6.0
 set strap_spacing 4.0
+# TopMetal2 lines wider than 5 um that run side by side for more than 50 um stand 5 um apart
+# (the kit's recommended rule TM2.bR)
+set topmetal2_strap_spacing 5.0
 set strap_pitch 75.6
 
 # placement
