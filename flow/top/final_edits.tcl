@@ -59,15 +59,75 @@ foreach net [[ord::get_db_block] getNets] {
     incr loaded
 }
 puts "final: $loaded nets round a partition near their driver's load limit"
-if {[dict size $crossing]} {
+
+# tie nets of SRAM inputs that the closing round left shorted
+# Placement can leave an SRAM input's tie cell some 100 um from its pin, and its net then runs
+# through the crowded channel beside the SRAM, where the router may find it no clean path. Each such
+# net that a marker of the closing round names gets its tie cell just outside the SRAM's edge beside
+# the pin, and its SRAM diode is taken out, since the tie's own output diffusion, joined there on the
+# lowest metals, guards the gate as the diode did. The net is routed again with the detours.
+proc shorted_tie_nets {report} {
+    global macros kit_tie_high kit_tie_low
     set block [ord::get_db_block]
-    set before [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+    set found {}
+    if {![file exists $report]} {
+        return $found
+    }
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set ties [list [lindex $kit_tie_high 0] [lindex $kit_tie_low 0]]
+    foreach line [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+        foreach {- net_name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $ties} continue
+            foreach iterm [$net getITerms] {
+                if {[[[$iterm getInst] getMaster] getName] in $macros && [$iterm isInputSignal]} {
+                    dict set found $net_name [list $net [$driver getInst] $iterm]
+                }
+            }
+        }
+    }
+    return $found
+}
+set tie_nets [shorted_tie_nets $report]
+puts "final: [dict size $tie_nets] tie nets of SRAM inputs shorted in $report"
+
+if {[dict size $crossing] || [dict size $tie_nets]} {
+    set block [ord::get_db_block]
+    set moved_ties [lmap {name found} $tie_nets {lindex $found 1}]
+    set before [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved_ties ? $inst : [continue]}}]
     set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
     foreach {layer adjustment} $route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     remove_fillers
     global_route -start_incremental {*}$incremental_route_args
+    dict for {name found} $tie_nets {
+        lassign $found net tie pin
+        foreach iterm [$net getITerms] {
+            if {[string match sram_diode_* [[$iterm getInst] getName]]} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        set box [[$pin getInst] getBBox]
+        lassign [$pin getAvgXY] - x y
+        set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        set master [$tie getMaster]
+        switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+            0 { set x [expr {[$box xMin] - [$master getWidth]}] }
+            1 { set x [$box xMax] }
+            2 { set y [expr {[$box yMin] - [$master getHeight]}] }
+            3 { set y [$box yMax] }
+        }
+        $tie setLocation $x $y
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "final: $name, tie [$tie getName] moved beside [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
     set added {}
     dict for {name found} $crossing {
         lassign $found net part
@@ -122,5 +182,5 @@ if {[dict size $crossing]} {
     set stream [open $build/6_final.drc_count w]
     puts $stream [format "%-24s %10d" "router markers" $markers]
     close $stream
-    puts "final: [llength $added] repeaters lead [dict size $crossing] nets round their partitions, $markers router markers after"
+    puts "final: [llength $added] repeaters lead [dict size $crossing] nets round their partitions, [llength $moved_ties] tie cells moved, $markers router markers after"
 }
