@@ -63,9 +63,10 @@ puts "final: $loaded nets round a partition near their driver's load limit"
 # tie nets of SRAM inputs that the closing round left shorted
 # Placement can leave an SRAM input's tie cell some 100 um from its pin, and its net then runs
 # through the crowded channel beside the SRAM, where the router may find it no clean path. Each such
-# net that a marker of the closing round names gets its tie cell just outside the SRAM's edge beside
-# the pin, and its SRAM diode is taken out, since the tie's own output diffusion, joined there on the
-# lowest metals, guards the gate as the diode did. The net is routed again with the detours.
+# net that a marker of the closing round names loses its SRAM diode, since the tie's own output
+# diffusion guards the gate from the metals that join it, and its tie cell goes to the SRAM's edge
+# beside the pin, from where legalisation takes it to the nearest free site. The net is routed again
+# with the detours.
 proc shorted_tie_nets {report} {
     global macros kit_tie_high kit_tie_low
     set block [ord::get_db_block]
@@ -92,13 +93,25 @@ proc shorted_tie_nets {report} {
     }
     return $found
 }
+# cells put on the row and site grid, so that legalisation among the fixed cells takes them
+proc snap_to_sites {insts} {
+    set row [lindex [[ord::get_db_block] getRows] 0]
+    lassign [$row getOrigin] x0 y0
+    set site_width [[$row getSite] getWidth]
+    set row_height [[$row getSite] getHeight]
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x0 + round(double($x - $x0) / $site_width) * $site_width}] \
+            [expr {$y0 + round(double($y - $y0) / $row_height) * $row_height}]
+    }
+}
+
 set tie_nets [shorted_tie_nets $report]
 puts "final: [dict size $tie_nets] tie nets of SRAM inputs shorted in $report"
 
 if {[dict size $crossing] || [dict size $tie_nets]} {
     set block [ord::get_db_block]
     set moved_ties [lmap {name found} $tie_nets {lindex $found 1}]
-    set before [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved_ties ? $inst : [continue]}}]
     set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
     foreach {layer adjustment} $route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
@@ -146,9 +159,14 @@ if {[dict size $crossing] || [dict size $tie_nets]} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    snap_to_sites [concat $moved_ties $added]
     global_connect
 
-    # the repeaters legalised round the cells as routed
+    # the repeaters and moved tie cells legalised round the cells as routed, which are listed only
+    # now, since the handle of a filler removed above would lock another object
+    set before [lmap inst [$block getInsts] {
+        expr {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved_ties && $inst ni $added ? $inst : [continue]}
+    }]
     foreach inst $before {
         $inst setPlacementStatus LOCKED
     }
