@@ -1263,6 +1263,32 @@ its two SRAMs over its core.
      - 13,524
      - n/a
      - :doc:`023-release-1-2-chip-3`
+   * - 74
+     - 72484f4
+     - both
+     - new machine, empty build: partition with 616 SRAM diodes, SIGNOFF PASS 30 (setup +0.097, hold +0.088 ns), antenna on the GDS clean (these columns: the partition's final flow figures); chip with 3,051 diodes, 970 overflow, closing round 41 Metal5 shorts over event FIFO B and D, stopped in its hold step
+     - +0.123
+     - 0.0
+     - +0.077
+     - 0
+     - 0
+     - n/a
+     - 13,663
+     - n/a
+     - :doc:`024-antenna-diodes`
+   * - 75
+     - 72484f4, 21ebcfc
+     - top
+     - chip from global route on run 74's clock tree: 2,287 diodes, 1,005 overflow, closing round 8 markers (7 Metal5 shorts on one tie net over event FIFO B), final stage with the tie net mended (394f70f) and its locking fixed (21ebcfc): 0 markers; sign-off slack fails by 0.098 ns (a chain of 48 buffers), TopMetal2 spacing passes; flow's final figures in these columns
+     - -0.029
+     - -0.029
+     - +0.017
+     - 1,005
+     - 0
+     - n/a
+     - 13,524
+     - n/a
+     - :doc:`024-antenna-diodes`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.

@@ -41,6 +41,15 @@ route that the global route gave it, and its driver is sized for that route at g
 (Design plan, Receiver strips). The partition's height is derived from its cells again (732.48 x
 1043.28 um), and the die is unchanged.
 
+Since release 1.2, main's flow puts an antenna diode beside each SRAM input at both levels
+(on the chip only on nets that span 30 um or more, and not on a tie net that the final stage
+mends), stands the chip's TopMetal2 straps of a supply pair 5 um apart (72484f4, 394f70f,
+21ebcfc), and `make signoff` runs three checks of the GDS that sign-off does not make
+(eb86671). The partition built so is signed off (run 74). The chip's layout of run 75
+(doc/images/frb_top_run75.png) is routed clean and passes the TopMetal2 spacing, and is not
+signed off: sign-off's slack check misses one setup path by 0.098 ns (Open items;
+runs/024-antenna-diodes.rst).
+
 | Power (sign-off, workload) | Release 1.1 (run 57) | Release 1.2 | Target |
 |---|---|---|---|
 | `frb_partition` `power_mw` | 20.798 mW | 10.761 mW, 48.3% less (run 63, sign-off) | at most 15.60 mW |
@@ -94,15 +103,30 @@ of runs in runs/runs.rst lists every run and its record.
 | `frb_top` (release 1.2, flow at 186fc3d) | 8dc23fd, 186fc3d | run 70 | not laid out to the end: final stage's detours left 8 router violations, no sign-off |
 | `frb_partition` (release 1.2) | e1ce4a6 | run 73, `make signoff`; `make release-partition` | SIGNOFF PASS, 29 checks, lock compared, the same layout and figures as runs 63 and 70; release bars SIGNOFF PASS, 30 checks |
 | `frb_top` (release 1.2) | e1ce4a6 | run 73, `make signoff`; `make release-top` | SIGNOFF PASS, 30 checks, lock compared (setup +0.056 ns, hold +0.054 ns, 142.67 mW); release bars SIGNOFF PASS, 31 checks |
+| `frb_partition` (main, SRAM diodes) | 72484f4 | run 74, `make layout-partition`, `make signoff-partition` | SIGNOFF PASS, 30 checks, lock compared, record within 2% (setup +0.097 ns, hold +0.088 ns, 10.774 mW); `make antenna-gds-partition` passes |
+| `frb_top` (main, SRAM diodes, TopMetal2 straps 5 um apart) | 21ebcfc | run 75, `make layout-top`, `make signoff-top` | not signed off: slack fails (setup -0.098 ns at one endpoint, slow corner); 26 checks passed, LVS (28 of 28), routing, electrical, clocks, power, IR and mutants among them; DRC had not finished at landing |
 
 Run 57 ran in a clean clone without a lock folder beside it, since the lock now holds
 release 1.2's bench, so sign-off reported its lock check as not compared (N/A).
-signoff/pending holds one row, `flat-timing`, the project's own check that run 73's `make signoff` failed (Open items).
+signoff/pending holds three rows for run 75's chip: its setup miss under sign-off's slack check, and the `flat-timing` and `clock-trees` own checks (Open items).
+
+## Known issues
+
+The kit's rules and the project's own limits that sign-off does not read on the GDS are
+checked by `make antenna-gds-partition`, `make antenna-gds-top` and `make topmetal2-space-top`
+(runs/024-antenna-diodes.rst). Misses stand here by their names, and not in signoff/pending:
+
+- `frb_top:antenna`: on run 75's GDS, 2 nets over the kit's ratio of 200 (`make antenna-gds-top`, 2,934 s): `port_horizon_d[20]`, from partition D to the hold buffer `hold8272` that hold repair put in after the diodes (229 from Metal3; the net's diode stands beside the gate that the buffer replaced), and `event_cycle_a[10]` at a gate inside partition A beside its pin (208 from Metal4). No SRAM input is over. Release 1.2's chip (run 73) keeps the four SRAM nets and the partition's two that its GDS showed.
+- `frb_top:drc:rule/TM2.bR`: none on run 75's GDS (`make topmetal2-space-top`); release 1.2's chip keeps its 35.
+- `frb_partition:antenna`: none on run 74's GDS (`make antenna-gds-partition`).
 
 ## Open items
 
+- The chip at 21ebcfc (run 75) is not signed off. Sign-off's slack check misses setup at the slow corner by 0.098 ns on one endpoint, `u_sequencer.instruction[18]` to `u_sequencer.cycle_counter[2]` (the flow's own extraction reads -0.029 ns), through a chain of 48 `sg13g2_buf_1` in series (`rebuffer8184` to `rebuffer8231`, 5.6 ns of the path) that the global route stage's setup repair strung on it. Removing such a chain on the routed database, as an ECO stage, and `make signoff` from a clean clone are the next steps. `make clock-trees` also fails: `core_clk` skew 0.906 ns over the registers of both levels at the slow corner (limit 0.8), the latest at `u_event_fifo_b.word[1]` (3.906 ns), beside the channel that the SRAM diodes crowd. Of the other own checks on run 75's build, `flat-timing` fails on the same setup path (-0.029 ns), and `scan-shift-*`, `four-state-*`, `floorplan-figures`, `pinout-check`, `routed-layers` and `topmetal2-space-top` pass; `antenna-gds-top` fails (Known issues). Release bars, `make drc-extra-top` and the hand-offs were not run on it.
+- The chip's SRAM diodes crowd the channel between event FIFO B and partition B: global routing kept 1,005 overflow (463 before the diodes, run 71), and the closing round's reroutes left Metal5 shorts over the SRAM until the final stage took a tie net's diode out (runs/024-antenna-diodes.rst). 144 of that SRAM's inputs are tied, each by its own tie cell placed about 100 um from its pin, and each of those nets keeps a diode; a tie cell placed beside its pin needs none.
+- Release 1.2's chip (run 73) predates the SRAM diodes and the TopMetal2 spacing, and keeps the antenna faults and TM2.bR markers that its GDS shows (runs/024-antenna-diodes.rst).
 - Run 73 (`make signoff` from a clean clone at e1ce4a6; runs/023-release-1-2-chip-3.rst) gave SIGNOFF PASS at both levels and listed two failed steps, `flat-timing` and `clock-trees`: both scripts stopped on the flow's wrap of `repair_design`, which the standalone timer lacks. faa982f gives them a stand-in, and both were run again on run 73's build (below). Sign-off's release bars pass on run 73's build at both levels: `make release-partition` SIGNOFF PASS 30 and `make release-top` SIGNOFF PASS 31 (the record compared against runs/signoff.csv). `make drc-extra-top` passes on run 73's chip (the kit's extra rules, 10,444 s; markers where a bond pad meets its I/O cell lie inside black boxes and are not counted). The hand-offs of both levels were gathered from run 73's build at aa54646, with no local change (runs/interface/handoff-*-manifest.run73.txt).
-- `make flat-timing` fails on run 73's chip (signoff/pending, `flat-timing`): in shift at the fast corner, flat timing on the flow's extraction reads -0.000 ns of hold (less than 0.5 ps) from `u_record_fifo.u_write_handshake.request` to `u_record_fifo.u_request_sync.stage1`, a `core_clk` to `mclk` crossing that shift times as one clock. The closing round left -0.003 ns there. Sign-off, on its own extraction, reads +0.054 ns of hold in shift at every corner, and its slack check passes. Every other flat session passes (function setup +0.091 ns, hold +0.048 ns). `make clock-trees` passes: `core_clk` insertion at most 3.678 ns and skew 0.708 ns over the registers of both levels at the slow corner (limits 6.0 and 0.8 ns), `fclk_x` and `mclk` insertion at most 2.803 ns (limit 3.5).
+- `make flat-timing` failed on run 73's chip (release 1.2): in shift at the fast corner, flat timing on the flow's extraction reads -0.000 ns of hold (less than 0.5 ps) from `u_record_fifo.u_write_handshake.request` to `u_record_fifo.u_request_sync.stage1`, a `core_clk` to `mclk` crossing that shift times as one clock. The closing round left -0.003 ns there. Sign-off, on its own extraction, reads +0.054 ns of hold in shift at every corner, and its slack check passes. Every other flat session passes (function setup +0.091 ns, hold +0.048 ns). `make clock-trees` passes: `core_clk` insertion at most 3.678 ns and skew 0.708 ns over the registers of both levels at the slow corner (limits 6.0 and 0.8 ns), `fclk_x` and `mclk` insertion at most 2.803 ns (limit 3.5).
 - The final stage's detour by load (a net round a partition whose driver is still within the closing round's load margin) crowded the spine north of partition A in runs 70 and 72, where the router held at 8 and 4 violations. Since e1ce4a6 the check at global route leaves it nothing (run 73: no detour), but the step remains as a last resort and is not clean where it acts.
 - The partition's closing round (`flow/partition/eco_edits.tcl`) looks up the timer's pin names without escaping a register's brackets, as the chip's did before e1ce4a6, so its load and slope step skips register outputs. It was left as it is, since the partition is signed off unchanged and its sign-off passes the electrical check.
 - `flow/lib/common.tcl` wraps `repair_design` without asking whether the command exists; the flat timing scripts work round that with a stand-in, and the guard belongs in the common setup at the next rebuild of both levels.
@@ -123,7 +147,8 @@ signoff/pending holds one row, `flat-timing`, the project's own check that run 7
 release 1.1's text and sees the proof fail on bad gates (`make equiv equiv-bad`), runs the
 scan enable bench, in which `scan_en` toggles in function mode on one of two chips and must
 change nothing on the capture link, on the RTL and on the RTL with `scan_en` unqualified
-(`make bench-scan-en bench-scan-en-bad`), runs sign-off's lock, design, bench, coverage,
+(`make bench-scan-en bench-scan-en-bad`), sees the GDS checks fail on their bad layouts
+(`make check-gds-rules`), runs sign-off's lock, design, bench, coverage,
 mutant and early checks on both levels, the partition's flow through placement with its
 constraint checks, the floorplan check with its failing case, and the chip through
 placement with its strip check and its failing case (`make check-strips check-strips-bad`).
@@ -133,8 +158,13 @@ of one of its inputs has changed.
 `make signoff` rebuilds both levels from the sources to GDS, runs `signoff run` on
 `frb_partition` and `frb_top`, and then the project's own checks (`scan-shift-*`,
 `four-state-*`, `flat-timing`, `clock-trees`, `floorplan-figures`, `pinout-check`,
-`routed-layers`), and lists the steps that failed. It runs outside CI. A level's step passes
-only on SIGNOFF PASS.
+`routed-layers`, `antenna-gds-*`, `topmetal2-space-top`), and lists the steps that failed.
+It runs outside CI. A level's step passes only on SIGNOFF PASS. `antenna-gds-*` runs a
+run-time copy of the kit's antenna deck that counts a diode or driver only from the metals
+that join it, with the wiring and gates inside the SRAMs and partitions, and fails on any gate
+at the kit's ratio of 200 or over; `topmetal2-space-top` measures the kit's recommended rule
+TM2.bR as its rules state it. `make ci` sees both fail on small layouts that break their
+rules (`make check-gds-rules`).
 
 On a built and signed-off level, `make release-partition` and `make release-top` run
 sign-off's release bars, and `make drc-extra-top` runs the chip's DRC with the kit's extra
