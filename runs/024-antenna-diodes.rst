@@ -162,8 +162,11 @@ at one endpoint of 9,217, ``u_sequencer.instruction[18]`` to
 ``u_sequencer.cycle_counter[2]``. Lock, design, size, structure, equiv, crossings,
 placement, bench, antenna, parasitics, electrical (19 of 19), corners, coverage, power,
 grid, gatesim, constrained, clocks (22 of 22), sdc, exceptions, macros, routing (6 of
-6), IR, mutants, rtl and LVS (28 of 28) pass. DRC had not finished when this record was
-written, and the run's verdict is not recorded here.
+6), IR, mutants, rtl, LVS (28 of 28), levels and goals pass. DRC FAILS on one marker of
+TM2.b (TopMetal2 space or notch under 2.0 um) at (3010.58, 552.16) um, where the
+TopMetal2 strap that now stands 5 um from its pair meets the east side's pad straps.
+Record FAILS on the wire length (2.2271e6 um against the recorded 2.1781e6, 2.2%).
+Verdict: SIGNOFF FAIL, 28 passed (DRC 3,853 s).
 
 ``make antenna-gds-top`` on run 75's GDS (2,934 s, four threads): 4 gates of 2 nets over
 the ratio, and no SRAM input.

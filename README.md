@@ -104,7 +104,7 @@ of runs in runs/runs.rst lists every run and its record.
 | `frb_partition` (release 1.2) | e1ce4a6 | run 73, `make signoff`; `make release-partition` | SIGNOFF PASS, 29 checks, lock compared, the same layout and figures as runs 63 and 70; release bars SIGNOFF PASS, 30 checks |
 | `frb_top` (release 1.2) | e1ce4a6 | run 73, `make signoff`; `make release-top` | SIGNOFF PASS, 30 checks, lock compared (setup +0.056 ns, hold +0.054 ns, 142.67 mW); release bars SIGNOFF PASS, 31 checks |
 | `frb_partition` (main, SRAM diodes) | 72484f4 | run 74, `make layout-partition`, `make signoff-partition` | SIGNOFF PASS, 30 checks, lock compared, record within 2% (setup +0.097 ns, hold +0.088 ns, 10.774 mW); `make antenna-gds-partition` passes |
-| `frb_top` (main, SRAM diodes, TopMetal2 straps 5 um apart) | 21ebcfc | run 75, `make layout-top`, `make signoff-top` | not signed off: slack fails (setup -0.098 ns at one endpoint, slow corner); 26 checks passed, LVS (28 of 28), routing, electrical, clocks, power, IR and mutants among them; DRC had not finished at landing |
+| `frb_top` (main, SRAM diodes, TopMetal2 straps 5 um apart) | 21ebcfc | run 75, `make layout-top`, `make signoff-top` | SIGNOFF FAIL: slack (setup -0.098 ns at one endpoint, slow corner), DRC (one TM2.b marker, 2.0 um TopMetal2 space, at (3010.58, 552.16) um, where the 5 um strap pair meets the east side's pad straps) and record (wire length 2.2271e6 um against 2.1781e6, 2.2%); 28 checks passed, LVS, routing, electrical, clocks, power, IR and mutants among them |
 
 Run 57 ran in a clean clone without a lock folder beside it, since the lock now holds
 release 1.2's bench, so sign-off reported its lock check as not compared (N/A).
@@ -122,7 +122,7 @@ checked by `make antenna-gds-partition`, `make antenna-gds-top` and `make topmet
 
 ## Open items
 
-- The chip at 21ebcfc (run 75) is not signed off. Sign-off's slack check misses setup at the slow corner by 0.098 ns on one endpoint, `u_sequencer.instruction[18]` to `u_sequencer.cycle_counter[2]` (the flow's own extraction reads -0.029 ns), through a chain of 48 `sg13g2_buf_1` in series (`rebuffer8184` to `rebuffer8231`, 5.6 ns of the path) that the global route stage's setup repair strung on it. Removing such a chain on the routed database, as an ECO stage, and `make signoff` from a clean clone are the next steps. `make clock-trees` also fails: `core_clk` skew 0.906 ns over the registers of both levels at the slow corner (limit 0.8), the latest at `u_event_fifo_b.word[1]` (3.906 ns), beside the channel that the SRAM diodes crowd. Of the other own checks on run 75's build, `flat-timing` fails on the same setup path (-0.029 ns), and `scan-shift-*`, `four-state-*`, `floorplan-figures`, `pinout-check`, `routed-layers` and `topmetal2-space-top` pass; `antenna-gds-top` fails (Known issues). Release bars, `make drc-extra-top` and the hand-offs were not run on it.
+- The chip at 21ebcfc (run 75) is not signed off (SIGNOFF FAIL). Its DRC marks one TM2.b space under 2.0 um at (3010.58, 552.16) um, where the TopMetal2 strap that moved to stand 5 um from its pair meets the east side's pad straps; the pad straps' clearance to the core straps is the next fix. Sign-off's slack check misses setup at the slow corner by 0.098 ns on one endpoint, `u_sequencer.instruction[18]` to `u_sequencer.cycle_counter[2]` (the flow's own extraction reads -0.029 ns), through a chain of 48 `sg13g2_buf_1` in series (`rebuffer8184` to `rebuffer8231`, 5.6 ns of the path) that the global route stage's setup repair strung on it. Removing such a chain on the routed database, as an ECO stage, and `make signoff` from a clean clone are the next steps. `make clock-trees` also fails: `core_clk` skew 0.906 ns over the registers of both levels at the slow corner (limit 0.8), the latest at `u_event_fifo_b.word[1]` (3.906 ns), beside the channel that the SRAM diodes crowd. Of the other own checks on run 75's build, `flat-timing` fails on the same setup path (-0.029 ns), and `scan-shift-*`, `four-state-*`, `floorplan-figures`, `pinout-check`, `routed-layers` and `topmetal2-space-top` pass; `antenna-gds-top` fails (Known issues). Release bars, `make drc-extra-top` and the hand-offs were not run on it.
 - The chip's SRAM diodes crowd the channel between event FIFO B and partition B: global routing kept 1,005 overflow (463 before the diodes, run 71), and the closing round's reroutes left Metal5 shorts over the SRAM until the final stage took a tie net's diode out (runs/024-antenna-diodes.rst). 144 of that SRAM's inputs are tied, each by its own tie cell placed about 100 um from its pin, and each of those nets keeps a diode; a tie cell placed beside its pin needs none.
 - Release 1.2's chip (run 73) predates the SRAM diodes and the TopMetal2 spacing, and keeps the antenna faults and TM2.bR markers that its GDS shows (runs/024-antenna-diodes.rst).
 - Run 73 (`make signoff` from a clean clone at e1ce4a6; runs/023-release-1-2-chip-3.rst) gave SIGNOFF PASS at both levels and listed two failed steps, `flat-timing` and `clock-trees`: both scripts stopped on the flow's wrap of `repair_design`, which the standalone timer lacks. faa982f gives them a stand-in, and both were run again on run 73's build (below). Sign-off's release bars pass on run 73's build at both levels: `make release-partition` SIGNOFF PASS 30 and `make release-top` SIGNOFF PASS 31 (the record compared against runs/signoff.csv). `make drc-extra-top` passes on run 73's chip (the kit's extra rules, 10,444 s; markers where a bond pad meets its I/O cell lie inside black boxes and are not counted). The hand-offs of both levels were gathered from run 73's build at aa54646, with no local change (runs/interface/handoff-*-manifest.run73.txt).
