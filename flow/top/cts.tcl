@@ -33,6 +33,39 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# tie cells beside the SRAM inputs that they hold
+# Placement keeps a tie cell in its module's strip region, away from the SRAM pin that it alone
+# drives: each such net would run a long way on its own and need an antenna diode at the pin. Each
+# tie cell whose only load is a macro's input moves to just outside the macro's edge at that pin,
+# where its own output protects the pin, and is legalised there before the tree is built.
+set ties_moved 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$output eq "" || [set net [$output getNet]] eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
+    set load [lindex $loads 0]
+    set macro [$load getInst]
+    if {![$macro isBlock] || [[$macro getMaster] getName] eq $partition} continue
+    lassign [$load getAvgXY] found x y
+    if {!$found} continue
+    set box [$macro getBBox]
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 { set x [expr {[$box xMin] - 4000}] }
+        1 { set x [expr {[$box xMax] + 2000}] }
+        2 { set y [expr {[$box yMin] - 8000}] }
+        3 { set y [expr {[$box yMax] + 4000}] }
+    }
+    $inst setLocation $x $y
+    incr ties_moved
+}
+if {$ties_moved} {
+    detailed_placement
+}
+puts "tie cells moved beside the SRAM inputs that they hold: $ties_moved"
+
 # sides of the core
 set core [$block getCoreArea]
 set strip_edge(west) [expr {[um [$core xMin]] + $strip_width}]
@@ -314,16 +347,21 @@ foreach clock [concat core_clk [lmap {mux clock} $clock_muxes {set clock}]] {
         if {$stages > 0} {
             puts [format "%s: gate %s %.3f ns against %.3f ns, %d delay buffers" $clock [$gate getName] $mean $free_mean $stages]
         }
-        # A late gate takes its clock from a tree level higher for each step, up to its tree's root.
+        # A late gate takes its clock from a tree level higher, up to its tree's root, while that
+        # leaves it nearer the free registers than it was: a level saves the arrival between the two
+        # nets, which is often more than one balance step, so a level that would leave the gate
+        # earlier than it is late stays.
         # A leaf repeater that drives the gate alone moves up with it and keeps its slope.
         set levels 0
+        set late [expr {$mean - $free_mean}]
         set driver [[$input getNet] getFirstOutput]
         while {$driver ne "NULL" && [string match clkleaf_* [[$driver getInst] getName]]
                 && [llength [[$input getNet] getITerms]] == 2} {
             set input [[$driver getInst] findITerm A]
             set driver [[$input getNet] getFirstOutput]
         }
-        while {$levels < -$stages} {
+        set input_arrival [rise_arrival [$input getName] $clock [lindex $corners 0]]
+        while {$stages < 0 && $late > $clock_balance_step / 2 && $input_arrival ne ""} {
             set driver [[$input getNet] getFirstOutput]
             if {$driver eq "NULL" || ![regexp {^clk(buf|leaf)_} [[$driver getInst] getName]]} break
             set above [[[$driver getInst] findITerm A] getNet]
@@ -331,12 +369,18 @@ foreach clock [concat core_clk [lmap {mux clock} $clock_muxes {set clock}]] {
             if {$upper eq "NULL" || ![regexp {^clk(buf|leaf)_} [[$upper getInst] getName]]} break
             # the kit's fanout limit of 8 binds the tree nets too
             if {[llength [lmap iterm [$above getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] >= 8} break
+            set upper_arrival [rise_arrival [[[$driver getInst] findITerm A] getName] $clock [lindex $corners 0]]
+            if {$upper_arrival eq ""} break
+            set saved [expr {$input_arrival - $upper_arrival}]
+            if {$saved >= 2 * $late} break
             $input disconnect
             $input connect $above
+            set late [expr {$late - $saved}]
+            set input_arrival $upper_arrival
             incr levels
         }
         if {$levels > 0} {
-            puts [format "%s: gate %s %.3f ns against %.3f ns, %d levels up" $clock [$gate getName] $mean $free_mean $levels]
+            puts [format "%s: gate %s %.3f ns against %.3f ns, %d levels up, %.3f ns late left" $clock [$gate getName] $mean $free_mean $levels $late]
             incr gates_raised
         } elseif {$stages < 0} {
             puts [format "%s: gate %s %.3f ns against %.3f ns, late and left" $clock [$gate getName] $mean $free_mean]

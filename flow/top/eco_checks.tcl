@@ -55,3 +55,61 @@ proc link_lane_nors {} {
     }
     return $swapped
 }
+
+# antenna diodes beside the top's gates on the partitions' outputs
+# The partition's abstract has no antenna areas, so a top gate at the end of a long net from a
+# partition output breaks the ratio on the GDS unless a diode beside it joins its net on the lowest
+# metals (flow/top/diodes.tcl). A repair that puts a buffer on such a net after those diodes gives
+# the net a new gate with no diode beside it. Each load gate of a partition output net without a
+# diode on its net within edge_diode_reach gets one at its location, to be legalised by the caller;
+# the new diodes are returned.
+set edge_diode_reach 15.0
+proc edge_gate_diodes {prefix} {
+    global partition kit_diode edge_diode_reach
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $kit_diode]
+    set reach [ord::microns_to_dbu $edge_diode_reach]
+    set diodes [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $master} continue
+        set net [[$inst findITerm A] getNet]
+        if {$net ne "NULL"} {
+            dict lappend diodes [$net getName] [$inst getLocation]
+        }
+    }
+    set added {}
+    foreach part [$block getInsts] {
+        if {[[$part getMaster] getName] ne $partition} continue
+        foreach iterm [$part getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ni {SIGNAL RESET}} continue
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {$load eq $iterm || ![$load isInputSignal] || [$inst isBlock] || [$inst isPad]
+                    || [$inst getMaster] eq $master} continue
+                lassign [$inst getLocation] x y
+                set near 0
+                foreach point [expr {[dict exists $diodes [$net getName]] ? [dict get $diodes [$net getName]] : {}}] {
+                    lassign $point dx dy
+                    if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+                        set near 1
+                        break
+                    }
+                }
+                if {$near} continue
+                set name ${prefix}_edge_diode_[llength $added]
+                if {[$block findInst $name] ne "NULL"} {
+                    fail "edge diode $name exists already"
+                }
+                set diode [odb::dbInst_create $block $master $name]
+                [$diode findITerm A] connect $net
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+                dict lappend diodes [$net getName] [list $x $y]
+                lappend added $diode
+            }
+        }
+    }
+    puts "$prefix: [llength $added] antenna diodes beside gates on partition outputs without one"
+    return $added
+}

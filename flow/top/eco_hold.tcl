@@ -362,6 +362,9 @@ if {$mode eq "shift"} {
     set gray_patched [gray_hold_patch]
     puts "shift hold: $gray_patched delay cells at Gray first stages"
 }
+# diodes beside the gates that this step's and the closing round's repairs put on partition outputs
+# (flow/top/eco_checks.tcl)
+set edge_diodes [llength [edge_gate_diodes ${mode}_hold]]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -380,7 +383,7 @@ set after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set after_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 puts [format "%s hold: total negative hold slack %.3f ns before the repair and %.3f ns after" $mode \
     $before_total $after_total]
-if {!$electrical && !$added_trims && !$gray_patched && (![llength $changed] || $after < $before - 0.0005
+if {!$electrical && !$added_trims && !$gray_patched && !$edge_diodes && (![llength $changed] || $after < $before - 0.0005
     || ($after <= $before + 0.001 && $after_total <= $before_total + 0.001))} {
     puts [format "%s hold: worst hold slack %.3f ns before the repair and %.3f ns after; the closing round's layout stands" \
         $mode $before $after]

@@ -100,6 +100,36 @@ proc free_span {layer across span horizontal others} {
     return $best
 }
 
+# the strap's span narrowed where a stripe of its own net runs beside it on the same layer, parallel
+# and closer than the clearance without overlapping it, since the gap between the two would be a
+# space under the layer's rule (TM2.b, TM1.b); a stripe that overlaps the span merges with the strap
+proc clear_own_stripes {layer across span horizontal stripes} {
+    global strap_clearance
+    lassign $span low high
+    foreach box $stripes {
+        if {[[$box getTechLayer] getName] ne $layer} continue
+        lassign [box_of $box] x0 y0 x1 y1
+        if {$horizontal} {
+            if {$x1 <= [lindex $across 0] || $x0 >= [lindex $across 1]} continue
+            set near $y0
+            set far $y1
+        } else {
+            if {$y1 <= [lindex $across 0] || $y0 >= [lindex $across 1]} continue
+            set near $x0
+            set far $x1
+        }
+        if {$far <= $low && $low - $far < $strap_clearance} {
+            set low [expr {$far + $strap_clearance}]
+        } elseif {$near >= $high && $near - $high < $strap_clearance} {
+            set high [expr {$near - $strap_clearance}]
+        }
+    }
+    if {$high <= $low} {
+        return {}
+    }
+    return [list $low $high]
+}
+
 set core [$block getCoreArea]
 foreach {net master other} {VDD sg13g2_IOPadVdd VSS VSS sg13g2_IOPadVss VDD} {
     set supply [$block findNet $net]
@@ -109,6 +139,9 @@ foreach {net master other} {VDD sg13g2_IOPadVdd VSS VSS sg13g2_IOPadVss VDD} {
         expr {![$box isVia] && [$box getWireShapeType] eq "RING" ? $box : [continue]}
     }]
     set wires [lmap box [concat {*}[lmap swire [$supply getSWires] {$swire getWires}]] {expr {[$box isVia] ? [continue] : [box_of $box]}}]
+    set own_stripes [lmap box [concat {*}[lmap swire [$supply getSWires] {$swire getWires}]] {
+        expr {![$box isVia] && [$box getWireShapeType] ne "RING" ? $box : [continue]}
+    }]
     set vias [lmap box [concat {*}[lmap swire [$supply getSWires] {$swire getWires}]] {expr {[$box isVia] ? [box_of $box] : [continue]}}]
     set swire [odb::dbSWire_create $supply ROUTED]
     foreach inst [$block getInsts] {
@@ -161,6 +194,9 @@ foreach {net master other} {VDD sg13g2_IOPadVdd VSS VSS sg13g2_IOPadVss VDD} {
             set across [list [expr {min([lindex $rail 1], $ry0)}] [expr {max([lindex $rail 3], $ry1)}]]
             set span [free_span $layer $across [list [expr {$px0 + $pad_margin}] [expr {$px1 - $pad_margin}]] 0 $others]
             set strap [list [lindex $span 0] [lindex $across 0] [lindex $span 1] [lindex $across 1]]
+        }
+        if {$span ne ""} {
+            set span [clear_own_stripes $layer $across $span $horizontal $own_stripes]
         }
         if {$span eq "" || [lindex $span 1] - [lindex $span 0] < [ord::microns_to_dbu 10.0]} {
             fail "no room for a $net strap into [$inst getName]"

@@ -94,6 +94,49 @@ proc post_repair_drivers {} {
     return $drivers
 }
 
+# buffer chains of the setup repair
+# The setup repair can string dozens of its rebuffer cells in series within a few micrometres and
+# then fail on the path, which the chain makes slower than it was. Every run of at least
+# repair_chain_length such buffers in series, each driving the next alone, is taken out again by
+# name.
+set repair_chain_length 4
+proc repair_chain_buffers {} {
+    global repair_chain_length
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]] || [$inst isDoNotTouch]} continue
+        # a chain starts where the buffer's input is not driven by another rebuffer cell alone
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL"} continue
+        set driver [$input getFirstOutput]
+        if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]
+            && [llength [$input getITerms]] == 2 && ![llength [$input getBTerms]]} continue
+        set chain [list $inst]
+        set current $inst
+        while 1 {
+            set output [[$current findITerm X] getNet]
+            if {$output eq "NULL" || [llength [$output getITerms]] != 2 || [llength [$output getBTerms]]} break
+            set next [lindex [lmap iterm [$output getITerms] {expr {[$iterm getInst] ne $current ? [$iterm getInst] : [continue]}}] 0]
+            if {![string match rebuffer* [$next getName]] || [$next isDoNotTouch]} break
+            lappend chain $next
+            set current $next
+        }
+        if {[llength $chain] >= $repair_chain_length} {
+            puts "post repair: chain of [llength $chain] buffers [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+            lappend names {*}[lmap inst $chain {$inst getName}]
+        }
+    }
+    return $names
+}
+set chain_names [repair_chain_buffers]
+if {[llength $chain_names]} {
+    # remove_buffers with no names would take out every buffer, the clock trees' too
+    remove_buffers {*}$chain_names
+    estimate_parasitics -global_routing
+}
+puts "post repair: [llength $chain_names] buffers of setup repair chains taken out"
+
 set block [ord::get_db_block]
 set drivers [post_repair_drivers]
 set before [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
@@ -131,7 +174,10 @@ dict for {inst_name entry} $drivers {
 }
 puts "post repair: $changed drivers of nets across a partition past ${post_repair_margin}% of margin resized or buffered"
 
-if {$changed} {
+# diodes beside the gates that the repairs put on partition outputs (flow/top/eco_checks.tcl)
+set edge_diodes [edge_gate_diodes post_repair]
+
+if {$changed || [llength $chain_names] || [llength $edge_diodes]} {
     global_connect
     # the changed cells legalised round the rest as placed
     foreach inst $before {
