@@ -455,3 +455,19 @@ dict for {name driver} $slope_drivers {
     incr buffered
 }
 
+
+# the capture link's cells and the nets into them as the clock tree stage left them
+# The cells stay held (dont-touch) in the database from the global route stage, and the resizer
+# stops (RSZ-3006) where its load repair would put a buffer before such a cell's pin on a net that
+# is free, so the nets into them are held through the round's repairs too (flow/top/query.tcl),
+# and freed again after the hold repair, for the legalisation, routes and antenna diodes after it.
+hold_link_cells
+if {[info commands link_repair_timing] eq ""} {
+    rename repair_timing link_repair_timing
+    proc repair_timing {args} {
+        link_repair_timing {*}$args
+        if {"-hold" in $args} {
+            release_link_nets
+        }
+    }
+}
