@@ -109,7 +109,51 @@ proc snap_to_sites {insts} {
 set tie_nets [shorted_tie_nets $report]
 puts "final: [dict size $tie_nets] tie nets of SRAM inputs shorted in $report"
 
-if {[dict size $crossing] || [dict size $tie_nets]} {
+# nets that the extraction reads in parts
+# The detailed router can leave a net whose wires the kit's extraction splits, so that some of its
+# pins read no path from the driver and sign-off's parasitics check fails on the net, though the
+# router reports it connected. The closing round's routes are extracted here, and each signal net
+# whose driver the timer reports partly annotated is routed again, which gives it new wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_rcx_rules
+write_spef $build/6_final.closing.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/6_final.closing.spef
+}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers\.\n(.*)$} $text -> partial_count partial_text]} {
+    fail "no count of partly annotated drivers in the timer's annotation report"
+}
+set partial_nets [dict create]
+set partial_drivers 0
+set block [ord::get_db_block]
+foreach line [split $partial_text \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    incr partial_drivers
+    set net NULL
+    if {[string first / $name] >= 0} {
+        set iterm [pin_iterm $name]
+        if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+        }
+    } elseif {[set bterm [$block findBTerm $name]] ne "NULL"} {
+        set net [$bterm getNet]
+    }
+    if {$net eq "NULL"} {
+        fail "partly annotated driver $name has no net in the database"
+    }
+    if {[$net getSigType] eq "SIGNAL"} {
+        dict set partial_nets [$net getName] $net
+    }
+}
+if {$partial_drivers != $partial_count} {
+    fail "read $partial_drivers of $partial_count partly annotated drivers in the timer's annotation report"
+}
+puts "final: [dict size $partial_nets] signal nets that the closing round's extraction reads in parts: [dict keys $partial_nets]"
+
+if {[dict size $crossing] || [dict size $tie_nets] || [dict size $partial_nets]} {
     set block [ord::get_db_block]
     set moved_ties [lmap {name found} $tie_nets {lindex $found 1}]
     set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
@@ -140,6 +184,11 @@ if {[dict size $crossing] || [dict size $tie_nets]} {
             odb::dbWire_destroy [$net getWire]
         }
         puts "final: $name, tie [$tie getName] moved beside [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    dict for {name net} $partial_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
     set added {}
     dict for {name found} $crossing {
