@@ -38,7 +38,7 @@ FLOORPLAN_HOOKS = flow/lib/scan_replace.tcl $(wildcard $(addprefix $(LEVEL_DIR)/
 	$(if $(filter frb_top,$(LEVEL)),doc/pinout.csv)
 PLACE_HOOKS = flow/lib/scan_stitch.tcl $(wildcard $(addprefix $(LEVEL_DIR)/,place.tcl scan_stitch.tcl))
 ROUTE_HOOKS = flow/lib/diodes.tcl $(wildcard $(LEVEL_DIR)/diodes.tcl $(LEVEL_DIR)/pre_route.tcl $(LEVEL_DIR)/post_repair.tcl $(LEVEL_DIR)/eco_checks.tcl)
-FINAL_HOOKS = $(wildcard $(LEVEL_DIR)/final_edits.tcl $(LEVEL_DIR)/detours.tcl $(LEVEL_DIR)/finish.tcl $(LEVEL_DIR)/finish.py)
+FINAL_HOOKS = $(wildcard $(LEVEL_DIR)/final_edits.tcl $(LEVEL_DIR)/closing_extract.tcl $(LEVEL_DIR)/detours.tcl $(LEVEL_DIR)/finish.tcl $(LEVEL_DIR)/finish.py)
 ECO_HOOKS = $(wildcard $(LEVEL_DIR)/eco_edits.tcl $(LEVEL_DIR)/eco_checks.tcl)
 # a level's hold repair in function and in shift on the closing round's layout as extracted, in
 # sessions of its own after the round

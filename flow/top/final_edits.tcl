@@ -114,9 +114,11 @@ puts "final: [dict size $tie_nets] tie nets of SRAM inputs shorted in $report"
 # pins read no path from the driver and sign-off's parasitics check fails on the net, though the
 # router reports it connected. The closing round's routes are extracted here, and each signal net
 # whose driver the timer reports partly annotated is routed again, which gives it new wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $build/6_final.closing.spef
+file delete $build/6_final.closing.spef
+if {[catch {exec openroad -no_splash -exit -threads 4 $level_dir/closing_extract.tcl > $build/logs/6_final.closing_extract.log 2>@1}]
+    || ![file exists $build/6_final.closing.spef]} {
+    fail "the closing round's extraction stopped (build/logs/6_final.closing_extract.log)"
+}
 foreach corner $corners {
     read_spef -corner $corner $build/6_final.closing.spef
 }
