@@ -549,17 +549,21 @@ rules, density included.
 
 Sign-off's antenna check reads the router's view, in which an SRAM input carries its
 gate area but not the SRAM's own wire up to that gate (up to 41% of the ratio), and a
-partition carries no antenna values. Since 72484f4 the flow puts an antenna diode
-beside each SRAM input of the partition, each SRAM input of the chip whose net spans
-30 um or more, each partition input and each chip gate that a partition output
-drives. Where the closing round leaves a tie net of an SRAM input shorted, the final
-stage takes its diode out and moves its tie cell towards the pin, since the tie's
-output diffusion guards the gate (394f70f). ``make antenna-gds-partition`` and ``make antenna-gds-top`` judge the ratio on
+partition carries no antenna values. The flow puts an antenna diode beside each SRAM
+input of the partition and each SRAM input of the chip whose net spans 30 um or more
+(72484f4), just inside the partition's edge at each partition input, and beside each
+chip gate that a partition output drives, again after the repairs of the global route
+stage and of each hold step of the closing round (045fdcc). The chip's tree stage moves
+each tie cell whose only load is an SRAM input to the SRAM's edge at that pin, since the
+tie's output diffusion guards the gate, and where the closing round leaves such a tie net
+shorted, the final stage takes its diode out and moves its tie cell towards the pin
+(394f70f). ``make antenna-gds-partition`` and ``make antenna-gds-top`` judge the ratio on
 the GDS with the macros' own wiring and gates, and count a diode or driver only from
-the metals that join it. Since the same commit the chip's TopMetal2 straps of a supply
-pair stand 5 um apart, for the kit's recommended rule TM2.bR (5 um beside TopMetal2
-wider than 5 um over a run of more than 50 um), which ``make topmetal2-space-top``
-measures. Their results on each layout stand in the README (Known issues).
+the metals that join it. The chip's TopMetal2 straps of a supply pair stand 5 um apart,
+for the kit's recommended rule TM2.bR (5 um beside TopMetal2 wider than 5 um over a run
+of more than 50 um), which ``make topmetal2-space-top`` measures, and each pad strap keeps
+its clearance from a core stripe of its own net that runs beside it (045fdcc). Their
+results on each layout stand in the README (Known issues).
 
 The chip's finishing step adds the density fill. After each metal layer's fill
 passes it checks every fill shape at 0.43 um, the kit's fill spacing of 0.42 um with

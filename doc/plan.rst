@@ -705,7 +705,8 @@ Each gated clock gets a tree of its own below its gate, and the tree builder cou
 that tree into the gate's clock pin. Its estimate left the top's gated registers about
 0.3 ns ahead of the free ones, so a gate whose registers are early takes delay buffers
 at its clock input, one for each 0.1 ns of the difference, before the trees are
-balanced against the partitions. A tree net over the kit's fanout limit of 8 is split
+balanced against the partitions. A gate whose registers are late takes its clock from a
+tree level higher while that leaves it nearer the free registers than it was. A tree net over the kit's fanout limit of 8 is split
 behind clock buffers at both levels.
 
 .. list-table:: Insertion at the slow corner

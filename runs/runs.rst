@@ -1289,6 +1289,32 @@ its two SRAMs over its core.
      - 13,524
      - n/a
      - :doc:`024-antenna-diodes`
+   * - 76
+     - 045fdcc
+     - partition
+     - clean clone, empty build: 190 input diodes inside the edge and 616 SRAM diodes; 0 overflow, 0 markers; SIGNOFF PASS 28 (setup +0.157, hold +0.084 ns, 10.770 mW, record renewed); antenna on the GDS clean (these columns: the flow's final figures)
+     - +0.181
+     - 0.0
+     - +0.079
+     - 0
+     - 0
+     - n/a
+     - 13,663
+     - n/a
+     - :doc:`025-chip-closure`
+   * - 76
+     - 045fdcc, 6c3531d, 4b1d010
+     - top
+     - clean clone: tie cells beside their SRAM pins, one tree level for the late gate, repair chains (41 buffers) taken out, 1,966 diodes ahead of routing and 521 beside gates on partition outputs after the repairs, 370 overflow; closing round again after RSZ-3006 (6c3531d), final stage routing a net that extraction split (4b1d010): 0 markers; clock-trees (skew 0.744 ns) and flat-timing pass, antenna on the GDS fails on 4 nets; flow's final figures in these columns
+     - +0.032
+     - 0.0
+     - +0.009
+     - 370
+     - 0
+     - n/a
+     - 13,524
+     - n/a
+     - :doc:`025-chip-closure`
 
 The top's utilization counts its own cells, its seven SRAMs and the four
 partitions over its core.

@@ -41,24 +41,27 @@ route that the global route gave it, and its driver is sized for that route at g
 (Design plan, Receiver strips). The partition's height is derived from its cells again (732.48 x
 1043.28 um), and the die is unchanged.
 
-Since release 1.2, main's flow puts an antenna diode beside each SRAM input at both levels
-(on the chip only on nets that span 30 um or more, and not on a tie net that the final stage
-mends), stands the chip's TopMetal2 straps of a supply pair 5 um apart (72484f4, 394f70f,
-21ebcfc), and `make signoff` runs three checks of the GDS that sign-off does not make
-(eb86671). The partition built so is signed off (run 74). The chip's layout of run 75
-(doc/images/frb_top_run75.png) is routed clean and passes the TopMetal2 spacing, and is not
-signed off: sign-off's slack check misses one setup path by 0.098 ns (Open items;
-runs/024-antenna-diodes.rst).
+Since release 1.2, main's flow puts antenna diodes beside each SRAM input at both levels (on
+the chip only on nets that span 30 um or more), beside each partition input inside the
+partition, and on the chip beside each top gate on a partition output, again after the repairs
+that add gates; it moves each SRAM input's tie cell to its pin, takes out the buffer chains of
+the setup repair, and stands the chip's TopMetal2 straps of a supply pair 5 um apart, clear of
+the pad straps. `make signoff` runs three checks of the GDS that sign-off does not make. Run 76
+laid both levels out from a clean clone at 045fdcc, with the chip's closing round and final
+stage at 6c3531d and 4b1d010 (doc/images/frb_top_run76.png; runs/025-chip-closure.rst):
+SIGNOFF PASS at both levels, and every own check of `make signoff` passes except
+`antenna-gds-top`, which finds four nets of the chip over the antenna ratio on its GDS (Known
+issues, Open items).
 
 | Power (sign-off, workload) | Release 1.1 (run 57) | Release 1.2 | Target |
 |---|---|---|---|
 | `frb_partition` `power_mw` | 20.798 mW | 10.761 mW, 48.3% less (run 63, sign-off) | at most 15.60 mW |
-| `frb_top` `power_mw - pad_power_mw` | 142.57 mW (200.56 - 57.99) | 84.68 mW (142.67 - 57.99), 40.6% less (run 73, sign-off) | at most 121.18 mW |
+| `frb_top` `power_mw - pad_power_mw` | 142.57 mW (200.56 - 57.99) | 84.68 mW (142.67 - 57.99), 40.6% less (run 73, sign-off); main: 84.65 mW (142.64 - 57.99, run 76, sign-off) | at most 121.18 mW |
 
 ## Targets and results
 
-The table gives release 1.1's figures, which run 57 rebuilt, and release 1.2's where its
-runs measured them. Routed figures are the flow's, on its extraction of the final layout,
+The table gives release 1.1's figures, which run 57 rebuilt, release 1.2's where its
+runs measured them, and main's from run 76 (runs/025-chip-closure.rst). Routed figures are the flow's, on its extraction of the final layout,
 and sign-off figures are the sign-off tool's. The bench figures hold for release 1.2 too
 (its bench runs pass in CI). Release 1.2's other figures stand in runs/021-release-1-2.rst,
 runs/022-release-1-2-chip.rst and runs/023-release-1-2-chip-3.rst (run 73). The lane spread is taken over
@@ -70,21 +73,21 @@ run 52's own report (runs/interface/lane-spread.run52.txt).
 | Capture link throughput | at least 24.9 M records/s | 25.0 M records/s | testbench `+test=workload` |
 | Core cycles per retired event | at most 3.0 | 3.0 | testbench `+test=drain` |
 | History path, event to record | at most 12 core cycles | 11.005 at the worst drain backlog | testbench `+test=drain` |
-| Setup and hold, `frb_partition` | slack >= 0 at 8.695 ns | sign-off +0.175 ns and +0.092 ns | run 52 |
-| Setup, `frb_top` | slack >= 0 | routed +0.054 ns (`fclk_a`), sign-off +0.030 ns; release 1.2 routed +0.091 ns (`mclk`), sign-off +0.090 ns at the slow corner and +0.056 ns at the typical | runs 52, 53, 73 |
-| Hold, `frb_top` | slack >= 0 | routed +0.049 ns (function) and +0.021 ns (shift), sign-off +0.035 ns; release 1.2 routed +0.048 ns (function) and -0.000 ns (shift), sign-off +0.054 ns (function and shift, fast corner) | runs 52, 53, 73 |
+| Setup and hold, `frb_partition` | slack >= 0 at 8.695 ns | sign-off +0.175 ns and +0.092 ns; main sign-off +0.157 ns and +0.084 ns | runs 52, 76 |
+| Setup, `frb_top` | slack >= 0 | routed +0.054 ns (`fclk_a`), sign-off +0.030 ns; release 1.2 routed +0.091 ns (`mclk`), sign-off +0.090 ns at the slow corner and +0.056 ns at the typical; main routed +0.032 ns (`fclk_a`), sign-off +0.029 ns at the slow corner and +0.060 ns at the typical | runs 52, 53, 73, 76 |
+| Hold, `frb_top` | slack >= 0 | routed +0.049 ns (function) and +0.021 ns (shift), sign-off +0.035 ns; release 1.2 routed +0.048 ns (function) and -0.000 ns (shift), sign-off +0.054 ns (function and shift, fast corner); main routed +0.051 ns (function) and +0.009 ns (shift), sign-off +0.063 ns (function) and +0.033 ns (shift, fast corner) | runs 52, 53, 73, 76 |
 | Cells | about 16,000 a partition, 14,000 in the top | 15,827 and 17,125 synthesized | run 52 |
 | Partition utilization | 52% | 52.1% | run 52 |
 | Die area | at most 11,166,000 um2 (top), 794,700 um2 (partition) | 11,165,756 um2 and 794,638 um2 | runs 52, 53 |
 | Channels between partitions | 25 um | 25.20 um | run 52 |
 | Process-monitor keep-out | 250 x 250 um at the core's south-east corner | placed there as a hard blockage | run 55 (`pinout-check`) |
-| Capture-link window | within 0.8 ns of `cap_clk` falling, both corners | least margin +0.039 ns (fast corner, late side); release 1.2 +0.056 ns (slow corner, early side) | runs 52, 73 |
-| Lane spread per port, over both data edges | 0.4 ns, both corners | release 1.1: 0.948 ns (slow, port B), missed; release 1.2: at most 0.194 ns (slow) and 0.149 ns (fast), both port B | runs 52, 73 |
-| Gray pointer bit skew | 1 ns | at most 0.526 ns | run 52 |
-| `core_clk` insertion and skew | 6.0 ns and 0.8 ns | at most 3.334 ns, 0.727 ns over both levels; release 1.2 at most 3.678 ns, 0.708 ns over both levels | runs 52, 73 |
-| `fclk_x` and `mclk` insertion | 3.5 ns | at most 2.640 ns (`fclk_a`); release 1.2 at most 2.803 ns (`fclk_b`) | runs 52, 73 |
+| Capture-link window | within 0.8 ns of `cap_clk` falling, both corners | least margin +0.039 ns (fast corner, late side); release 1.2 +0.056 ns (slow corner, early side); main +0.063 ns (slow corner, early side) | runs 52, 73, 76 |
+| Lane spread per port, over both data edges | 0.4 ns, both corners | release 1.1: 0.948 ns (slow, port B), missed; release 1.2: at most 0.194 ns (slow) and 0.149 ns (fast), both port B; main: at most 0.266 ns (slow, port D) and 0.175 ns (fast, port B) | runs 52, 73, 76 |
+| Gray pointer bit skew | 1 ns | at most 0.526 ns; main at most 0.529 ns | runs 52, 76 |
+| `core_clk` insertion and skew | 6.0 ns and 0.8 ns | at most 3.334 ns, 0.727 ns over both levels; release 1.2 at most 3.678 ns, 0.708 ns over both levels; main at most 3.985 ns, 0.744 ns over both levels | runs 52, 73, 76 |
+| `fclk_x` and `mclk` insertion | 3.5 ns | at most 2.640 ns (`fclk_a`); release 1.2 at most 2.803 ns (`fclk_b`); main at most 2.897 ns (`fclk_b`) | runs 52, 73, 76 |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.07% (run 41), top 0.52% on VDD and 0.45% on VSS | runs 41, 52 |
-| Scan shift, four-state reset | every chain shifts, no control output unknown | pass at both levels and on the ECO'd chip | run 55 |
+| Scan shift, four-state reset | every chain shifts, no control output unknown | pass at both levels and on the ECO'd chip; main: pass at both levels | runs 55, 76 |
 
 The lanes of the capture link and of every receive port are listed in runs/interface/. The table
 of runs in runs/runs.rst lists every run and its record.
@@ -105,10 +108,15 @@ of runs in runs/runs.rst lists every run and its record.
 | `frb_top` (release 1.2) | e1ce4a6 | run 73, `make signoff`; `make release-top` | SIGNOFF PASS, 30 checks, lock compared (setup +0.056 ns, hold +0.054 ns, 142.67 mW); release bars SIGNOFF PASS, 31 checks |
 | `frb_partition` (main, SRAM diodes) | 72484f4 | run 74, `make layout-partition`, `make signoff-partition` | SIGNOFF PASS, 30 checks, lock compared, record within 2% (setup +0.097 ns, hold +0.088 ns, 10.774 mW); `make antenna-gds-partition` passes |
 | `frb_top` (main, SRAM diodes, TopMetal2 straps 5 um apart) | 21ebcfc | run 75, `make layout-top`, `make signoff-top` | SIGNOFF FAIL: slack (setup -0.098 ns at one endpoint, slow corner), DRC (one TM2.b marker, 2.0 um TopMetal2 space, at (3010.58, 552.16) um, where the 5 um strap pair meets the east side's pad straps) and record (wire length 2.2271e6 um against 2.1781e6, 2.2%); 28 checks passed, LVS, routing, electrical, clocks, power, IR and mutants among them |
+| `frb_partition` (main, input and SRAM diodes) | 045fdcc | run 76, clean clone: `make layout-partition`, `make signoff-partition` with `--record` | SIGNOFF PASS, 28 checks (lock not compared in the clone; `signoff lock` passes in the working checkout), record renewed (setup +0.157 ns, hold +0.084 ns, 10.770 mW); `make antenna-gds-partition` passes |
+| `frb_top` (main) | 4b1d010 (flow through the tree at 045fdcc, closing round at 6c3531d) | run 76, clean clone: `make layout-top`, `make signoff-top` with `--record` | SIGNOFF PASS, 29 checks (lock not compared in the clone), record renewed (setup +0.029 ns, hold +0.033 ns, 142.64 mW); own checks pass but `antenna-gds-top` (Known issues) |
 
 Run 57 ran in a clean clone without a lock folder beside it, since the lock now holds
 release 1.2's bench, so sign-off reported its lock check as not compared (N/A).
-signoff/pending holds three rows for run 75's chip: its setup miss under sign-off's slack check, and the `flat-timing` and `clock-trees` own checks (Open items).
+Run 76 ran in a clean clone without a lock folder beside it, so its sign-offs report the lock
+check as not compared (N/A); `signoff lock` in the working checkout passes (0 of 52 locked
+files changed). Both levels ran with `--record`, which renews runs/signoff.csv from the run and
+reports the record check as not compared. signoff/pending is empty.
 
 ## Known issues
 
@@ -116,14 +124,15 @@ The kit's rules and the project's own limits that sign-off does not read on the 
 checked by `make antenna-gds-partition`, `make antenna-gds-top` and `make topmetal2-space-top`
 (runs/024-antenna-diodes.rst). Misses stand here by their names, and not in signoff/pending:
 
-- `frb_top:antenna`: on run 75's GDS, 2 nets over the kit's ratio of 200 (`make antenna-gds-top`, 2,934 s): `port_horizon_d[20]`, from partition D to the hold buffer `hold8272` that hold repair put in after the diodes (229 from Metal3; the net's diode stands beside the gate that the buffer replaced), and `event_cycle_a[10]` at a gate inside partition A beside its pin (208 from Metal4). No SRAM input is over. Release 1.2's chip (run 73) keeps the four SRAM nets and the partition's two that its GDS showed.
-- `frb_top:drc:rule/TM2.bR`: none on run 75's GDS (`make topmetal2-space-top`); release 1.2's chip keeps its 35.
-- `frb_partition:antenna`: none on run 74's GDS (`make antenna-gds-partition`).
+- `frb_top:antenna`: on run 76's GDS (4b1d010), 4 nets over the kit's ratio of 200 (`make antenna-gds-top`, 2,187 s): `port_horizon_b[11]`, from partition B to the hold buffer `hold8386` (272 from Metal3), and three SRAM inputs, at gates inside event FIFO A's SRAM at (572.87, 1944.03) um (233 from Metal4) and event FIFO B's at (572.87, 875.56) um (210 from Metal4) and (577.32, 902.59) um (205 from Metal4). `port_horizon_b[11]` has four diodes, all joined to the hold buffer's input only through Metal4, while the gate meets the partition's own wire on Metal3. On the same layout, 68 SRAM inputs whose driver lies 30 um or more away have no diode on their net, most of them behind buffers that the load repairs put in after the diode step, and 518 have their nearest diode more than 15 um from the pin (runs/025-chip-closure.rst). Release 1.2's chip (run 73) keeps the four SRAM nets and the partition's two that its GDS showed.
+- `frb_top:drc:rule/TM2.bR`: none on run 76's GDS (`make topmetal2-space-top`: 5,686 TopMetal2 shapes, 463 wide parts); release 1.2's chip keeps its 35.
+- `frb_partition:antenna`: none on run 76's GDS (`make antenna-gds-partition`).
 
 ## Open items
 
-- The chip at 21ebcfc (run 75) is not signed off (SIGNOFF FAIL). Its DRC marks one TM2.b space under 2.0 um at (3010.58, 552.16) um, where the TopMetal2 strap that moved to stand 5 um from its pair meets the east side's pad straps; the pad straps' clearance to the core straps is the next fix. Sign-off's slack check misses setup at the slow corner by 0.098 ns on one endpoint, `u_sequencer.instruction[18]` to `u_sequencer.cycle_counter[2]` (the flow's own extraction reads -0.029 ns), through a chain of 48 `sg13g2_buf_1` in series (`rebuffer8184` to `rebuffer8231`, 5.6 ns of the path) that the global route stage's setup repair strung on it. Removing such a chain on the routed database, as an ECO stage, and `make signoff` from a clean clone are the next steps. `make clock-trees` also fails: `core_clk` skew 0.906 ns over the registers of both levels at the slow corner (limit 0.8), the latest at `u_event_fifo_b.word[1]` (3.906 ns), beside the channel that the SRAM diodes crowd. Of the other own checks on run 75's build, `flat-timing` fails on the same setup path (-0.029 ns), and `scan-shift-*`, `four-state-*`, `floorplan-figures`, `pinout-check`, `routed-layers` and `topmetal2-space-top` pass; `antenna-gds-top` fails (Known issues). Release bars, `make drc-extra-top` and the hand-offs were not run on it.
-- The chip's SRAM diodes crowd the channel between event FIFO B and partition B: global routing kept 1,005 overflow (463 before the diodes, run 71), and the closing round's reroutes left Metal5 shorts over the SRAM until the final stage took a tie net's diode out (runs/024-antenna-diodes.rst). 144 of that SRAM's inputs are tied, each by its own tie cell placed about 100 um from its pin, and each of those nets keeps a diode; a tie cell placed beside its pin needs none.
+- The chip at 4b1d010 (run 76) is signed off (SIGNOFF PASS, 29 checks), and of `make signoff`'s own checks on its build, `scan-shift-*`, `four-state-*`, `flat-timing`, `clock-trees`, `floorplan-figures`, `pinout-check`, `routed-layers`, `antenna-gds-partition` and `topmetal2-space-top` pass, and `antenna-gds-top` fails on four nets (Known issues). The steps ran one by one in a clean clone, not as one `make signoff`. Release bars, `make drc-extra-top` and the hand-offs were not run on it.
+- Antenna diodes on the chip. The diodes go in ahead of global routing and are legalised with the cells, where the rows beside the event FIFOs' SRAM pins are full; the load and hold repairs that follow put buffers before SRAM inputs and gates on partition outputs. A diode is then often far from the pin it guards and joins it only through an upper metal, or the pin's new net has none. `edge_gate_diodes` adds diodes for gates on partition outputs after each repair, but its new diodes are legalised away again (521 added in run 76; `port_horizon_b[11]` took one at each of the three steps). Next: room kept free for diodes at the SRAM pin edges before placement, the SRAM inputs' diodes checked after each repair as the partition outputs' are, and a diode inside the partition at each output pin, as at its inputs.
+- The chip's `core_clk` skew of 0.744 ns (limit 0.8) is taken between the partition's earliest leaves (3.242 ns) and the top's latest, `u_event_fifo_b.tail_event[6]` (3.985 ns) at the slow corner.
 - Release 1.2's chip (run 73) predates the SRAM diodes and the TopMetal2 spacing, and keeps the antenna faults and TM2.bR markers that its GDS shows (runs/024-antenna-diodes.rst).
 - Run 73 (`make signoff` from a clean clone at e1ce4a6; runs/023-release-1-2-chip-3.rst) gave SIGNOFF PASS at both levels and listed two failed steps, `flat-timing` and `clock-trees`: both scripts stopped on the flow's wrap of `repair_design`, which the standalone timer lacks. faa982f gives them a stand-in, and both were run again on run 73's build (below). Sign-off's release bars pass on run 73's build at both levels: `make release-partition` SIGNOFF PASS 30 and `make release-top` SIGNOFF PASS 31 (the record compared against runs/signoff.csv). `make drc-extra-top` passes on run 73's chip (the kit's extra rules, 10,444 s; markers where a bond pad meets its I/O cell lie inside black boxes and are not counted). The hand-offs of both levels were gathered from run 73's build at aa54646, with no local change (runs/interface/handoff-*-manifest.run73.txt).
 - `make flat-timing` failed on run 73's chip (release 1.2): in shift at the fast corner, flat timing on the flow's extraction reads -0.000 ns of hold (less than 0.5 ps) from `u_record_fifo.u_write_handshake.request` to `u_record_fifo.u_request_sync.stage1`, a `core_clk` to `mclk` crossing that shift times as one clock. The closing round left -0.003 ns there. Sign-off, on its own extraction, reads +0.054 ns of hold in shift at every corner, and its slack check passes. Every other flat session passes (function setup +0.091 ns, hold +0.048 ns). `make clock-trees` passes: `core_clk` insertion at most 3.678 ns and skew 0.708 ns over the registers of both levels at the slow corner (limits 6.0 and 0.8 ns), `fclk_x` and `mclk` insertion at most 2.803 ns (limit 3.5).
