@@ -44,7 +44,7 @@ route that the global route gave it, and its driver is sized for that route at g
 Since release 1.2, main's flow puts antenna diodes beside each SRAM input at both levels (on
 the chip only on nets that span 30 um or more), beside each partition input inside the
 partition, and on the chip beside each top gate on a partition output, again after the repairs
-that add gates; it moves each SRAM input's tie cell to its pin, takes out the buffer chains of
+that add gates; it moves each SRAM input's tie cell to the SRAM's edge at its pin, takes out the buffer chains of
 the setup repair, and stands the chip's TopMetal2 straps of a supply pair 5 um apart, clear of
 the pad straps. `make signoff` runs three checks of the GDS that sign-off does not make. Run 76
 laid both levels out from a clean clone at 045fdcc, with the chip's closing round and final
@@ -109,7 +109,7 @@ of runs in runs/runs.rst lists every run and its record.
 | `frb_partition` (main, SRAM diodes) | 72484f4 | run 74, `make layout-partition`, `make signoff-partition` | SIGNOFF PASS, 30 checks, lock compared, record within 2% (setup +0.097 ns, hold +0.088 ns, 10.774 mW); `make antenna-gds-partition` passes |
 | `frb_top` (main, SRAM diodes, TopMetal2 straps 5 um apart) | 21ebcfc | run 75, `make layout-top`, `make signoff-top` | SIGNOFF FAIL: slack (setup -0.098 ns at one endpoint, slow corner), DRC (one TM2.b marker, 2.0 um TopMetal2 space, at (3010.58, 552.16) um, where the 5 um strap pair meets the east side's pad straps) and record (wire length 2.2271e6 um against 2.1781e6, 2.2%); 28 checks passed, LVS, routing, electrical, clocks, power, IR and mutants among them |
 | `frb_partition` (main, input and SRAM diodes) | 045fdcc | run 76, clean clone: `make layout-partition`, `make signoff-partition` with `--record` | SIGNOFF PASS, 28 checks (lock not compared in the clone; `signoff lock` passes in the working checkout), record renewed (setup +0.157 ns, hold +0.084 ns, 10.770 mW); `make antenna-gds-partition` passes |
-| `frb_top` (main) | 4b1d010 (flow through the tree at 045fdcc, closing round at 6c3531d) | run 76, clean clone: `make layout-top`, `make signoff-top` with `--record` | SIGNOFF PASS, 29 checks (lock not compared in the clone), record renewed (setup +0.029 ns, hold +0.033 ns, 142.64 mW); own checks pass but `antenna-gds-top` (Known issues) |
+| `frb_top` (main) | 4b1d010 (flow through the tree at 045fdcc, closing round at 6c3531d); sign-off at 61e7160 | run 76, clean clone: `make layout-top`, `make signoff-top` with `--record` | SIGNOFF PASS, 29 checks (lock not compared in the clone), record renewed (setup +0.029 ns, hold +0.033 ns, 142.64 mW); own checks pass but `antenna-gds-top` (Known issues) |
 
 Run 57 ran in a clean clone without a lock folder beside it, since the lock now holds
 release 1.2's bench, so sign-off reported its lock check as not compared (N/A).
